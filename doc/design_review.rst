@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again by a second review of cases worked through the plan. Each finding below was checked against the plan, and the plan was fixed where the case held. The last column names the test or run that covers the finding. Run names are the testbench's plusargs (``tb/wharfe_rxeq_tb.sv``), and flow runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The predictor fed the final error sits inside its own loop (e = i / (1 + W)). A tone at 1.1 rad/symbol fell by only 7 dB, with a gain peak elsewhere.
+     - high
+     - The predictor's delay line takes r = e + prediction, registered at t + 5, and the LMS uses e.
+     - bench ``test=tone``: tone residual in the error falls by the model's bound
+   * - O2
+     - Reseeds computed from snapshots older than the previous reseed reseeded a held tone again and again.
+     - medium
+     - A snapshot older than the latest reseed is discarded, and a reseed is made only when the held set changes.
+     - bench ``test=tone``: exactly one reseed over several analyses; tracker unit test
+   * - O3
+     - Seeds from a per-bin table on separate tap pairs do not add up. Two tones gave abs(1 - W) of 0.54 and 2.03.
+     - medium
+     - Joint solve so that W = 1 at every held tone.
+     - bench ``test=tones``: both tones fall right after the reseed
+   * - O4
+     - Predictor end taps trimmed too narrow for seeds of about 9.5.
+     - low
+     - All predictor taps share one range of -32 to +32 (Q6.7) and lose fraction bits only.
+     - bench ``test=tones`` with a low tone, against the model; tracker unit test bit for bit
+   * - L1
+     - The echo table clear overlapped the FIFO start: two writers on port B and reads of uncleared words.
+     - high
+     - Start sequence: reads, write-backs and adaptation stop, the clear runs alone, then the FIFO is released.
+     - RTL assertion in the echo canceller (port A and port B never at one word, one writer on port B) in every bench run, with ``test=core_reset``; four-state simulation ``tests/xprop``
+   * - L2
+     - Two copies of the control registers disagreed after a reset of one domain.
+     - medium
+     - One copy, in the core, read back through the crossing. The hclk side keeps a write buffer only.
+     - bench ``test=core_reset`` and ``test=ahb_reset``
+   * - L3
+     - A stopped ADC clock was never noticed, and stale FIFO words were decided.
+     - medium
+     - An empty FIFO after the start restarts the start sequence.
+     - bench ``test=adc_stop``
+   * - L4
+     - After an ADC-side restart the echo alignment and the delay lines were stale while ``dec_valid`` was high.
+     - medium
+     - Tables cleared at every restart, ``dec_valid`` and adaptation from pair 16.
+     - bench ``test=adc_reset``
+   * - L5
+     - ERROR during a core reset could not be met at the reset's edges.
+     - medium
+     - Core-reset flag through a reset synchronizer with reset value "in reset"; an outstanding access ends with ERROR and withdraws its request.
+     - bench ``test=core_reset``: access in the cycle the reset asserts and in the first cycle after it ends
+   * - B1
+     - A trunk west and back east gave about 3.1 ns of clk_core insertion, over the 2.7 ns cap.
+     - high
+     - Tap point by the channel mouths, hand-built ``sg13g2_buf_16`` trunk and legs, CTS for the last three levels.
+     - ``scripts/clock_insertion.tcl`` on the trial tree (runs/) and at sign-off
+   * - B2
+     - The capture leaf had 11 loads on one net, over the fanout limit of 8, and a 0.11 ns mismatch.
+     - medium
+     - The input buffer drives two buffers, two matched inverters and the tree root.
+     - signoff's electrical check, and the lane report
+   * - B3
+     - Abutted macros put Metal2 shapes 0.06 um apart (minimum 0.21 um).
+     - medium
+     - 20 um gaps between all macros.
+     - ``scripts/check_floorplan.tcl`` (minimum macro spacing) in CI, and DRC at sign-off
+   * - B4
+     - SRAM input hold understated, and the placed count would overshoot.
+     - low
+     - Hold figures corrected, ``FFE_TAPS`` set on the trial's placed count.
+     - cell count table in the trial run's record (runs/)
+   * - B5
+     - Start-up gaps made the throughput figure 1.973 against 1.998.
+     - low
+     - ``decisions_per_cycle`` is counted from the first ``dec_valid``.
+     - bench ``test=workload``: FIGURE line and the assertion that ``dec_valid`` never drops
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One wrong decision puts an error of D into r, which the seeded taps (4.26, -4.74) feed back as a growing error that the slicer never sees.
+     - high
+     - r is wrapped into one level spacing (wrap10) before the predictor uses it. Since the levels are odd multiples of 512, r then equals wrap10(y - echo - 512) and does not depend on the decision.
+     - bench ``test=tone``: a forced wrong decision with a seeded tone gives at most a short burst
+   * - 2
+     - Seeds on taps 0 and 1 alone amplify noise by 6.45 times and break decisions.
+     - high
+     - Minimum-norm solve over all eight taps with the same unity conditions.
+     - tracker unit test against the double-precision solve; bench ``test=tones`` error rate with noise
+   * - 3
+     - Held tones are never released, so a fifth tone cannot be seeded.
+     - medium
+     - The history holds r, and each analysis rebuilds the held set from the strongest tones, at most four.
+     - tracker unit test (four tones stop, a fifth appears); bench ``test=tones``
+   * - 4
+     - Thirty-two 1,024-sample bins miss most tone frequencies, such as 11.719 MHz.
+     - medium
+     - Coarse search with 64-sample blocks, then 1,024-sample bins at fine spacing around each peak.
+     - tracker unit test (tone between coarse bins); bench ``test=tones``
+   * - 5
+     - ``hresetn`` during a write in flight could change address and data while the core sampled them.
+     - medium
+     - The crossing's address, data and direction registers are not reset by ``hresetn`` and change only while the handshake is idle on both sides.
+     - bench ``test=ahb_reset``
+   * - 6
+     - The core-reset flag rose asynchronously into ordinary hclk logic.
+     - medium
+     - Two more hclk flops after the reset synchronizer, and the core ignores the request after its reset until it has seen it low.
+     - bench ``test=core_reset``

@@ -1,0 +1,332 @@
+Wharfe-RXEQ plan
+================
+
+Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes precoded PAM4 at 300 MBd, cancels the echo of the 18.75 MBd back channel and the radio ingress tones, and hands two decisions per 150 MHz cycle to the deframer. The block has about 32,000 placed cells and six SRAM macros, and is implemented flat as one level, ``wharfe_rxeq``, which is also the top module. Ports and registers are in :doc:`interface`. The frequency tracker has its own note, :doc:`tracker`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+     - Planned cells
+   * - capture
+     - ``u_capture``
+     - ``adc_fclk``
+     - 18 capture flops (9 lanes, both edges), pairing
+     - 300
+   * - FIFO
+     - ``u_fifo``
+     - both
+     - 8 entries of 18 bits in flops, Gray pointers, two-flop synchronizers
+     - 600
+   * - sequencer
+     - ``u_seq``
+     - ``clk_core``
+     - start sequence, restart, warm-up count
+     - 200
+   * - FFE
+     - ``u_ffe``
+     - ``clk_core``
+     - 2-parallel adaptive feed-forward equalizer, delayed LMS
+     - 12,500 (8 taps)
+   * - echo canceller
+     - ``u_echo``
+     - ``clk_core``
+     - four grouped-coefficient tables in the echo RAMs, pair sums, entry update, clear
+     - 4,000
+   * - slicer
+     - ``u_slicer``
+     - ``clk_core``
+     - subtract, modulo wrap, slice, error, in one cycle
+     - 300
+   * - predictor
+     - ``u_pred``
+     - ``clk_core``
+     - 8-tap LMS ingress predictor, transposed form
+     - 6,500
+   * - tracker
+     - ``u_tracker``
+     - ``clk_core``
+     - error history in the history RAMs, tone search, joint seed solve
+     - 4,500
+   * - register file
+     - ``u_ahb``, ``u_regs``
+     - ``hclk``, ``clk_core``
+     - AHB-Lite slave, handshake crossing, control registers in the core
+     - 2,000
+   * - decision output
+     - ``u_dec``
+     - ``clk_core``
+     - output registers by the east edge
+     - 20
+
+The FFE length ``FFE_TAPS`` sets the block's size, at about 1,250 cells a tap. It is planned at 8 and may be set from 6 to 10, with the same throughput. It is set on the placed cell count of the trial run (runs/), to the value that comes nearest 32,000 cells.
+
+We use three methods from the reference documents:
+
+* the polyphase split of "The Design of Low-Power Digital Datapath Circuits", section 4.5 (Polyphase Implementation), for the 2-parallel FFE and predictor;
+* grouped-coefficient lookup tables of "Optimization of CBADC Digital Estimation Filter for RISC-V Implementations", section 3.5.2 (Lookup Tables), for the echo canceller, where one table read replaces five multiply-adds;
+* word-length trimming of the same document, section 3.5.1 (Reduced Signal Widths), for the FFE coefficients, which are wide at the main tap and narrower towards the ends.
+
+Datapath
+--------
+
+All arithmetic is two's complement. ``floor(a / 2^s)`` is an arithmetic shift right. ``wrapN(a)`` keeps the low N bits of a as a signed N-bit number. ``satN(a)`` clamps a to the signed N-bit range. Symbols are numbered n, pairs m, and pair m holds samples 2m (the rising-edge sample) and 2m+1.
+
+Samples
+~~~~~~~
+
+x[n] is the 8-bit sample and v[n] its overrange flag. The flag only feeds ``OVR_COUNT``.
+
+FFE
+~~~
+
+The FFE has N = ``FFE_TAPS`` taps c_0 to c_(N-1), with the main tap at index 2. Its output in slicer units is::
+
+    y[n] = wrap12( floor( sum_k c_k * x[n-k] / 16 ) )
+
+The sum is never saturated, because the slicer works modulo 4096 and a clamped sum would break the wrap. Tap k has a word length W_k set by its distance d from the main tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d = abs(k - 2)
+     - W_k (bits)
+     - Range of c_k
+   * - 0
+     - 12
+     - -2048 to 2047
+   * - 1
+     - 11
+     - -1024 to 1023
+   * - 2
+     - 10
+     - -512 to 511
+   * - 3 or more
+     - 9
+     - -256 to 255
+
+A coefficient of 256 is a gain of 16. Tap 2 resets to 256 and the others to 0. Each tap is the top W_k bits of an accumulator a_k of W_k + 10 bits (c_k = floor(a_k / 1024)). The update of pair m uses the error e (below) scaled to 6 bits, e6[n] = floor(e[n] / 16)::
+
+    g_k(m) = e6[2m] * x[2m-k] + e6[2m+1] * x[2m+1-k]
+    a_k    = sat(W_k+10)( a_k - floor( g_k(m) / 2^mu_ffe ) )
+
+The update of pair m is applied only when pair m is valid and ``ffe_freeze`` is 0. The FFE is a delayed LMS: y of pair m uses the coefficients after the updates of all pairs up to m - 6, and of none later.
+
+Echo canceller
+~~~~~~~~~~~~~~
+
+The echo at a forward sample depends on the last 20 back-channel symbols and on the sample's place within the current back-channel symbol. A back-channel symbol lasts 16 forward symbols, which is 8 core cycles, so the place is the 3-bit pair index p. The 20 symbols form four groups of five, and table g holds, for every pattern of its group and every p, the echo contributions of that pattern to the even and the odd sample of a pair. This is the grouped-coefficient table: the word stores the sum of the signed coefficients directly, so one read replaces five multiply-adds.
+
+Each table is one two-port 256x32 RAM. The word at ``{hist[5g+4:5g], p}`` holds two 16-bit entries in units of 1/16 LSB: bits 15:0 for the even sample and 31:16 for the odd one. The echo estimate of a sample is::
+
+    echo = wrap12( floor( (t_0 + t_1 + t_2 + t_3) / 16 ) )
+
+where t_g is the entry that table g gives for that sample. The update of pair m adds the same value to all eight entries that pair m read::
+
+    delta  = floor( e[n] * 16 / 2^mu_echo )
+    t_g   := sat16( t_g + delta )
+
+with n = 2m for the even entries and 2m+1 for the odd ones. The write-back rules are in :doc:`interface`, section "Back channel".
+
+Slicer
+~~~~~~
+
+The modulo interval is 4096 LSB and the level spacing D is 1024 LSB, so the wrap is a truncation and the slice is the top two bits::
+
+    z[n]    = wrap12( y[n] - echo[n] - pred[n] )
+    code[n] = z[n][11:10]
+    e[n]    = z[n] - (1024 * signed(code[n]) + 512)
+
+The error is 10 bits wide (-512 to 511) and equals ``{~z[9], z[8:0]}``. Subtract, wrap, slice and error forming share one cycle.
+
+Predictor
+~~~~~~~~~
+
+The predictor works on the pre-prediction error, wrapped into one level spacing::
+
+    r[n]  = wrap10( e[n] + pred[n] )
+    r6[n] = floor( r[n] / 16 )
+
+Since the levels are odd multiples of 512, r[n] equals wrap10(y[n] - echo[n] - 512), so r does not depend on the prediction or on the decision. The wrap removes whole-level errors. Without it, one wrong decision would put an error of D into r, which the taps would feed back as a growing error that the slicer never sees. The prediction for symbol n uses errors no newer than ten symbols back::
+
+    pred[n] = wrap12( floor( sum_{k=0..7} w_k * r6[n-10-k] / 8 ) )
+
+The taps w_k are 13-bit in Q6.7 (value w_k / 128, range -32 to +32). They are not trimmed by position, because a seed can put a large value (up to about 10) on any tap. Each is the top 13 bits of a 23-bit accumulator b_k (w_k = floor(b_k / 1024)). The LMS uses the final error, e5[n] = floor(e[n] / 32)::
+
+    h_k(m) = e5[2m] * r6[2m-10-k] + e5[2m+1] * r6[2m-9-k]
+    b_k    = sat23( b_k + floor( h_k(m) / 2^mu_pred ) )
+
+The update of pair m is applied only when pair m is valid and ``pred_freeze`` is 0. A reseed from the tracker replaces the update of that cycle: b_k takes seed_k * 1024.
+
+The predictor is in transposed form, so the newest term enters the last adder. Each product w_k * r6[s] uses the value of w_k at the time the pair holding symbol s entered the predictor, which includes the updates of every earlier pair and none later. The bit-true model computes the products of pair m after pair m is sliced and before the update of pair m is applied.
+
+Feeding the predictor the final error instead of r would put it inside its own loop, with e = i / (1 + W) for an ingress i. A tone would then fall by only a few dB.
+
+Tracker
+~~~~~~~
+
+The tracker stores snapshots of r in the two history RAMs in ping-pong, finds the strongest tones and reseeds the predictor with the minimum-norm taps that give a response of exactly 1 at every held tone. Its rules and arithmetic are in :doc:`tracker`.
+
+Pipeline and loops
+------------------
+
+Edges of ``clk_core`` are counted from the echo read of pair m at edge t. The decision leaves at T(m) = t + 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - t - 1
+     - echo address register loaded from the back-channel state; pair m leaves the FIFO
+   * - t
+     - port A of all four echo RAMs samples the address; pair m is in the FFE input register
+   * - t + 1
+     - RAM outputs registered beside the pins, with no logic in between; FFE products registered
+   * - t + 2
+     - pair sums t_0 + t_1 and t_2 + t_3 registered in the channels; FFE adder tree
+   * - t + 3
+     - echo estimate, FFE output and prediction registered at the slicer
+   * - t + 3 to t + 4
+     - slicer cycle: subtract, wrap, slice, error
+   * - t + 4
+     - decision and error registered
+   * - t + 4 to t + 5
+     - entry plus scaled error for all eight entries, registered as write data beside the RAM pins; FFE and predictor gradients
+   * - t + 5
+     - write address, data and enable presented to port B; r registered for the predictor; decisions in the output register
+   * - t + 6
+     - port B writes; FFE and predictor accumulators updated
+
+Echo loop
+  The entry read at edge t is written back at edge t + 6, one cycle inside the seven that the echo loop allows. The pair index advances by one each cycle, so one word is read again no earlier than t + 8, and no read meets the write of the same word. An off-grid strobe would break that spacing, so it drops the write-backs of the six pairs in flight.
+
+Predictor loop
+  r of pair m - 5 is registered at edge t and feeds the prediction of pair m, which is registered at t + 3. The newest term, r[2m-10] with the odd prediction also using r[2m-9], thus has three cycles, within the five that ten symbols allow. In transposed form the product of the newest pair is added in the last adder.
+
+FFE loop
+  The error of pair m is registered at t + 4, the gradient at t + 5 and the accumulators at t + 6. The products of pair m + 6 are formed in the cycle after edge t + 6, so the delay is six pairs.
+
+Start-up
+  After a start, pair 16 is the first whose whole history is new: the predictor at pair m reads r back to pair m - 9, whose FFE output reaches back ceil((N - 1) / 2) pairs further, so m must be at least 9 + 5 = 14 for N = 10. We round up to 16. ``dec_valid`` and all adaptation start at pair 16.
+
+FIFO
+  The FIFO has eight entries. Reads start when the read side sees two entries. The write pointer reaches the read side through two flops, and the read pointer the write side, so the read side sees about two entries fewer than are present, and the write side about two more. Starting at two seen keeps about four entries present, so both empty and full are about two entries away while the clocks stay at one frequency.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk_core``
+     - 6.667 ns
+     - clock generator, south edge at the south-east corner
+   * - ``adc_fclk``
+     - 6.667 ns
+     - ADC forwarded clock, west edge; same PLL as ``clk_core`` with an unknown phase, so asynchronous
+   * - ``hclk``
+     - 10 ns
+     - fabric clock, north edge, asynchronous
+
+No other clock is defined. Falling-edge capture uses ``-clock_fall`` of ``adc_fclk``. The modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1, every clock at 40 ns from the tester). Setup uncertainty is 0.2 ns and hold uncertainty 50 ps for every clock in both modes, with 5% OCV derates. Timing is signed off at the slow corner (1.08 V, 125 C) and, for hold, also at the fast corner.
+
+Crossings:
+
+* ADC samples reach the core through the FIFO: Gray pointers through ``rxeq_sync2``, and FIFO words read only behind the synchronized write pointer.
+* The write-side hold request and its acknowledge cross through ``rxeq_sync2``, as do the overflow flag and the core's view of ``rst_adc_n``.
+* AHB accesses cross with a four-phase handshake. The address, data and direction registers are stable whenever the request is high, and the read data whenever the acknowledge is high.
+* Each reset goes through its own reset synchronizer, and the core-reset flag through two further ``hclk`` flops before AHB logic reads it.
+
+Each crossing is bounded in the SDC by ``set_max_delay -ignore_clock_latency``, with the reason beside it.
+
+Clock gates (``rxeq_clock_gate`` around the kit's ``sg13g2_slgcp_1``, with ``test_mode`` on the test enable) stop the tracker while it is disabled and the FFE and predictor accumulators while they are frozen.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Count
+     - Use
+   * - E0 to E3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um)
+     - 4
+     - echo tables, port A read, port B write
+   * - H0, H1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist (596.48 x 118.78 um)
+     - 2
+     - r history, ping-pong
+
+The wrappers ``rxeq_ram_2p256x32`` and ``rxeq_ram_1p256x48`` tie the BIST inputs off, the bit masks to ones and ``A_DLY`` and ``B_DLY`` to 1. All signal pins are on the macro's bottom edge on Metal2. The macros block Metal1 to Metal4.
+
+SRAM budgets at the slow corner:
+
+* Read: clock-to-output is about 5.3 ns. The period less 0.2 ns of uncertainty and 5% late derate on the macro leaves about 1.2 ns, so every output is registered beside the pins with no logic in front of the register.
+* Hold: input hold is 0.85 ns (address) to 1.08 ns (data). A register beside the pins gives about 0.3 ns, so every input needs about two delay cells. The four echo RAMs have about 52 inputs each and the history RAMs about 59, so we expect 650 to 800 hold cells.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 1.4 (wide), sized so that cells and macros fill 52% of the core at the start. The six macros take 4 x 96,267 + 2 x 70,850 = 526,768 um2. With about 450,000 um2 of cells after synthesis (an estimate until the trial run), the core is (526,768 + 450,000) / 0.52 = 1.88 mm2, about 1,620 x 1,160 um. The trial run fixes the figure, and it is frozen with the RTL.
+
+* Echo stack on the east side, 40 um in from the east and south core edges, which leaves the clock corridor. From the bottom: E0 (pins up), channel A (120 um), E1 (pins down), a 20 um gap, E2 (pins up), channel B (120 um), E3 (pins down). The stack is 40 + 4 x 137 + 2 x 120 + 20 = 848 um high. The RAMs' Metal2 obstructions reach their top edge, so no two macros abut.
+* Each channel holds its two RAMs' output registers, pair adder, entry update, write registers and hold delay cells, bit-aligned under the pins.
+* History RAMs H0 and H1 on the north edge with a 20 um gap, pins down, east of the AHB pins. The tracker sits under their pins.
+* West region (about 900 x 1,040 um): capture flops beside the west pins, FIFO, FFE, and on its east side, facing both channel mouths, the slicer and the predictor.
+* The register file's AHB side is in the north-west corner under the AHB pins, its core side towards the centre. The decision output registers are by the east edge above E3.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the south-east corner, while the FIFO read side and the FFE are on the west edge. A hand-built trunk of ``sg13g2_buf_16`` every 400 to 500 um on Metal4 and Metal5 runs west along the south corridor under E0 and north to a tap point on the east side of the west region by the channel mouths (about x 880, y 430). Legs of the same kind go from there to the west quadrants, the tracker row and into both channels. CTS builds only the last three levels. Each clock gate drives one buffer, because an ``sg13g2_slgcp_1`` cannot drive eight flops within the slew limit.
+
+Insertion budget on the longest path (about 2.7 mm):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay (ns)
+   * - trunk and legs
+     - 0.9
+   * - port buffer
+     - 0.13
+   * - clock gate and its buffer
+     - 0.36
+   * - two fanout-8 levels
+     - 0.3
+   * - total, with 5% late derate
+     - about 1.8
+
+The cap is 2.7 ns, which the chip clock plan balances against the deframer, and the skew limit is 0.6 ns. A trunk that ran west first and came back east to the channels would be about 3.4 mm long and miss the cap.
+
+The 18 capture flops hang on a hand-built ``adc_fclk`` leaf at the pins. The input buffer drives five loads: two buffers for the rising-edge flops (5 and 4), two inverters for the falling-edge flops (5 and 4), and the root of the ordinary tree for the rest of ``adc_fclk``. The inverters are sized to match the buffers within about 0.05 ns, so the 18 arrivals spread less than 0.15 ns.
+
+ADC lane window
+~~~~~~~~~~~~~~~
+
+Each lane is valid from 1.15 ns before to 1.15 ns after every edge, so the input delay is 1.15 ns minimum and 3.333 - 1.15 = 2.183 ns maximum against the previous edge of either polarity. With d the pin-to-flop data delay and c the clock delay to that flop, the setup slack is 1.15 - (d - c) - t_setup - 0.2 and the hold slack 1.15 + (d - c) - t_hold - 0.05. We hold d - c within 0.4 ns at both corners, which leaves at least 0.55 ns less the flop's setup and 0.7 ns less its hold. The front-end team owns the rest of the window.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 horizontal straps (which also cross the RAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal2 to Metal5. Static IR drop must stay within 3% on each rail, fed where the chip's TopMetal2 straps cross our TopMetal1 straps.
+
+Verification
+------------
+
+The bit-true reference model (``model/``) is written from this plan and comes before the RTL. The self-checking testbench (``tb/``) is written from this plan and :doc:`interface` by an engineer who did not write the RTL. Its runs, and which review finding each covers, are listed in :doc:`design_review`.
+
