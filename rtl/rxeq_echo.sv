@@ -1,0 +1,265 @@
+// Back-channel echo canceller with four grouped-coefficient tables.
+module rxeq_echo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bc_sym,
+  input  logic        bc_stb,
+  input  logic        read,
+  input  logic        clear,
+  output logic        clear_done,
+  output logic [11:0] echo_even,
+  output logic [11:0] echo_odd,
+  input  logic        writeback,
+  input  logic [9:0]  e_even,
+  input  logic [9:0]  e_odd,
+  input  logic [3:0]  mu
+);
+
+  // BACK-CHANNEL INPUT REGISTERS
+  logic strobe;
+  logic symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe <= 1'b0;
+      symbol <= 1'b0;
+    end else begin
+      strobe <= bc_stb;
+      symbol <= bc_sym;
+    end
+  end
+
+  // BACK-CHANNEL STATE
+  // Bit 20 keeps the symbol shifted out by the latest strobe, so the write
+  // address can be rebuilt from the state instead of a six-deep delay line.
+  logic [20:0] history;
+  logic [2:0]  index;
+  logic [2:0]  strobe_age;       // edges since the latest strobe, saturates at 5
+  logic [2:0]  cancel_count;     // write-backs still to drop after an off-grid strobe
+  logic        off_grid;
+  logic [20:0] history_next;
+  logic [2:0]  index_next;
+
+  assign off_grid = strobe && (index != 3'd7);
+  assign history_next = strobe ? {history[19:0], symbol} : history;
+  assign index_next = strobe ? 3'd0 : index + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      index <= '0;
+      strobe_age <= 3'd5;
+      cancel_count <= '0;
+    end else begin
+      history <= history_next;
+      index <= index_next;
+      if (strobe)
+        strobe_age <= '0;
+      else if (strobe_age != 3'd5)
+        strobe_age <= strobe_age + 3'd1;
+      if (off_grid)
+        cancel_count <= 3'd5;
+      else if (cancel_count != '0)
+        cancel_count <= cancel_count - 3'd1;
+    end
+  end
+
+  // READ ADDRESS
+  logic            read_enable;
+  logic [3:0][7:0] read_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_enable <= read;
+      if (read) begin
+        for (int g = 0; g < 4; g++)
+          read_address[g] <= {history_next[5*g +: 5], index_next};
+      end
+    end
+  end
+
+  // TABLES
+  logic [3:0][31:0] read_data;
+  logic             write_enable;
+  logic [3:0][7:0]  write_address;
+  logic [3:0][31:0] write_data;
+
+  rxeq_ram_2p256x32 u_ram0 (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address[0]),
+    .read_data     (read_data[0]),
+    .write_enable  (write_enable),
+    .write_address (write_address[0]),
+    .write_data    (write_data[0])
+  );
+
+  rxeq_ram_2p256x32 u_ram1 (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address[1]),
+    .read_data     (read_data[1]),
+    .write_enable  (write_enable),
+    .write_address (write_address[1]),
+    .write_data    (write_data[1])
+  );
+
+  rxeq_ram_2p256x32 u_ram2 (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address[2]),
+    .read_data     (read_data[2]),
+    .write_enable  (write_enable),
+    .write_address (write_address[2]),
+    .write_data    (write_data[2])
+  );
+
+  rxeq_ram_2p256x32 u_ram3 (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address[3]),
+    .read_data     (read_data[3]),
+    .write_enable  (write_enable),
+    .write_address (write_address[3]),
+    .write_data    (write_data[3])
+  );
+
+  // ENTRY PIPELINE
+  // The first stage takes the macro outputs with no logic in front, because
+  // the read leaves only about 1.2 ns of the cycle at the slow corner.
+  logic [3:0][31:0] entry_1;
+  logic [3:0][31:0] entry_2;
+  logic [3:0][31:0] entry_3;
+  logic [3:0][31:0] entry_4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_1 <= '0;
+      entry_2 <= '0;
+      entry_3 <= '0;
+      entry_4 <= '0;
+    end else begin
+      entry_1 <= read_data;
+      entry_2 <= entry_1;
+      entry_3 <= entry_2;
+      entry_4 <= entry_3;
+    end
+  end
+
+  // PAIR SUMS AND ESTIMATE
+  // Sums are kept modulo 2^16, which is all that bits 15:4 of the total need.
+  logic [15:0] sum_a_even;
+  logic [15:0] sum_a_odd;
+  logic [15:0] sum_b_even;
+  logic [15:0] sum_b_odd;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_a_even <= '0;
+      sum_a_odd <= '0;
+      sum_b_even <= '0;
+      sum_b_odd <= '0;
+      echo_even <= '0;
+      echo_odd <= '0;
+    end else begin
+      sum_a_even <= entry_1[0][15:0] + entry_1[1][15:0];
+      sum_a_odd <= entry_1[0][31:16] + entry_1[1][31:16];
+      sum_b_even <= entry_1[2][15:0] + entry_1[3][15:0];
+      sum_b_odd <= entry_1[2][31:16] + entry_1[3][31:16];
+      echo_even <= 12'((sum_a_even + sum_b_even) >> 4);
+      echo_odd <= 12'((sum_a_odd + sum_b_odd) >> 4);
+    end
+  end
+
+  // ENTRY UPDATE
+  logic signed [13:0] delta_even;
+  logic signed [13:0] delta_odd;
+  logic [3:0][31:0]   updated;
+
+  assign delta_even = $signed({e_even, 4'b0000}) >>> mu;
+  assign delta_odd = $signed({e_odd, 4'b0000}) >>> mu;
+
+  function automatic logic [15:0] saturated_sum(input logic [15:0] entry, input logic signed [13:0] delta);
+    logic signed [16:0] sum;
+    sum = $signed({entry[15], entry}) + $signed({{3{delta[13]}}, delta});
+    if (sum[16] != sum[15])
+      saturated_sum = {sum[16], {15{~sum[16]}}};
+    else
+      saturated_sum = sum[15:0];
+  endfunction
+
+  for (genvar g = 0; g < 4; g++) begin : gen_update
+    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_odd), saturated_sum(entry_4[g][15:0], delta_even)};
+  end
+
+  // CLEAR COUNTER
+  logic [8:0] clear_count;
+  logic       clear_write;
+  logic       update_write;
+
+  assign clear_write = clear && !clear_count[8];
+  assign update_write = writeback && !off_grid && (cancel_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+      clear_done <= 1'b0;
+    end else begin
+      if (!clear)
+        clear_count <= '0;
+      else if (!clear_count[8])
+        clear_count <= clear_count + 9'd1;
+      clear_done <= clear && clear_count[8];
+    end
+  end
+
+  // WRITE PORT
+  // The entry read at edge t is written at edge t + 6. Its address is that of
+  // S(t - 1): the index is 5 edges behind the present one, and the history is
+  // shifted back when a strobe took effect since then. A write that an
+  // off-grid strobe would misplace is dropped, so the rebuilt index holds.
+  logic [19:0] history_read;
+
+  assign history_read = (strobe_age <= 3'd4) ? history[20:1] : history[19:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      write_address <= '0;
+      write_data <= '0;
+    end else begin
+      if (clear) begin
+        write_enable <= clear_write;
+        for (int g = 0; g < 4; g++) begin
+          write_address[g] <= clear_count[7:0];
+          write_data[g] <= '0;
+        end
+      end else begin
+        write_enable <= update_write;
+        for (int g = 0; g < 4; g++) begin
+          write_address[g] <= {history_read[5*g +: 5], index + 3'd3};
+          write_data[g] <= updated[g];
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) !(clear && writeback))
+    else $error("echo clear and write-back requested in one cycle");
+
+  assert property (@(posedge clk) !(read_enable && write_enable && (read_address[0] == write_address[0])))
+    else $error("table 0 read and written at one address in one cycle");
+
+  assert property (@(posedge clk) !(read_enable && write_enable && (read_address[1] == write_address[1])))
+    else $error("table 1 read and written at one address in one cycle");
+
+  assert property (@(posedge clk) !(read_enable && write_enable && (read_address[2] == write_address[2])))
+    else $error("table 2 read and written at one address in one cycle");
+
+  assert property (@(posedge clk) !(read_enable && write_enable && (read_address[3] == write_address[3])))
+    else $error("table 3 read and written at one address in one cycle");
+
+endmodule

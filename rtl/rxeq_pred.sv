@@ -1,0 +1,222 @@
+// Eight-tap LMS ingress predictor, 2-parallel in transposed form.
+module rxeq_pred (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        r_present,
+  input  logic [9:0]  r_even,
+  input  logic [9:0]  r_odd,
+  output logic [11:0] pred_even,
+  output logic [11:0] pred_odd,
+  input  logic        adapt,
+  input  logic [9:0]  e_even,
+  input  logic [9:0]  e_odd,
+  input  logic [3:0]  mu,
+  input  logic        reseed,
+  input  logic [12:0] seed [8],
+  input  logic        tap_write,
+  input  logic [2:0]  tap_index,
+  input  logic [12:0] tap_data,
+  output logic [12:0] tap_read
+);
+
+  // Pairs are read on consecutive cycles within a run, and a prediction that
+  // is used (pair 16 on) depends only on pairs of its own run, so the partial
+  // sums and the delay line advance every cycle and need no pair strobe. The
+  // low bits of r and e are below the scaled widths r6 and e5.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] unused;
+  assign unused = {r_present, r_even[3:0], r_odd[3:0], e_even[4:0], e_odd[4:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // TAPS
+  logic [7:0][22:0] accumulator;
+  logic [7:0][12:0] tap;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_tap_value
+    assign tap[k] = accumulator[k][22:10];
+  end
+
+  assign tap_read = tap[tap_index];
+
+  // BOOTH RECODING
+  // Products use radix-4 Booth digits of the short operand (r6 or e5), each
+  // digit given as {negative, double, single}. A row is the selected multiple
+  // in ones' complement, and the negative bits are added as a separate term.
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2];
+    booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    booth_digit[0] = bits[1] ^ bits[0];
+  endfunction
+
+  function automatic logic [8:0] booth_digits(input logic [5:0] value);
+    booth_digits[2:0] = booth_digit({value[1:0], 1'b0});
+    booth_digits[5:3] = booth_digit(value[3:1]);
+    booth_digits[8:6] = booth_digit(value[5:3]);
+  endfunction
+
+  function automatic logic [14:0] tap_row(input logic [12:0] tap_value, input logic [2:0] digit);
+    logic [15:0] extended;
+    extended = {{2{tap_value[12]}}, tap_value, 1'b0};
+    for (int k = 0; k < 15; k++)
+      tap_row[k] = ((digit[0] & extended[k + 1]) | (digit[1] & extended[k])) ^ digit[2];
+  endfunction
+
+  // Tap times r6, modulo 2^15.
+  function automatic logic [14:0] tap_product(input logic [12:0] tap_value, input logic [8:0] digits);
+    tap_product = tap_row(tap_value, digits[2:0]) + (tap_row(tap_value, digits[5:3]) << 2) + (tap_row(tap_value, digits[8:6]) << 4) + {10'b0, digits[8], 1'b0, digits[5], 1'b0, digits[2]};
+  endfunction
+
+  // A sample row is seven bits wide with its sign bit inverted, which stands
+  // for the sign extension less 2^6 at the row's place.
+  function automatic logic [6:0] sample_row(input logic [5:0] sample, input logic [2:0] digit);
+    logic [7:0] extended;
+    extended = {sample[5], sample, 1'b0};
+    for (int k = 0; k < 7; k++)
+      sample_row[k] = ((digit[0] & extended[k + 1]) | (digit[1] & extended[k])) ^ digit[2];
+    sample_row[6] = ~sample_row[6];
+  endfunction
+
+  // e5 times r6, modulo 2^12. The constant 2752 is -(2^6 + 2^8 + 2^10).
+  function automatic logic [11:0] sample_product(input logic [5:0] sample, input logic [8:0] digits);
+    sample_product = {5'b0, sample_row(sample, digits[2:0])} + {3'b0, sample_row(sample, digits[5:3]), 2'b0} + {1'b0, sample_row(sample, digits[8:6]), 4'b0} + {7'b0, digits[8], 1'b0, digits[5], 1'b0, digits[2]} + 12'd2752;
+  endfunction
+
+  // PRODUCTS AND PARTIAL SUMS
+  // Only bits 14:3 of the sum reach the prediction, so products and partial
+  // sums are kept modulo 2^15. The products of a pair are formed in the cycle
+  // after its r is registered, with taps that hold the updates of every
+  // earlier pair, since the update of this pair lands at the next edge. Each
+  // partial sum adds the products of the newest pair to the partial sum of the
+  // pair before, and the newest pair enters in the last adder.
+  logic [8:0] digits_even;
+  logic [8:0] digits_odd;
+
+  assign digits_even = booth_digits(r_even[9:4]);
+  assign digits_odd = booth_digits(r_odd[9:4]);
+
+  logic [4:1][14:0] partial_even;    // partial d completes d pairs later
+  logic [3:1][14:0] partial_odd;
+  logic [11:0]      sum_even;
+  logic [11:0]      sum_odd;
+  logic [11:0]      sum_even_delayed;
+  logic [11:0]      sum_odd_delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_even <= '0;
+      partial_odd <= '0;
+      sum_even <= '0;
+      sum_odd <= '0;
+    end else begin
+      partial_even[4] <= tap_product(tap[7], digits_odd);
+      partial_even[3] <= tap_product(tap[5], digits_odd) + tap_product(tap[6], digits_even) + partial_even[4];
+      partial_even[2] <= tap_product(tap[3], digits_odd) + tap_product(tap[4], digits_even) + partial_even[3];
+      partial_even[1] <= tap_product(tap[1], digits_odd) + tap_product(tap[2], digits_even) + partial_even[2];
+      sum_even <= 12'((tap_product(tap[0], digits_even) + partial_even[1]) >> 3);
+      partial_odd[3] <= tap_product(tap[6], digits_odd) + tap_product(tap[7], digits_even);
+      partial_odd[2] <= tap_product(tap[4], digits_odd) + tap_product(tap[5], digits_even) + partial_odd[3];
+      partial_odd[1] <= tap_product(tap[2], digits_odd) + tap_product(tap[3], digits_even) + partial_odd[2];
+      sum_odd <= 12'((tap_product(tap[0], digits_odd) + tap_product(tap[1], digits_even) + partial_odd[1]) >> 3);
+    end
+  end
+
+  // PREDICTION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_even_delayed <= '0;
+      sum_odd_delayed <= '0;
+      pred_even <= '0;
+      pred_odd <= '0;
+    end else begin
+      sum_even_delayed <= sum_even;
+      sum_odd_delayed <= sum_odd;
+      pred_even <= sum_even_delayed;
+      pred_odd <= sum_odd_delayed;
+    end
+  end
+
+  // LMS DELAY LINE
+  // Stage s holds the r6 of the pair s + 1 older than the one in the slicer,
+  // so in the error cycle of pair m stages 4 to 8 hold pairs m - 5 to m - 9.
+  logic [7:1][5:0] history_even;
+  logic [8:1][5:0] history_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_even <= '0;
+      history_odd <= '0;
+    end else begin
+      history_even[1] <= r_even[9:4];
+      history_odd[1] <= r_odd[9:4];
+      for (int s = 2; s <= 7; s++)
+        history_even[s] <= history_even[s - 1];
+      for (int s = 2; s <= 8; s++)
+        history_odd[s] <= history_odd[s - 1];
+    end
+  end
+
+  // GRADIENT
+  logic [8:0]       error_digits_even;
+  logic [8:0]       error_digits_odd;
+  logic [7:0][11:0] step;
+  logic [7:0][11:0] gradient;
+  logic             update;
+
+  assign error_digits_even = booth_digits({e_even[9], e_even[9:5]});
+  assign error_digits_odd = booth_digits({e_odd[9], e_odd[9:5]});
+
+  for (genvar i = 0; i < 4; i++) begin : gen_step
+    assign step[2 * i] = $signed(sample_product(history_even[4 + i], error_digits_even) + sample_product(history_odd[4 + i], error_digits_odd)) >>> mu;
+    assign step[2 * i + 1] = $signed(sample_product(history_odd[5 + i], error_digits_even) + sample_product(history_even[4 + i], error_digits_odd)) >>> mu;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient <= '0;
+      update <= 1'b0;
+    end else begin
+      gradient <= step;
+      update <= adapt;
+    end
+  end
+
+  // ACCUMULATORS
+  // Each tap has its own clock gate, so a tap that is neither updated, seeded
+  // nor written holds without a feedback multiplexer.
+  for (genvar k = 0; k < 8; k++) begin : gen_tap
+    logic [22:0] value;
+    logic        enable;
+    logic        gated_clk;
+    logic        written;
+    logic [23:0] sum;
+    logic [22:0] updated;
+
+    assign written = tap_write && (tap_index == 3'(k));
+    assign enable = written || reseed || update;
+
+    rxeq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    assign sum = $signed({accumulator[k][22], accumulator[k]}) + $signed({{12{gradient[k][11]}}, gradient[k]});
+    assign updated = (sum[23] != sum[22]) ? {sum[23], {22{~sum[23]}}} : sum[22:0];
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n)
+        value <= '0;
+      else if (written)
+        value <= {tap_data, 10'b0};
+      else if (reseed)
+        value <= {seed[k], 10'b0};
+      else
+        value <= updated;
+    end
+
+    assign accumulator[k] = value;
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+#!/bin/bash
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/rtl_infra/unit}
+mkdir -p "$out"
+rtl=${RTL:-$root/rtl}
+here=$root/tests/unit/infra
+common="$rtl/rxeq_sync2.sv $rtl/rxeq_reset_sync.sv"
+status=0
+
+run_icarus() {
+    local bench=$1
+    shift
+    if ! iverilog -g2012 -gsupported-assertions -o "$out/$bench.vvp" -s "$bench" "$@" "$here/$bench.sv" > "$out/$bench.build.log" 2>&1; then
+        echo "FAIL $bench: Icarus build"
+        cat "$out/$bench.build.log"
+        status=1
+        return
+    fi
+    vvp -n "$out/$bench.vvp" > "$out/$bench.icarus.log" 2>&1
+    if grep -q "^PASS $bench" "$out/$bench.icarus.log" && ! grep -q "^FAIL" "$out/$bench.icarus.log"; then
+        echo "PASS $bench (Icarus)"
+    else
+        echo "FAIL $bench (Icarus), see $out/$bench.icarus.log"
+        grep "^FAIL" "$out/$bench.icarus.log" | head -20
+        status=1
+    fi
+}
+
+run_verilator() {
+    local bench=$1
+    shift
+    local dir=$out/$bench.verilator
+    if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+            -Mdir "$dir" -o "$bench" "$@" "$here/$bench.sv" > "$out/$bench.verilator.build.log" 2>&1; then
+        echo "FAIL $bench: Verilator build"
+        tail -30 "$out/$bench.verilator.build.log"
+        status=1
+        return
+    fi
+    "$dir/$bench" > "$out/$bench.verilator.log" 2>&1
+    if grep -q "^PASS $bench" "$out/$bench.verilator.log" && ! grep -qE "^FAIL|Assertion failed|%Error" "$out/$bench.verilator.log"; then
+        echo "PASS $bench (Verilator, with the RTL assertions)"
+    else
+        echo "FAIL $bench (Verilator), see $out/$bench.verilator.log"
+        grep -E "^FAIL|Assertion failed|%Error" "$out/$bench.verilator.log" | head -20
+        status=1
+    fi
+}
+
+regs_files="$common $rtl/rxeq_ahb.sv $rtl/rxeq_regs.sv"
+front_files="$common $rtl/rxeq_capture.sv $rtl/rxeq_fifo.sv $rtl/rxeq_seq.sv"
+
+for bench in ${BENCHES:-tb_regs tb_fifo tb_seq}; do
+    case $bench in
+        tb_regs) files=$regs_files ;;
+        *) files=$front_files ;;
+    esac
+    run_icarus "$bench" $files
+    run_verilator "$bench" $files
+done
+
+exit $status

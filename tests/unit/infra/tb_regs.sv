@@ -1,0 +1,705 @@
+`timescale 1ns / 1ps
+
+module tb_regs;
+
+    localparam int FFE_TAPS = 8;
+    localparam real HCLK_HALF = 5.0;
+    localparam real CORE_HALF = 3.3335;
+
+    localparam logic [31:0] ID_VALUE = 32'h5258_4551;
+    localparam logic [11:0] ID = 12'h000;
+    localparam logic [11:0] HSTATUS = 12'h004;
+    localparam logic [11:0] CTRL = 12'h010;
+    localparam logic [11:0] STEP = 12'h014;
+    localparam logic [11:0] TRACK = 12'h018;
+    localparam logic [11:0] STATUS = 12'h020;
+    localparam logic [11:0] OVR_COUNT = 12'h024;
+    localparam logic [11:0] FFE_COEF = 12'h040;
+    localparam logic [11:0] PRED_TAP = 12'h080;
+    localparam logic [11:0] TONE = 12'h0c0;
+
+    // CLOCKS AND RESETS
+    logic hclk = 1'b0;
+    logic clk_core = 1'b0;
+    logic hresetn = 1'b0;
+    logic rst_core_n = 1'b0;
+    logic test_mode = 1'b0;
+
+    always #(HCLK_HALF) hclk = ~hclk;
+
+    initial begin
+        #1.7;
+        forever #(CORE_HALF) clk_core = ~clk_core;
+    end
+
+    // AHB
+    logic        hsel = 1'b0;
+    logic [11:0] haddr = '0;
+    logic [1:0]  htrans = 2'b00;
+    logic        hwrite = 1'b0;
+    logic [2:0]  hsize = 3'b010;
+    logic [31:0] hwdata = '0;
+    logic [31:0] hrdata;
+    logic        hreadyout;
+    logic        hresp;
+
+    // DEVICE
+    logic        core_rst_n;
+    logic        ahb_rst_n;
+    logic        ahb_running_seen;
+    logic        request;
+    logic [5:0]  request_address;
+    logic        request_write;
+    logic [15:0] request_data;
+    logic        acknowledge;
+    logic [31:0] acknowledge_data;
+    logic        ffe_freeze;
+    logic        echo_freeze;
+    logic        pred_freeze;
+    logic        tracker_enable;
+    logic        restart;
+    logic [3:0]  mu_ffe;
+    logic [3:0]  mu_echo;
+    logic [3:0]  mu_pred;
+    logic [15:0] threshold;
+    logic [1:0]  state = 2'd2;
+    logic [7:0]  restart_count = 8'h5a;
+    logic [7:0]  reseed_count = 8'hc3;
+    logic [2:0]  held_count = 3'd2;
+    logic [8:0]  held_bin [4];
+    logic        pair_read = 1'b0;
+    logic        ovr_even = 1'b0;
+    logic        ovr_odd = 1'b0;
+    logic        coef_write;
+    logic [3:0]  coef_index;
+    logic [11:0] coef_data;
+    logic [11:0] coef_read;
+    logic        tap_write;
+    logic [2:0]  tap_index;
+    logic [12:0] tap_data;
+    logic [12:0] tap_read;
+
+    rxeq_reset_sync u_core_reset_sync (
+        .clk         (clk_core),
+        .rst_n_async (rst_core_n),
+        .test_mode   (test_mode),
+        .rst_n_sync  (core_rst_n)
+    );
+
+    rxeq_reset_sync u_hclk_reset_sync (
+        .clk         (hclk),
+        .rst_n_async (hresetn),
+        .test_mode   (test_mode),
+        .rst_n_sync  (ahb_rst_n)
+    );
+
+    rxeq_sync2 u_ahb_reset_view (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (ahb_rst_n),
+        .q     (ahb_running_seen)
+    );
+
+    rxeq_ahb #(.FFE_TAPS(FFE_TAPS)) u_ahb (
+        .hclk             (hclk),
+        .rst_n            (ahb_rst_n),
+        .rst_core_n       (rst_core_n),
+        .test_mode        (test_mode),
+        .hsel             (hsel),
+        .haddr            (haddr),
+        .htrans           (htrans),
+        .hwrite           (hwrite),
+        .hsize            (hsize),
+        .hwdata           (hwdata),
+        .hready           (hreadyout),
+        .hrdata           (hrdata),
+        .hreadyout        (hreadyout),
+        .hresp            (hresp),
+        .request          (request),
+        .request_address  (request_address),
+        .request_write    (request_write),
+        .request_data     (request_data),
+        .acknowledge      (acknowledge),
+        .acknowledge_data (acknowledge_data)
+    );
+
+    rxeq_regs u_regs (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .ahb_reset        (~ahb_running_seen),
+        .request          (request),
+        .request_address  (request_address),
+        .request_write    (request_write),
+        .request_data     (request_data),
+        .acknowledge      (acknowledge),
+        .acknowledge_data (acknowledge_data),
+        .ffe_freeze       (ffe_freeze),
+        .echo_freeze      (echo_freeze),
+        .pred_freeze      (pred_freeze),
+        .tracker_enable   (tracker_enable),
+        .restart          (restart),
+        .mu_ffe           (mu_ffe),
+        .mu_echo          (mu_echo),
+        .mu_pred          (mu_pred),
+        .threshold        (threshold),
+        .state            (state),
+        .restart_count    (restart_count),
+        .reseed_count     (reseed_count),
+        .held_count       (held_count),
+        .held_bin         (held_bin),
+        .pair_read        (pair_read),
+        .ovr_even         (ovr_even),
+        .ovr_odd          (ovr_odd),
+        .coef_write       (coef_write),
+        .coef_index       (coef_index),
+        .coef_data        (coef_data),
+        .coef_read        (coef_read),
+        .tap_write        (tap_write),
+        .tap_index        (tap_index),
+        .tap_data         (tap_data),
+        .tap_read         (tap_read)
+    );
+
+    // COEFFICIENT AND TAP STAND-INS
+    // Plain registers behind the access ports, reset like the accumulators (tap 2 is 256).
+    logic [11:0] coefficient [16];
+    logic [12:0] tap [8];
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (int k = 0; k < 16; k++) begin
+                coefficient[k] <= (k == 2) ? 12'd256 : 12'd0;
+            end
+            for (int k = 0; k < 8; k++) begin
+                tap[k] <= 13'd0;
+            end
+        end else begin
+            if (coef_write) begin
+                coefficient[coef_index] <= coef_data;
+            end
+            if (tap_write) begin
+                tap[tap_index] <= tap_data;
+            end
+        end
+    end
+
+    assign coef_read = coefficient[coef_index];
+    assign tap_read = tap[tap_index];
+
+    initial begin
+        held_bin[0] = 9'h1ab;
+        held_bin[1] = 9'h055;
+        held_bin[2] = 9'h100;
+        held_bin[3] = 9'h0ff;
+    end
+
+    // RESTART PULSES
+    int restart_pulses = 0;
+    logic restart_previous = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (restart) begin
+            restart_pulses++;
+        end
+        restart_previous <= restart;
+    end
+
+    // CHECKERS
+    int errors = 0;
+    int checks = 0;
+
+    task automatic fail(input string text);
+        errors++;
+        $display("FAIL %0t ns: %s", $time, text);
+    endtask
+
+    task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] want);
+        checks++;
+        if (got !== want) begin
+            fail($sformatf("%s: got %08h, expected %08h", what, got, want));
+        end
+    endtask
+
+    // Reset behaviour of the AHB outputs
+    always @(negedge hclk) begin
+        if (!hresetn) begin
+            if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+                fail("hreadyout low or hresp high during hresetn");
+            end
+        end
+    end
+
+    // Two-cycle ERROR
+    logic resp_previous = 1'b0;
+    logic ready_previous = 1'b1;
+
+    always @(negedge hclk) begin
+        if (hresetn) begin
+            if (hresp && hreadyout && !(resp_previous && !ready_previous)) begin
+                fail("ERROR response without its first cycle");
+            end
+            if (resp_previous && !ready_previous && !(hresp && hreadyout)) begin
+                fail("ERROR response first cycle not followed by the second");
+            end
+        end
+        resp_previous = hresp;
+        ready_previous = hreadyout;
+    end
+
+    // Crossing registers hold while the core side of the handshake is not idle. Before the
+    // core has seen the request low after its reset, it ignores the crossing.
+    logic [22:0] crossing_previous = '0;
+    logic        core_busy_previous = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (core_busy_previous && {request_address, request_write, request_data} !== crossing_previous) begin
+            fail("crossing registers changed while the core saw the request or acknowledged it");
+        end
+        crossing_previous = {request_address, request_write, request_data};
+        core_busy_previous = (u_regs.armed & u_regs.request_seen) | acknowledge;
+    end
+
+    // AHB MASTER
+    logic [31:0] last_data;
+    logic        last_error;
+    int          last_waits;
+
+    task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+        @(negedge hclk);
+        while (!hreadyout) begin
+            @(negedge hclk);
+        end
+        hsel = 1'b1;
+        haddr = address;
+        htrans = 2'b10;
+        hwrite = write;
+        hsize = size;
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = write ? data : 32'hdead_beef;
+        last_waits = 0;
+        while (!hreadyout) begin
+            last_waits++;
+            @(negedge hclk);
+        end
+        last_error = hresp;
+        last_data = hrdata;
+    endtask
+
+    task automatic write_word(input logic [11:0] address, input logic [31:0] data);
+        access(1'b1, address, data, 3'b010);
+    endtask
+
+    task automatic read_word(input logic [11:0] address);
+        access(1'b0, address, 32'd0, 3'b010);
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] want);
+        read_word(address);
+        checks++;
+        if (last_error) begin
+            fail($sformatf("read of %03h got ERROR", address));
+        end
+        expect_equal($sformatf("read of %03h", address), last_data, want);
+    endtask
+
+    task automatic expect_write_ok(input logic [11:0] address, input logic [31:0] data);
+        write_word(address, data);
+        checks++;
+        if (last_error) begin
+            fail($sformatf("write of %03h got ERROR", address));
+        end
+    endtask
+
+    task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size);
+        access(write, address, 32'hffff_ffff, size);
+        checks++;
+        if (!last_error) begin
+            fail($sformatf("%s of %03h size %0d did not get ERROR", write ? "write" : "read", address, size));
+        end
+        if (last_waits != 1) begin
+            fail($sformatf("ERROR response of %03h took %0d cycles before its second", address, last_waits));
+        end
+    endtask
+
+    task automatic wait_flag_clear();
+        int guard;
+        guard = 0;
+        // An access in the first two edges after a reset release is not seen at all.
+        repeat (3) @(posedge hclk);
+        do begin
+            read_word(HSTATUS);
+            guard++;
+        end while ((last_error || last_data[0] !== 1'b0) && guard < 50);
+        if (guard >= 50) begin
+            fail("core-reset flag never cleared");
+        end
+    endtask
+
+    function automatic logic [31:0] sign_extend12(input logic [11:0] value);
+        return {{20{value[11]}}, value};
+    endfunction
+
+    function automatic logic [31:0] sign_extend13(input logic [12:0] value);
+        return {{19{value[12]}}, value};
+    endfunction
+
+    // RESET VALUES AND ACCESS
+    task automatic test_reset_values();
+        expect_read(ID, ID_VALUE);
+        checks++;
+        if (last_waits != 0) begin
+            fail("ID read took wait states");
+        end
+        expect_read(HSTATUS, 32'h0);
+        checks++;
+        if (last_waits != 0) begin
+            fail("HSTATUS read took wait states");
+        end
+        expect_read(CTRL, 32'h0);
+        expect_read(STEP, 32'h243);
+        expect_read(TRACK, 32'h500);
+        expect_read(STATUS, {5'd0, held_count, reseed_count, restart_count, 6'd0, state});
+        expect_read(OVR_COUNT, 32'h0);
+        for (int k = 0; k < FFE_TAPS; k++) begin
+            expect_read(FFE_COEF + 12'(4 * k), (k == 2) ? 32'd256 : 32'd0);
+        end
+        for (int k = 0; k < 8; k++) begin
+            expect_read(PRED_TAP + 12'(4 * k), 32'd0);
+        end
+        expect_read(TONE + 12'h0, 32'h8000_01ab);
+        expect_read(TONE + 12'h4, 32'h8000_0055);
+        expect_read(TONE + 12'h8, 32'h0000_0100);
+        expect_read(TONE + 12'hc, 32'h0000_00ff);
+        $display("reset values: core read took %0d wait states", last_waits);
+    endtask
+
+    task automatic test_read_write();
+        int pulses;
+        expect_write_ok(CTRL, 32'hffff_fe07);
+        expect_read(CTRL, 32'h7);
+        expect_equal("freeze and enable ports", {28'd0, tracker_enable, pred_freeze, echo_freeze, ffe_freeze}, 32'h7);
+        pulses = restart_pulses;
+        expect_write_ok(CTRL, 32'h0000_0108);
+        repeat (3) @(posedge clk_core);
+        expect_equal("restart pulses after CTRL.restart", restart_pulses - pulses, 1);
+        expect_read(CTRL, 32'h8);
+        expect_write_ok(CTRL, 32'h0000_0008);
+        repeat (3) @(posedge clk_core);
+        expect_equal("restart pulses after a write without restart", restart_pulses - pulses, 1);
+        expect_write_ok(STEP, 32'hffff_f9a5);
+        expect_read(STEP, 32'h9a5);
+        expect_equal("step ports", {20'd0, mu_pred, mu_echo, mu_ffe}, 32'h9a5);
+        expect_write_ok(TRACK, 32'h1234_8765);
+        expect_read(TRACK, 32'h8765);
+        expect_equal("threshold port", {16'd0, threshold}, 32'h8765);
+        for (int k = 0; k < FFE_TAPS; k++) begin
+            logic [11:0] value;
+            value = 12'(32'h9e3 * (k + 1));
+            expect_write_ok(FFE_COEF + 12'(4 * k), {20'habcde, value});
+        end
+        for (int k = 0; k < FFE_TAPS; k++) begin
+            logic [11:0] value;
+            value = 12'(32'h9e3 * (k + 1));
+            expect_read(FFE_COEF + 12'(4 * k), sign_extend12(value));
+        end
+        for (int k = 0; k < 8; k++) begin
+            logic [12:0] value;
+            value = 13'(32'h1c35 * (k + 3));
+            expect_write_ok(PRED_TAP + 12'(4 * k), {19'h7ffff, value});
+        end
+        for (int k = 0; k < 8; k++) begin
+            logic [12:0] value;
+            value = 13'(32'h1c35 * (k + 3));
+            expect_read(PRED_TAP + 12'(4 * k), sign_extend13(value));
+        end
+    endtask
+
+    task automatic test_errors();
+        logic [11:0] unmapped [13];
+        unmapped = '{12'h008, 12'h00c, 12'h01c, 12'h028, 12'h03c, 12'h040 + 12'(4 * FFE_TAPS), 12'h07c,
+                     12'h0a0, 12'h0bc, 12'h0d0, 12'h100, 12'h410, 12'hffc};
+        expect_write_ok(STEP, 32'h111);
+        foreach (unmapped[i]) begin
+            expect_error(1'b0, unmapped[i], 3'b010);
+            expect_error(1'b1, unmapped[i], 3'b010);
+        end
+        expect_error(1'b1, ID, 3'b010);
+        expect_error(1'b1, HSTATUS, 3'b010);
+        expect_error(1'b1, STATUS, 3'b010);
+        expect_error(1'b1, TONE, 3'b010);
+        expect_error(1'b1, TONE + 12'hc, 3'b010);
+        expect_error(1'b1, STEP, 3'b000);
+        expect_error(1'b1, STEP, 3'b001);
+        expect_error(1'b1, STEP, 3'b011);
+        expect_error(1'b0, STEP, 3'b001);
+        expect_error(1'b0, ID, 3'b000);
+        expect_error(1'b1, STEP + 12'h1, 3'b010);
+        expect_error(1'b1, STEP + 12'h2, 3'b010);
+        expect_error(1'b0, STEP + 12'h3, 3'b010);
+        expect_read(STEP, 32'h111);
+        expect_read(CTRL, 32'h8);
+        expect_read(FFE_COEF + 12'(4 * (FFE_TAPS - 1)), sign_extend12(12'(32'h9e3 * FFE_TAPS)));
+    endtask
+
+    task automatic test_overrange_count();
+        expect_write_ok(OVR_COUNT, 32'h0);
+        @(negedge clk_core);
+        for (int i = 0; i < 100; i++) begin
+            pair_read = (i % 3) != 0;
+            ovr_even = (i % 2) == 0;
+            ovr_odd = (i % 5) == 0;
+            @(negedge clk_core);
+        end
+        pair_read = 1'b0;
+        ovr_even = 1'b0;
+        ovr_odd = 1'b0;
+        begin
+            int expected;
+            expected = 0;
+            // The count takes the flags of the pair read at the previous edge.
+            for (int i = 1; i < 100; i++) begin
+                if (((i - 1) % 3) != 0) begin
+                    expected += ((i % 2) == 0) + ((i % 5) == 0);
+                end
+            end
+            expect_read(OVR_COUNT, 32'(expected));
+        end
+        expect_write_ok(OVR_COUNT, 32'h1234);
+        expect_read(OVR_COUNT, 32'h0);
+    endtask
+
+    task automatic test_overrange_saturation();
+        @(negedge clk_core);
+        pair_read = 1'b1;
+        ovr_even = 1'b1;
+        ovr_odd = 1'b1;
+        repeat (32800) @(negedge clk_core);
+        pair_read = 1'b0;
+        ovr_even = 1'b0;
+        ovr_odd = 1'b0;
+        expect_read(OVR_COUNT, 32'hffff);
+        expect_write_ok(OVR_COUNT, 32'h0);
+        expect_read(OVR_COUNT, 32'h0);
+    endtask
+
+    // HRESETN ALONE
+    // A write of STEP in flight when hresetn asserts lands whole or not at all, and the core
+    // registers keep their values.
+    int hreset_landed = 0;
+    int hreset_dropped = 0;
+
+    task automatic test_hreset_in_flight(input real delay);
+        logic [31:0] old_value;
+        logic [31:0] read_value;
+        logic [31:0] value;
+        old_value = 32'h5a5;
+        value = 32'ha5a;
+        expect_write_ok(STEP, old_value);
+        expect_write_ok(TRACK, 32'h0f0f);
+        fork
+            begin
+                write_word(STEP, value);
+            end
+            begin
+                @(posedge hclk);
+                #(delay);
+                hresetn = 1'b0;
+            end
+        join_any
+        if (hresetn) begin
+            wait (!hresetn);
+        end
+        disable fork;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        #(13.3);
+        hresetn = 1'b1;
+        wait_flag_clear();
+        read_word(STEP);
+        read_value = last_data;
+        checks++;
+        if (read_value == value) begin
+            hreset_landed++;
+        end else if (read_value == old_value) begin
+            hreset_dropped++;
+        end else begin
+            fail($sformatf("hresetn %0.1f ns into a write: STEP reads %08h", delay, read_value));
+        end
+        expect_read(TRACK, 32'h0f0f);
+    endtask
+
+    // Access in the hclk cycles after hresetn rises
+    task automatic test_after_hreset(input int edges);
+        logic [31:0] old_value;
+        logic        response_error;
+        old_value = 32'h3c3;
+        expect_write_ok(STEP, old_value);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (2) @(negedge hclk);
+        #(2.0);
+        hresetn = 1'b1;
+        // Address phase sampled at edge number "edges" after the release.
+        repeat (edges - 1) @(posedge hclk);
+        #(1.0);
+        hsel = 1'b1;
+        haddr = STEP;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize = 3'b010;
+        @(posedge hclk);
+        #(1.0);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = 32'h777;
+        @(negedge hclk);
+        while (!hreadyout) begin
+            @(negedge hclk);
+        end
+        response_error = hresp;
+        $display("access sampled at edge %0d after hresetn rises: %s", edges, response_error ? "ERROR" : "OKAY");
+        wait_flag_clear();
+        read_word(STEP);
+        checks++;
+        checks++;
+        if (edges <= 2) begin
+            // The slave is still held by its reset synchronizer and answers OKAY without effect.
+            if (response_error) begin
+                fail($sformatf("access at edge %0d after hresetn got ERROR", edges));
+            end
+            expect_equal($sformatf("STEP after an access at edge %0d after hresetn", edges), last_data, old_value);
+        end else if (edges <= 4) begin
+            if (!response_error) begin
+                fail($sformatf("access at edge %0d after hresetn did not get ERROR", edges));
+            end
+            expect_equal($sformatf("STEP after an access at edge %0d after hresetn", edges), last_data, old_value);
+        end else begin
+            if (response_error) begin
+                fail($sformatf("access at edge %0d after hresetn got ERROR", edges));
+            end
+            expect_equal($sformatf("STEP after an access at edge %0d after hresetn", edges), last_data, 32'h777);
+        end
+    endtask
+
+    // RST_CORE_N ALONE
+    // An access outstanding when the flag rises ends with ERROR, the core registers are
+    // reset, and a request from before the core reset is never acted on after it.
+    int core_error = 0;
+    int core_okay = 0;
+
+    task automatic test_core_reset_in_flight(input real delay, input logic write);
+        logic error_seen;
+        expect_write_ok(STEP, 32'h5a5);
+        wait_flag_clear();
+        fork
+            begin
+                access(write, STEP, 32'ha5a, 3'b010);
+            end
+            begin
+                @(posedge hclk);
+                #(delay);
+                rst_core_n = 1'b0;
+            end
+        join
+        error_seen = last_error;
+        if (error_seen) begin
+            core_error++;
+        end else begin
+            core_okay++;
+        end
+        if (rst_core_n) begin
+            wait (!rst_core_n);
+        end
+        // Core registers are answered with ERROR while the flag is set.
+        repeat (2) @(posedge hclk);
+        expect_error(1'b0, STEP, 3'b010);
+        read_word(HSTATUS);
+        expect_equal("HSTATUS during core reset", last_data, 32'h1);
+        #(17.1);
+        rst_core_n = 1'b1;
+        wait_flag_clear();
+        // The core comes out of reset with the reset value and must not take the old write.
+        repeat (20) @(posedge clk_core);
+        expect_read(STEP, 32'h243);
+        expect_read(CTRL, 32'h0);
+        expect_read(FFE_COEF + 12'h8, 32'd256);
+    endtask
+
+    // A request raised before a core reset that stays high across it is not acted on.
+    task automatic test_stale_request();
+        // Hold the request high by keeping the core in reset long after it was raised.
+        expect_write_ok(TRACK, 32'h0123);
+        fork
+            begin
+                access(1'b1, TRACK, 32'hbeef, 3'b010);
+            end
+            begin
+                @(posedge hclk);
+                @(posedge hclk);
+                @(posedge hclk);
+                #(2.0);
+                rst_core_n = 1'b0;
+                #(4.0);
+                rst_core_n = 1'b1;
+            end
+        join
+        checks++;
+        if (!last_error) begin
+            fail("write with a short core reset in flight did not end with ERROR");
+        end
+        wait_flag_clear();
+        repeat (20) @(posedge clk_core);
+        expect_read(TRACK, 32'h0500);
+    endtask
+
+    // MAIN
+    initial begin
+        #(23.0);
+        hresetn = 1'b1;
+        #(11.0);
+        rst_core_n = 1'b1;
+        wait_flag_clear();
+        test_reset_values();
+        test_read_write();
+        test_errors();
+        test_overrange_count();
+        test_overrange_saturation();
+        for (int d = 0; d < 24; d++) begin
+            test_hreset_in_flight(1.0 + 4.3 * d);
+        end
+        $display("hresetn in flight: %0d writes landed, %0d dropped", hreset_landed, hreset_dropped);
+        checks++;
+        if (hreset_landed == 0 || hreset_dropped == 0) begin
+            fail("hresetn sweep did not reach both outcomes");
+        end
+        for (int edges = 1; edges <= 6; edges++) begin
+            test_after_hreset(edges);
+        end
+        for (int d = 0; d < 16; d++) begin
+            test_core_reset_in_flight(1.0 + 4.7 * d, d[0]);
+        end
+        $display("rst_core_n in flight: %0d ERROR, %0d OKAY", core_error, core_okay);
+        checks++;
+        if (core_error == 0) begin
+            fail("core reset sweep never ended an access with ERROR");
+        end
+        test_stale_request();
+        test_reset_values();
+        $display("tb_regs: %0d checks, %0d errors", checks, errors);
+        if (errors == 0) begin
+            $display("PASS tb_regs");
+        end else begin
+            $display("FAIL tb_regs");
+        end
+        $finish;
+    end
+
+    initial begin
+        #(20_000_000);
+        $display("FAIL tb_regs: time-out");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,313 @@
+`timescale 1ns / 1ps
+
+module tb_seq;
+
+    localparam logic [1:0] CLEAR = 2'd0;
+    localparam logic [1:0] FILL = 2'd1;
+    localparam logic [1:0] WARM_UP = 2'd2;
+    localparam logic [1:0] VALID = 2'd3;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #(3.3335) clk = ~clk;
+
+    // ENVIRONMENT
+    logic       adc_reset_sync = 1'b1;
+    logic       hold_ack_sync = 1'b0;
+    logic       overflow_sync = 1'b0;
+    logic       restart_request = 1'b0;
+    logic [3:0] fifo_level = 4'd0;
+    logic       clear_done = 1'b0;
+
+    logic       wr_hold;
+    logic       fifo_clear;
+    logic       pair_read;
+    logic       echo_clear;
+    logic [1:0] state;
+    logic [7:0] restart_count;
+    logic       present_t;
+    logic       valid_t;
+    logic       valid_e;
+    logic       valid_d;
+    logic       present_r;
+
+    rxeq_seq u_seq (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .adc_reset_sync  (adc_reset_sync),
+        .hold_ack_sync   (hold_ack_sync),
+        .overflow_sync   (overflow_sync),
+        .restart_request (restart_request),
+        .fifo_level      (fifo_level),
+        .clear_done      (clear_done),
+        .wr_hold         (wr_hold),
+        .fifo_clear      (fifo_clear),
+        .pair_read       (pair_read),
+        .echo_clear      (echo_clear),
+        .state           (state),
+        .restart_count   (restart_count),
+        .present_t       (present_t),
+        .valid_t         (valid_t),
+        .valid_e         (valid_e),
+        .valid_d         (valid_d),
+        .present_r       (present_r)
+    );
+
+    // Echo clear: done once every word is written while the clear state lasts.
+    int clear_words = 256;
+    int clear_count = 0;
+
+    always @(posedge clk) begin
+        clear_done <= echo_clear && (clear_count >= clear_words);
+        clear_count <= echo_clear ? clear_count + 1 : 0;
+    end
+
+    // FIFO: the write side acknowledges the hold a few cycles late, and while released
+    // writes one pair a cycle, with an occasional late and early pair.
+    logic [7:0] hold_delay = '1;
+    logic       adc_running = 1'b1;
+    int         cycle = 0;
+
+    always @(posedge clk) begin
+        int step;
+        cycle <= cycle + 1;
+        hold_delay <= {hold_delay[6:0], wr_hold};
+        hold_ack_sync <= hold_delay[4];
+        step = 0;
+        if (adc_running) begin
+            step = (cycle % 37 == 5) ? 0 : ((cycle % 37 == 6) ? 2 : 1);
+        end
+        if (hold_delay[2]) begin
+            fifo_level <= 4'd0;
+        end else if (int'(fifo_level) + step - int'(pair_read) > 8) begin
+            fifo_level <= 4'd8;
+        end else begin
+            fifo_level <= 4'(int'(fifo_level) + step - int'(pair_read));
+        end
+    end
+
+    // REFERENCE
+    logic [1:0] model_state = CLEAR;
+    logic       model_cleared = 1'b0;
+    int         model_warm_up = 0;
+    int         model_restarts = 0;
+    logic [6:0] model_present = '0;
+    logic [6:0] model_valid = '0;
+    logic       model_restart = 1'b0;
+    logic       model_cause;
+    logic       model_read;
+
+    int errors = 0;
+    int checks = 0;
+    int valid_pairs = 0;
+    int restarts_seen = 0;
+
+    task automatic fail(input string text);
+        errors++;
+        if (errors < 30) begin
+            $display("FAIL %0t ns: %s", $time, text);
+        end
+    endtask
+
+    // Inputs change at the falling edge; outputs are compared just before each rising edge,
+    // and then the reference takes the edge.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            logic reading;
+            reading = (model_state == WARM_UP) || (model_state == VALID);
+            model_cause = (model_state != CLEAR) &&
+                          (adc_reset_sync || overflow_sync || restart_request || (reading && fifo_level == 4'd0));
+            model_read = reading && (fifo_level != 4'd0) && !model_restart;
+            checks++;
+            if (state !== model_state) fail($sformatf("state %0d, expected %0d", state, model_state));
+            if (pair_read !== model_read) fail($sformatf("pair_read %0b, expected %0b", pair_read, model_read));
+            if (wr_hold !== (model_state == CLEAR)) fail("wr_hold not high exactly in the clear state");
+            if (fifo_clear !== (model_state == CLEAR)) fail("fifo_clear not high exactly in the clear state");
+            if (echo_clear !== (model_state == CLEAR)) fail("echo_clear not high exactly in the clear state");
+            if (present_t !== model_present[1]) fail("present tag at t");
+            if (valid_t !== model_valid[1]) fail("valid tag at t");
+            if (valid_e !== model_valid[5]) fail("valid tag at t+4");
+            if (valid_d !== model_valid[6]) fail("valid tag at t+5");
+            if (present_r !== model_present[6]) fail("present tag at t+5");
+            if (restart_count !== 8'(model_restarts > 255 ? 255 : model_restarts)) begin
+                fail($sformatf("restart_count %0d, expected %0d", restart_count, model_restarts));
+            end
+            if (valid_d) valid_pairs++;
+            if (model_restart) begin
+                restarts_seen++;
+                model_restarts = model_restarts + 1;
+                model_state = CLEAR;
+                model_cleared = 1'b0;
+                model_present = '0;
+                model_valid = '0;
+            end else begin
+                model_present = {model_present[5:0], model_read};
+                model_valid = {model_valid[5], model_valid[4] && !model_cause, model_valid[3:0], model_read && (model_state == VALID)};
+                case (model_state)
+                    CLEAR: begin
+                        if ((model_cleared || clear_done) && hold_ack_sync && !adc_reset_sync) begin
+                            model_state = FILL;
+                            model_cleared = 1'b0;
+                        end else begin
+                            model_cleared = model_cleared || clear_done;
+                        end
+                    end
+                    FILL: begin
+                        if (fifo_level >= 4'd2) begin
+                            model_state = WARM_UP;
+                            model_warm_up = 0;
+                        end
+                    end
+                    WARM_UP: begin
+                        if (model_read) begin
+                            model_warm_up++;
+                            if (model_warm_up == 16) begin
+                                model_state = VALID;
+                            end
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+            model_restart = model_cause && !model_restart;
+        end
+    end
+
+    // SCENARIOS
+    task automatic wait_state(input logic [1:0] wanted, input int limit);
+        int n;
+        n = 0;
+        while (state != wanted && n < limit) begin
+            @(negedge clk);
+            n++;
+        end
+        if (n >= limit) begin
+            fail($sformatf("state %0d not reached in %0d cycles", wanted, limit));
+        end
+    endtask
+
+    task automatic pulse_restart();
+        @(negedge clk);
+        restart_request = 1'b1;
+        @(negedge clk);
+        restart_request = 1'b0;
+    endtask
+
+    task automatic count_warm_up_reads();
+        int reads;
+        wait_state(WARM_UP, 400);
+        reads = 0;
+        while (state == WARM_UP) begin
+            reads += pair_read;
+            @(negedge clk);
+        end
+        checks++;
+        if (reads != 16) begin
+            fail($sformatf("%0d pairs read in warm-up", reads));
+        end
+    endtask
+
+    initial begin
+        int restarts_before;
+        #(20.0);
+        rst_n = 1'b1;
+        repeat (30) @(negedge clk);
+        checks++;
+        if (state != CLEAR) fail("left clear while rst_adc_n is seen");
+        adc_reset_sync = 1'b0;
+
+        // Start
+        count_warm_up_reads();
+        repeat (100) @(negedge clk);
+
+        // CTRL.restart in valid, warm-up and fill
+        pulse_restart();
+        wait_state(WARM_UP, 400);
+        repeat (5) @(negedge clk);
+        pulse_restart();
+        wait_state(FILL, 400);
+        pulse_restart();
+        count_warm_up_reads();
+        repeat (40) @(negedge clk);
+
+        // rst_adc_n seen in valid: clear is held until it is released
+        @(negedge clk);
+        adc_reset_sync = 1'b1;
+        repeat (400) @(negedge clk);
+        checks++;
+        if (state != CLEAR) fail("left clear while rst_adc_n is seen");
+        adc_reset_sync = 1'b0;
+        wait_state(VALID, 400);
+        repeat (40) @(negedge clk);
+
+        // Overflow seen in valid, held until the hold clears it
+        @(negedge clk);
+        overflow_sync = 1'b1;
+        wait (hold_ack_sync);
+        @(negedge clk);
+        overflow_sync = 1'b0;
+        wait_state(VALID, 400);
+        repeat (40) @(negedge clk);
+
+        // Stopped ADC clock in valid and in warm-up
+        adc_running = 1'b0;
+        wait_state(CLEAR, 20);
+        adc_running = 1'b1;
+        wait_state(WARM_UP, 400);
+        repeat (6) @(negedge clk);
+        adc_running = 1'b0;
+        wait_state(CLEAR, 20);
+        adc_running = 1'b1;
+        wait_state(VALID, 400);
+        repeat (40) @(negedge clk);
+
+        // Two causes in one cycle count once
+        restarts_before = restarts_seen;
+        @(negedge clk);
+        restart_request = 1'b1;
+        overflow_sync = 1'b1;
+        @(negedge clk);
+        restart_request = 1'b0;
+        repeat (10) @(negedge clk);
+        overflow_sync = 1'b0;
+        checks++;
+        if (restarts_seen - restarts_before != 1) fail("two causes in one cycle gave more than one restart");
+        wait_state(VALID, 400);
+        repeat (20) @(negedge clk);
+
+        // A restart request in the clear state starts nothing more
+        pulse_restart();
+        repeat (3) @(negedge clk);
+        pulse_restart();
+        wait_state(VALID, 400);
+
+        // Saturation of the restart count
+        clear_words = 2;
+        while (restart_count != 8'hff) begin
+            pulse_restart();
+            wait_state(FILL, 100);
+        end
+        repeat (20) @(negedge clk);
+        wait_state(WARM_UP, 100);
+        pulse_restart();
+        wait_state(VALID, 100);
+        repeat (20) @(negedge clk);
+
+        $display("tb_seq: %0d restarts, %0d valid pairs, %0d checks, %0d errors", restarts_seen, valid_pairs, checks, errors);
+        if (errors == 0) begin
+            $display("PASS tb_seq");
+        end else begin
+            $display("FAIL tb_seq");
+        end
+        $finish;
+    end
+
+    initial begin
+        #(10_000_000);
+        $display("FAIL tb_seq: time-out");
+        $finish;
+    end
+
+endmodule

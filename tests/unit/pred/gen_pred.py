@@ -1,0 +1,137 @@
+"""Stimulus and expected outputs for the slicer, predictor and decision testbench.
+
+One line per clk_core cycle: the inputs held in that cycle, then the outputs
+expected in it. The FFE output and the echo estimate of each pair come from
+the reference model and drive the slicer, whose error and r close the
+predictor loop inside the testbench.
+"""
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+
+import rxeq_model as model  # noqa: E402
+
+
+class ScriptedTracker:
+    """Stands in for the tracker: reseeds after chosen pairs with random seeds."""
+
+    def __init__(self, rng, reseed_pairs):
+        self.rng = rng
+        self.reseed_pairs = reseed_pairs
+        self.seeds = [0] * model.PRED_TAPS
+        self.pair = 0
+
+    def step(self, enable, track, pred_freeze, valid, r_even, r_odd):
+        reseed = self.pair in self.reseed_pairs
+        if reseed:
+            self.seeds = [self.rng.randrange(-4096, 4096) for _ in range(model.PRED_TAPS)]
+        self.pair += 1
+        return reseed
+
+
+FIELDS = ("y_even", "y_odd", "echo_even", "echo_odd", "valid", "adapt", "mu", "r_present",
+          "reseed", *[f"seed{k}" for k in range(8)], "tap_write", "tap_index", "tap_data",
+          "check_pred", "pred_even", "pred_odd", "check_slice", "code_even", "code_odd",
+          "e_even", "e_odd", "check_r", "r_even", "r_odd", "dec_data", "dec_valid",
+          "check_tap", "tap_read")
+
+
+def build(seed, pairs):
+    rng = random.Random(seed)
+    reseed_pairs = set(rng.sample(range(20, pairs - 20), pairs // 500))
+    tracker = ScriptedTracker(rng, reseed_pairs)
+    ctrl = 0b001
+    mu = 2
+    rxeq = model.RxeqModel(ctrl=ctrl, step=0x003 | (mu << 8) | 0x40, tracker=tracker, track=0)
+    cycles = []
+
+    def at(c):
+        while len(cycles) <= c:
+            cycles.append(dict.fromkeys(FIELDS, 0))
+        return cycles[c]
+
+    t0 = 10
+    tone = rng.uniform(0.2, 1.4)
+    for m in range(pairs):
+        t = t0 + m
+        if rng.random() < 0.004:
+            ctrl ^= 0b100
+        if rng.random() < 0.004:
+            mu = rng.choice([0, 0, 0, 1, 2, 3, 4, 6, 9, 12, 15])
+        rxeq.ctrl = ctrl
+        rxeq.step_reg = 0x043 | (mu << 8)
+
+        # AHB tap writes, some of them in the cycle of a reseed
+        write = None
+        if rng.random() < 0.01 or (m in reseed_pairs and rng.random() < 0.5):
+            # values at the ends of the range let the LMS run into saturation
+            value = rng.choice([rng.randrange(-4096, 4096), rng.choice([-4096, -4095, 4094, 4095])])
+            write = (rng.randrange(8), value)
+            pair = m + 1 if m in reseed_pairs else m
+            rxeq.write_pred_tap(write[0], write[1], pair)
+            entry = at(t0 + pair + 5)
+            entry["tap_write"] = 1
+            entry["tap_index"] = write[0]
+            entry["tap_data"] = write[1] & 0x1FFF
+
+        # an ingress tone on a random signal keeps r correlated
+        samples = [max(-128, min(127, rng.randrange(-96, 96) + round(30 * math.sin(tone * (2 * m + i)))))
+                   for i in range(2)]
+        result = rxeq.step(*samples)
+        pred_freeze = (ctrl >> 2) & 1
+
+        entry = at(t + 3)
+        entry["y_even"], entry["y_odd"] = result.y
+        entry["echo_even"], entry["echo_odd"] = result.echo
+        entry["check_pred"] = 1
+        entry["pred_even"], entry["pred_odd"] = result.pred
+        entry = at(t + 4)
+        entry["valid"] = int(result.valid)
+        entry["adapt"] = int(result.valid and not pred_freeze)
+        entry["mu"] = mu
+        entry["check_slice"] = 1
+        entry["code_even"], entry["code_odd"] = result.code
+        entry["e_even"], entry["e_odd"] = result.e
+        entry = at(t + 5)
+        entry["r_present"] = 1
+        entry["check_r"] = 1
+        entry["r_even"], entry["r_odd"] = result.r
+        entry["dec_valid"] = int(result.valid)
+        entry["dec_data"] = result.dec_data if result.valid else 0
+        if result.reseed:
+            for k in range(8):
+                entry[f"seed{k}"] = tracker.seeds[k] & 0x1FFF
+            entry["reseed"] = 1
+
+    end = t0 + pairs + 8
+    for k in range(8):
+        entry = at(end + k)
+        entry["tap_index"] = k
+        entry["check_tap"] = 1
+        entry["tap_read"] = rxeq.pred_taps()[k]
+    at(end + 10)
+    return cycles, len(reseed_pairs)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pairs", type=int, default=6000)
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    cycles, reseeds = build(args.seed, args.pairs)
+    args.out.mkdir(parents=True, exist_ok=True)
+    with open(args.out / "pred_stim.txt", "w") as f:
+        for entry in cycles:
+            f.write(" ".join(f"{entry[name] & 0xFFFF:x}" for name in FIELDS) + "\n")
+    print(f"{len(cycles)} cycles, {args.pairs} pairs, {reseeds} reseeds")
+
+
+if __name__ == "__main__":
+    main()
