@@ -36,7 +36,9 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=exact", "+test=tone", "+test=tones", "+test=tone_change",
+                 "+test=core_reset",
+                 "+test=adc_reset", "+test=ahb_reset", "+test=adc_stop", "+test=restart", "+test=regs"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxeq_model.py",

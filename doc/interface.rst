@@ -161,7 +161,7 @@ Back channel
 
 The echo of pair m is read at the address that S(T(m) - 6) gives. Table g (g = 0 to 3) is addressed by ``{hist[5g+4:5g], p}``.
 
-An echo write-back of pair m is made when pair m has ``dec_valid``, ``CTRL.echo_freeze`` is 0 and no off-grid strobe took effect at any edge from T(m) to T(m) + 5. Otherwise it is dropped. The write of pair m is seen by every read of pair m + 7 and later, and by no earlier pair. Port A of an echo RAM only reads and port B only writes, and no cycle reads and writes one address.
+An echo write-back of pair m is made when pair m has ``dec_valid``, ``CTRL.echo_freeze`` is 0 and no off-grid strobe took effect at any edge from T(m) - 5 to T(m), which are the edges after its read address was taken and before its write. Otherwise it is dropped. The write of pair m is seen by every read of pair m + 7 and later, and by no earlier pair. Port A of an echo RAM only reads and port B only writes, and no cycle reads and writes one address.
 
 Start sequence
 --------------
@@ -197,6 +197,7 @@ A restart returns the sequencer to clear. Its causes are:
 * ``rst_adc_n`` asserted (the core holds clear until it is released);
 * a write that finds the FIFO full (overflow);
 * an empty FIFO in warm-up or valid (a stopped ADC clock);
+* a FIFO level above eight, which means the write pointer went back because the write side was reset before its synchronized reset reached the core;
 * a write of 1 to ``CTRL.restart``.
 
 A restart drops ``dec_valid`` at the next edge, and the pairs still in the pipeline are neither output as valid nor used for adaptation. Every restart increments ``STATUS.restart_count``. FFE and predictor coefficients are kept across a restart. The echo tables are cleared, because the FIFO latency can change by one cycle across a restart, and with it the alignment of the echo to the pair index.
@@ -231,7 +232,7 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Only 32-bit word accesses (``hsize``
      - ``CTRL``
      - RW
      - core
-     - 0x8
+     - 0x0
      - bit 0 ``ffe_freeze``, bit 1 ``echo_freeze``, bit 2 ``pred_freeze``, bit 3 ``tracker_enable``, bit 8 ``restart`` (write 1 to restart, reads 0)
    * - 0x014
      - ``STEP``
@@ -276,12 +277,12 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Only 32-bit word accesses (``hsize``
      - 0
      - 8:0 fine bin of held tone i, bit 31 set while held (i = 0 to 3)
 
-Counters in ``STATUS`` saturate at 255. A write to a coefficient or tap register writes its value, with the fraction bits of the accumulator behind it cleared. Bits above a field's width are ignored on write, and a signed field is sign-extended on read.
+The tracker is disabled after reset. Enabled from reset, it would analyse the start-up transient, in which the residual ISI and echo can pass for tones, and seed taps that hold the link back. Software enables it once the FFE and echo tables have converged. Counters in ``STATUS`` saturate at 255. A write to a coefficient or tap register writes its value, with the fraction bits of the accumulator behind it cleared. Bits above a field's width are ignored on write, and a signed field is sign-extended on read.
 
 Transfers and wait states
 -------------------------
 
-``ID`` and ``HSTATUS`` answer with no wait state. Every access to a core register crosses into ``clk_core`` through a four-phase request and acknowledge handshake and takes wait states (``hreadyout`` low) until the core has answered, typically 8 to 12 ``hclk`` cycles. The write data is taken in the first data-phase cycle. An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both high). ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is asserted, and no transfer is accepted then.
+``ID`` and ``HSTATUS`` answer with no wait state. Every access to a core register crosses into ``clk_core`` through a four-phase request and acknowledge handshake and takes wait states (``hreadyout`` low) until the core has answered, about 7 to 10 ``hclk`` cycles. The write data is taken in the first data-phase cycle. An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both high). ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is asserted, and no transfer is accepted then.
 
 The core acts on a request in one ``clk_core`` cycle. A write to ``CTRL``, ``STEP`` or ``TRACK`` takes effect from that cycle, so its first pair is not fixed against the AHB transfer. A testbench must not depend on the exact pair.
 
@@ -327,4 +328,4 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - ``rst_adc_n``
      - Capture and FIFO write side are reset. The core sees the reset through a synchronizer, drops ``dec_valid`` and holds the clear state until the reset is released, then runs the start sequence. Coefficients and control registers are kept.
    * - ``hresetn``
-     - The AHB slave is reset and a request in flight is withdrawn. The address, data and direction registers of the crossing are not reset and change only while the handshake is idle on both sides, so a write that was in flight lands whole or not at all. The core ignores requests while its synchronized copy of ``hresetn`` is asserted, and keeps its registers. The core-reset flag reads 1 after ``hresetn`` until it has passed its flops again, so a core-register access in the first four ``hclk`` cycles after ``hresetn`` is released gets ERROR.
+     - The AHB slave is reset and a request in flight is withdrawn. The address, data and direction registers of the crossing are not reset and change only while the handshake is idle on both sides, so a write that was in flight lands whole or not at all. The core ignores requests while its synchronized copy of ``hresetn`` is asserted, and keeps its registers. The slave leaves reset two ``hclk`` edges after ``hresetn`` is released, through its reset synchronizer, so a transfer in those first two cycles is not accepted: it sees ``hreadyout`` high and OKAY and has no effect. The core-reset flag reads 1 until it has passed its flops again, so a core-register access in the third and fourth cycles gets ERROR. ``ID`` and ``HSTATUS`` answer from the third cycle.

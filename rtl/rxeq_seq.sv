@@ -34,6 +34,7 @@ module rxeq_seq (
 
     logic              reading;
     logic              empty;
+    logic              pointer_lost;
     logic              cause;
     logic              restart;
     logic              cleared;
@@ -47,9 +48,12 @@ module rxeq_seq (
     // pair at the error stage is dropped, and at its end the state returns to clear and every
     // tag clears. The restart is registered so that valid_e leaves a flop.
     assign reading = (state == WARM_UP) | (state == VALID);
+    // A level above eight means the write pointer went back: the write side was reset before its
+    // synchronized reset reached the core, so the pair behind the pointer is not trusted.
     assign empty = (fifo_level == 4'd0);
-    assign cause = (state != CLEAR) & (adc_reset_sync | overflow_sync | restart_request | (reading & empty));
-    assign pair_read = reading & ~empty & ~restart;
+    assign pointer_lost = (fifo_level > 4'd8);
+    assign cause = (state != CLEAR) & (adc_reset_sync | overflow_sync | restart_request | pointer_lost | (reading & empty));
+    assign pair_read = reading & ~empty & ~pointer_lost & ~restart;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -69,7 +73,7 @@ module rxeq_seq (
                 end
             end
             FILL: begin
-                if (fifo_level >= START_LEVEL) begin
+                if ((fifo_level >= START_LEVEL) & ~pointer_lost) begin
                     state_next = WARM_UP;
                 end
             end
@@ -140,7 +144,7 @@ module rxeq_seq (
     // CHECKS
     read_only_while_reading: assert property (@(posedge clk) !pair_read || reading)
         else $error("pair read outside warm-up and valid");
-    level_in_range: assert property (@(posedge clk) (state == CLEAR) || (fifo_level <= 4'd8))
-        else $error("FIFO level above eight outside the clear state");
+    no_read_past_write: assert property (@(posedge clk) !pair_read || (fifo_level <= 4'd8))
+        else $error("pair read while the FIFO level is above eight");
 
 endmodule

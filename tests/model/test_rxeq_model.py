@@ -129,7 +129,7 @@ class Arithmetic(unittest.TestCase):
 
     def test_tracker_enable_needs_tracker(self):
         with self.assertRaises(ValueError):
-            RxeqModel()
+            RxeqModel(ctrl=0x8)
 
 
 # PIPELINE TIMING

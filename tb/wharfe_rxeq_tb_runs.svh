@@ -1,0 +1,953 @@
+  // WORKLOAD
+  localparam int WORKLOAD_CONVERGE = 12000;
+  localparam int WORKLOAD_CHECK = 20000;
+
+  task automatic run_workload();
+    longint span;
+    real    rate;
+    tone_frequency[0] = 0.87;
+    tone_amplitude[0] = 12.5;
+    tone_phase[0] = 0.3;
+    start_traffic();
+    hold_valid = 1'b1;
+    wait_cycles(WORKLOAD_CONVERGE);
+    window_open();
+    wait_cycles(WORKLOAD_CHECK);
+    window_close("workload after convergence", 0, WORKLOAD_CHECK - 100);
+
+    @(negedge clk_core);
+    #0.1;
+    span = cycle - first_valid_cycle + 1;
+    rate = 2.0 * real'(valid_cycles) / real'(span);
+    $display("FIGURE decisions_per_cycle %.4f", rate);
+    $display("  %0d cycles from the first dec_valid, %0d with dec_valid, %0d samples clipped",
+             span, valid_cycles, clipped_samples);
+    check(valid_falls == 0, $sformatf("workload: expected no fall of dec_valid, seen %0d", valid_falls));
+  endtask
+
+  // EXACT
+  localparam logic [31:0] EXACT_CTRL = 32'h0;
+  localparam int BC_LINE_EDGE = -7;    // line m of the back-channel file is sampled at edge T(m) - 7
+
+  task automatic load_exact_files();
+    logic [1:0] bc_lines [0:STIM_PAIRS-1];
+    for (int i = 0; i < STIM_PAIRS; i++) begin
+      stim_mem[i] = 20'hF_FFFF;
+      bc_lines[i] = 2'b00;
+      expect_mem[i] = 5'h10;
+    end
+    $readmemh("tests/cases/exact_stim.hex", stim_mem);
+    $readmemh("tests/cases/exact_bc.hex", bc_lines);
+    $readmemh("tests/cases/exact_expect.hex", expect_mem);
+    stim_pairs = 0;
+    while (stim_pairs < STIM_PAIRS && stim_mem[stim_pairs] != 20'hF_FFFF)
+      stim_pairs++;
+    expect_pairs = 0;
+    while (expect_pairs < STIM_PAIRS && !expect_mem[expect_pairs][4])
+      expect_pairs++;
+    for (int i = 0; i < STIM_PAIRS; i++) begin
+      bc_file_mem[i][0] = bc_lines[i][1];
+      bc_file_mem[i][1] = bc_lines[i][0];
+    end
+
+    // the last pairs of the stimulus only fill the pipeline before the stop
+    if (stim_pairs < 1000 || expect_pairs < stim_pairs - 48 || expect_pairs > stim_pairs - 16)
+      fail($sformatf("exact files: expected a stimulus of at least 1000 pairs and 16 to 48 fewer expected pairs, read %0d and %0d",
+                     stim_pairs, expect_pairs));
+    load_coef_file();
+  endtask
+
+  task automatic run_exact();
+    longint latency;
+    longint start_edge;
+    logic [31:0] ffe [MAX_TAPS];
+    logic [31:0] pred [8];
+
+    load_exact_files();
+    bring_up(1'b1, 2);
+    adc_stop();
+    reg_write(ADDR_CTRL, CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    wait_state(STATE_FILL, "exact: before the latency start", 40);
+
+    // latency from the start of adc_fclk to T(16), adaptation frozen
+    adc_source = 1;
+    file_origin = sample_count + 4;
+    adc_start();
+    start_edge = adc_start_cycle;
+    wait_valid("exact: latency start", 1000);
+    @(negedge clk_core);
+    #0.1;
+    latency = last_rise_cycle - start_edge;
+    $display("  T(16) is %0d clk_core edges after the adc_fclk start", latency);
+
+    // restart, then pair 0 of the stimulus is the first pair written
+    reg_write(ADDR_CTRL, CTRL_RESTART | CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    adc_stop();
+    wait_state(STATE_FILL, "exact: after the restart", 40);
+    reg_write(ADDR_CTRL, EXACT_CTRL);
+    file_origin = sample_count + 4;
+    exact_mode = 1'b1;
+    exact_pairs = 0;
+    adc_start();
+    start_edge = adc_start_cycle;
+    bc_file_base = start_edge + latency - 16 + BC_LINE_EDGE;
+    bc_mode = 2;
+    wait_valid("exact run", 1000);
+    @(negedge clk_core);
+    #0.1;
+    check(last_rise_cycle == start_edge + latency,
+          $sformatf("exact: expected T(16) at edge %0d as measured, seen %0d", start_edge + latency, last_rise_cycle));
+
+    // one rising edge after the last pair writes it
+    wait (sample_count >= file_origin + 2 * longint'(stim_pairs) + 1);
+    adc_stop();
+    wait_cycles(40);
+    bc_mode = 0;
+    exact_mode = 1'b0;
+    check(exact_mismatches == 0, $sformatf("exact: %0d pairs differ from the model", exact_mismatches));
+    check(exact_pairs >= expect_pairs,
+          $sformatf("exact: expected at least %0d valid pairs, seen %0d", expect_pairs, exact_pairs));
+    $display("  exact: %0d valid pairs compared, %0d differ", exact_pairs, exact_mismatches);
+
+    read_coefficients(ffe, pred);
+    for (int k = 0; k < ffe_taps; k++)
+      check(ffe[k] == coef_mem[k][31:0],
+            $sformatf("exact: FFE_COEF[%0d] expected %h, seen %h", k, coef_mem[k][31:0], ffe[k]));
+    for (int k = 0; k < 8; k++)
+      check(pred[k] == coef_mem[ffe_taps + k][31:0],
+            $sformatf("exact: PRED_TAP[%0d] expected %h, seen %h", k, coef_mem[ffe_taps + k][31:0], pred[k]));
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          rises;
+    int          checked;
+    logic [31:0] expected;
+
+    load_coef_file();
+    start_traffic();
+    wait_cycles(6000);
+    reg_write(ADDR_STEP, 32'h253);
+    reg_write(ADDR_TRACK, 32'h1357);
+    expect_read(ADDR_STEP, 32'h253, 32'hFFFF_FFFF, "STEP before the core reset");
+
+    // a write outstanding when the reset asserts ends with ERROR and no effect
+    @(posedge hclk);
+    #1;
+    fork
+      ahb_transfer(1'b1, ADDR_STEP, 32'h3A4, 3'b010, data, error, waits);
+      begin
+        @(posedge hclk);
+        #2.0;
+        rst_core_n = 1'b0;
+        #0.5;
+        check(!dec_valid, "rst_core_n asserted: expected dec_valid low at once");
+      end
+    join
+    check(error, "write outstanding when rst_core_n asserts: expected ERROR, seen OKAY");
+
+    expect_read(ADDR_HSTATUS, 32'h1, 32'h1, "HSTATUS.core_reset during rst_core_n");
+    expect_error(1'b0, ADDR_STEP, '0, 3'b010, "core register during rst_core_n");
+    expect_error(1'b1, ADDR_CTRL, 32'h7, 3'b010, "core register during rst_core_n");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during rst_core_n");
+    wait_cycles(60);
+    check(!dec_valid && valid_rises == 1, "rst_core_n asserted: expected dec_valid low throughout");
+
+    // first hclk cycle after the release
+    @(posedge hclk);
+    #2.0;
+    rst_core_n = 1'b1;
+    ahb_transfer(1'b1, ADDR_STEP, 32'h3A4, 3'b010, data, error, waits);
+    check(error, "write in the first hclk cycle after rst_core_n: expected ERROR, seen OKAY");
+    wait_core_ready("after rst_core_n");
+
+    // reset values; adaptation starts with dec_valid, so only reads done before it count
+    rises = valid_rises;
+    checked = 0;
+    for (int k = 0; k < ffe_taps; k++) begin
+      reg_read(ADDR_FFE + 12'(4 * k), data);
+      if (valid_rises == rises) begin
+        checked++;
+        expected = (k == 2) ? 32'd256 : 32'd0;
+        check(data == expected, $sformatf("FFE_COEF[%0d] after rst_core_n: expected %h, seen %h", k, expected, data));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      reg_read(ADDR_PRED + 12'(4 * k), data);
+      if (valid_rises == rises) begin
+        checked++;
+        check(data == 32'h0, $sformatf("PRED_TAP[%0d] after rst_core_n: expected 0, seen %h", k, data));
+      end
+    end
+    check(checked >= ffe_taps, $sformatf("after rst_core_n: expected %0d coefficient reads before adaptation, done %0d",
+                                         ffe_taps, checked));
+    expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after rst_core_n");
+    expect_read(ADDR_STEP, STEP_RESET, 32'hFFFF_FFFF, "STEP after rst_core_n (the withdrawn write must not land)");
+    expect_read(ADDR_TRACK, TRACK_RESET, 32'hFFFF_FFFF, "TRACK after rst_core_n");
+    expect_read(ADDR_STATUS, 32'h0, 32'h07FF_FF00, "STATUS counters after rst_core_n");
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_TONE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "TONE after rst_core_n");
+
+    // traffic again, from the reset coefficients
+    wait_valid("after rst_core_n", 2000);
+    wait_cycles(10000);
+    hold_valid = 1'b1;
+    window_open();
+    wait_cycles(4000);
+    window_close("after rst_core_n and convergence", 0, 3900);
+    hold_valid = 1'b0;
+  endtask
+
+  // ADC RESET
+  task automatic run_adc_reset();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          state;
+    int          restarts;
+    int          restarts_before;
+    int          reseeds;
+    int          held;
+    longint      assert_cycle;
+    longint      release_cycle;
+    logic [31:0] ffe_before [MAX_TAPS];
+    logic [31:0] pred_before [8];
+    logic [31:0] ffe_after [MAX_TAPS];
+    logic [31:0] pred_after [8];
+    logic [31:0] ctrl;
+
+    load_coef_file();
+    start_traffic();
+    wait_cycles(8000);
+    ctrl = CTRL_FFE_FREEZE | CTRL_PRED_FREEZE;
+    reg_write(ADDR_CTRL, ctrl);
+    reg_write(ADDR_STEP, 32'h253);
+    read_coefficients(ffe_before, pred_before);
+    read_status(state, restarts_before, reseeds, held);
+    hold_valid = 1'b1;
+    window_open();
+    wait_cycles(1000);
+    window_close("before rst_adc_n", 0, 990);
+    hold_valid = 1'b0;
+
+    // reset in mid-traffic with adc_fclk running
+    #1.7;
+    rst_adc_n = 1'b0;
+    assert_cycle = cycle;
+    wait_cycles(6);
+    check(!dec_valid, "rst_adc_n asserted: expected dec_valid low within 6 cycles");
+    wait_state(STATE_CLEAR, "during rst_adc_n", 4);
+    wait_cycles(400);
+    read_status(state, restarts, reseeds, held);
+    check(state == STATE_CLEAR, $sformatf("rst_adc_n held for 400 cycles: expected state clear, seen %0d", state));
+    check(!dec_valid && valid_falls == 1, "during rst_adc_n: expected dec_valid low throughout");
+
+    // access in the first hclk cycle after the release
+    @(posedge hclk);
+    #2.0;
+    rst_adc_n = 1'b1;
+    release_cycle = cycle;
+    window_open();
+    ahb_transfer(1'b0, ADDR_STATUS, '0, 3'b010, data, error, waits);
+    check(!error, "STATUS read in the first hclk cycle after rst_adc_n: expected OKAY, seen ERROR");
+
+    wait_valid("after rst_adc_n", 1000);
+    @(negedge clk_core);
+    #0.1;
+    check(last_rise_cycle - release_cycle >= 21,
+          $sformatf("after rst_adc_n: expected dec_valid no earlier than 21 cycles after release, seen %0d",
+                    last_rise_cycle - release_cycle));
+    hold_valid = 1'b1;
+    wait_cycles(3000);
+    window_close("first decisions after rst_adc_n", 0, 2900);
+
+    read_status(state, restarts, reseeds, held);
+    check(restarts == restarts_before + 1,
+          $sformatf("rst_adc_n: expected restart_count %0d, seen %0d", restarts_before + 1, restarts));
+    expect_read(ADDR_CTRL, ctrl, 32'hFFFF_FFFF, "CTRL kept across rst_adc_n");
+    expect_read(ADDR_STEP, 32'h253, 32'hFFFF_FFFF, "STEP kept across rst_adc_n");
+    read_coefficients(ffe_after, pred_after);
+    for (int k = 0; k < ffe_taps; k++)
+      check(ffe_after[k] == ffe_before[k],
+            $sformatf("FFE_COEF[%0d] across rst_adc_n (frozen): expected %h, seen %h", k, ffe_before[k], ffe_after[k]));
+    for (int k = 0; k < 8; k++)
+      check(pred_after[k] == pred_before[k],
+            $sformatf("PRED_TAP[%0d] across rst_adc_n (frozen): expected %h, seen %h", k, pred_before[k], pred_after[k]));
+
+    // adaptation on again
+    reg_write(ADDR_CTRL, CTRL_RESET);
+    window_open();
+    wait_cycles(3000);
+    window_close("after rst_adc_n with adaptation", 0, 2900);
+    hold_valid = 1'b0;
+  endtask
+
+  // AHB RESET
+  task automatic run_ahb_reset();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          state;
+    int          restarts;
+    int          restarts_before;
+    int          reseeds;
+    int          held;
+    int          landed;
+    int          dropped;
+    longint      release_edge;
+    longint      edge_index;
+    logic [31:0] step_now;
+    logic [31:0] step_new;
+    logic [31:0] ctrl;
+    logic [31:0] ffe_before [MAX_TAPS];
+    logic [31:0] pred_before [8];
+    logic [31:0] ffe_after [MAX_TAPS];
+    logic [31:0] pred_after [8];
+
+    load_coef_file();
+    start_traffic();
+    wait_cycles(6000);
+    ctrl = CTRL_FFE_FREEZE | CTRL_PRED_FREEZE;
+    reg_write(ADDR_CTRL, ctrl);
+    reg_write(ADDR_TRACK, 32'h0F00);
+    step_now = 32'h253;
+    reg_write(ADDR_STEP, step_now);
+    read_coefficients(ffe_before, pred_before);
+    read_status(state, restarts_before, reseeds, held);
+    hold_valid = 1'b1;
+    window_open();
+    landed = 0;
+    dropped = 0;
+
+    // hresetn at every offset into a write of STEP
+    for (int offset = 0; offset < 14; offset++) begin
+      step_new = (step_now == 32'h253) ? 32'h3A4 : 32'h253;
+      @(posedge hclk);
+      #1;
+      fork
+        ahb_transfer(1'b1, ADDR_STEP, step_new, 3'b010, data, error, waits);
+        begin
+          repeat (offset) @(posedge hclk);
+          #3.0;
+          hresetn = 1'b0;
+        end
+      join
+      repeat (2) @(posedge hclk);
+
+      // a write while hresetn is asserted is not taken
+      #1;
+      ahb_transfer(1'b1, ADDR_TRACK, 32'h0ABC, 3'b010, data, error, waits);
+      check(!error && waits == 0, "write during hresetn: expected no wait state and no ERROR");
+
+      @(posedge hclk);
+      #2.0;
+      hresetn = 1'b1;
+      release_edge = hclk_cycle;
+      // the slave leaves reset two edges after the release, and the
+      // core-reset flag answers core registers with ERROR in cycles 3 and 4
+      if (offset == 6 || offset == 9) begin
+        ahb_transfer(1'b1, offset == 6 ? ADDR_STEP : ADDR_ID, 32'h111, 3'b010, data, error, waits);
+        check(!error && waits == 0,
+              $sformatf("write in the first hclk cycle after hresetn: expected no wait state and OKAY, seen %0d waits, error %b",
+                        waits, error));
+        edge_index = hclk_cycle + 1 - release_edge;
+        ahb_transfer(1'b0, offset == 6 ? ADDR_STEP : ADDR_ID, '0, 3'b010, data, error, waits);
+        if (offset == 6)
+          check(error, $sformatf("STEP read with its address phase in hclk cycle %0d after hresetn: expected ERROR, seen OKAY",
+                                 edge_index));
+        else
+          check(!error && waits == 0 && data == ID_VALUE,
+                $sformatf("ID read with its address phase in hclk cycle %0d after hresetn: expected %h with no wait state, seen %h, error %b, %0d waits",
+                          edge_index, ID_VALUE, data, error, waits));
+        check(edge_index == 3, $sformatf("hresetn: expected the second access in hclk cycle 3, seen %0d", edge_index));
+      end
+      wait_core_ready("after hresetn");
+
+      reg_read(ADDR_STEP, data);
+      if (data == step_new) begin
+        landed++;
+        step_now = step_new;
+      end else if (data == step_now)
+        dropped++;
+      else
+        fail($sformatf("write of STEP in flight at hresetn: expected %h or %h, seen %h", step_now, step_new, data));
+      expect_read(ADDR_TRACK, 32'h0F00, 32'hFFFF_FFFF, "TRACK kept across hresetn");
+      expect_read(ADDR_CTRL, ctrl, 32'hFFFF_FFFF, "CTRL kept across hresetn");
+    end
+    $display("  writes in flight at hresetn: %0d landed, %0d dropped", landed, dropped);
+
+    read_coefficients(ffe_after, pred_after);
+    for (int k = 0; k < ffe_taps; k++)
+      check(ffe_after[k] == ffe_before[k],
+            $sformatf("FFE_COEF[%0d] across hresetn (frozen): expected %h, seen %h", k, ffe_before[k], ffe_after[k]));
+    for (int k = 0; k < 8; k++)
+      check(pred_after[k] == pred_before[k],
+            $sformatf("PRED_TAP[%0d] across hresetn (frozen): expected %h, seen %h", k, pred_before[k], pred_after[k]));
+    read_status(state, restarts, reseeds, held);
+    check(restarts == restarts_before,
+          $sformatf("hresetn: expected restart_count %0d, seen %0d", restarts_before, restarts));
+    wait_cycles(500);
+    window_close("across hresetn", 0, 1000);
+    hold_valid = 1'b0;
+  endtask
+
+  // ADC CLOCK STOP
+  task automatic run_adc_stop();
+    int     state;
+    int     restarts;
+    int     restarts_before;
+    int     reseeds;
+    int     held;
+    longint stop_cycle;
+
+    start_traffic();
+    wait_cycles(8000);
+    read_status(state, restarts_before, reseeds, held);
+    window_open();
+    wait_cycles(500);
+
+    // every pair decided before dec_valid falls is a pair that was sent
+    adc_stop();
+    stop_cycle = cycle;
+    while (dec_valid && cycle - stop_cycle < 40)
+      @(posedge clk_core);
+    check(!dec_valid, "adc_fclk stopped: expected dec_valid low within 40 cycles");
+    wait_cycles(2);
+    window_close("decisions up to the adc_fclk stop", 0, 490);
+    $display("  dec_valid fell %0d cycles after adc_fclk stopped", last_fall_cycle - stop_cycle);
+
+    wait_cycles(1000);
+    read_status(state, restarts, reseeds, held);
+    check(state == STATE_CLEAR || state == STATE_FILL,
+          $sformatf("adc_fclk stopped: expected state clear or fill, seen %0d", state));
+    check(restarts == restarts_before + 1,
+          $sformatf("adc_fclk stopped: expected one restart (count %0d), seen %0d", restarts_before + 1, restarts));
+    check(valid_falls == 1 && !dec_valid, "adc_fclk stopped: expected dec_valid low throughout");
+
+    // restart at another phase
+    adc_phase_ns = 0.11 * period_ns;
+    window_open();
+    adc_start();
+    wait_valid("after adc_fclk restarts", 1000);
+    hold_valid = 1'b1;
+    wait_cycles(4000);
+    window_close("first decisions after adc_fclk restarts", 0, 3900);
+    hold_valid = 1'b0;
+    read_status(state, restarts, reseeds, held);
+    check(restarts == restarts_before + 1,
+          $sformatf("after adc_fclk restarts: expected restart_count %0d, seen %0d", restarts_before + 1, restarts));
+  endtask
+
+  // RESTART CAUSES
+  task automatic run_restart();
+    int          state;
+    int          restarts;
+    int          restarts_before;
+    int          reseeds;
+    int          held;
+    int          falls_before;
+
+    start_traffic();
+    wait_cycles(8000);
+    read_status(state, restarts_before, reseeds, held);
+
+    // off-grid strobe: no restart, no symbol error
+    hold_valid = 1'b1;
+    window_open();
+    wait_cycles(500);
+    @(negedge clk_core);
+    next_strobe = cycle + 4;
+    wait_cycles(3000);
+    window_close("around an off-grid strobe", 0, 3400);
+    hold_valid = 1'b0;
+    read_status(state, restarts, reseeds, held);
+    check(restarts == restarts_before,
+          $sformatf("off-grid strobe: expected restart_count %0d, seen %0d", restarts_before, restarts));
+
+    // adc_fclk 1% fast overflows the FIFO
+    falls_before = valid_falls;
+    adc_quarter_ns = 0.99 * period_ns / 4.0;
+    wait_cycles(2500);
+    adc_quarter_ns = period_ns / 4.0;
+    check(valid_falls > falls_before, "adc_fclk 1% fast for 2500 cycles: expected an overflow restart");
+    wait_cycles(600);
+    read_status(state, restarts, reseeds, held);
+    check(restarts - restarts_before == valid_falls - falls_before,
+          $sformatf("overflow: expected one restart per fall of dec_valid (%0d), seen %0d",
+                    valid_falls - falls_before, restarts - restarts_before));
+    $display("  overflow: %0d restarts while adc_fclk ran fast", valid_falls - falls_before);
+
+    // traffic resumes at the nominal rate
+    window_open();
+    wait_valid("after overflow", 1000);
+    hold_valid = 1'b1;
+    wait_cycles(3000);
+    window_close("first decisions after overflow", 0, 2900);
+    hold_valid = 1'b0;
+    restarts_before = restarts;
+
+    // CTRL.restart is counted once and reads back 0
+    falls_before = valid_falls;
+    reg_write(ADDR_CTRL, CTRL_RESTART | CTRL_ECHO_FREEZE);
+    expect_read(ADDR_CTRL, CTRL_ECHO_FREEZE, 32'hFFFF_FFFF, "CTRL after a write of restart");
+    check(valid_falls == falls_before + 1, "CTRL.restart: expected dec_valid to fall once");
+    window_open();
+    wait_valid("after CTRL.restart", 1000);
+    hold_valid = 1'b1;
+    wait_cycles(2000);
+    window_close("first decisions after CTRL.restart", 0, 1900);
+    reg_write(ADDR_CTRL, CTRL_RESET);
+    hold_valid = 1'b0;
+    read_status(state, restarts, reseeds, held);
+    check(restarts == restarts_before + 1,
+          $sformatf("CTRL.restart: expected restart_count %0d, seen %0d", restarts_before + 1, restarts));
+  endtask
+
+  // REGISTER MAP
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic        error;
+    int          waits;
+    int          state;
+    int          restarts;
+    int          restarts_before;
+    int          reseeds;
+    int          held;
+    logic [11:0] unmapped [$];
+
+    load_coef_file();
+    bring_up(1'b1, 2);
+    adc_stop();
+    wait_cycles(300);
+
+    // reset values, adc_fclk stopped so the core waits in fill
+    ahb_access(1'b0, ADDR_ID, '0, 3'b010, data, error, waits);
+    check(!error && data == ID_VALUE && waits == 0,
+          $sformatf("ID: expected %h with no wait state, seen %h, error %b, %0d waits", ID_VALUE, data, error, waits));
+    ahb_access(1'b0, ADDR_HSTATUS, '0, 3'b010, data, error, waits);
+    check(!error && data == 32'h0 && waits == 0,
+          $sformatf("HSTATUS: expected 0 with no wait state, seen %h, error %b, %0d waits", data, error, waits));
+    ahb_access(1'b0, ADDR_CTRL, '0, 3'b010, data, error, waits);
+    check(!error && data == CTRL_RESET && waits >= 1 && waits <= 32,
+          $sformatf("CTRL: expected %h after 1 to 32 wait states, seen %h, error %b, %0d waits",
+                    CTRL_RESET, data, error, waits));
+    expect_read(ADDR_STEP, STEP_RESET, 32'hFFFF_FFFF, "STEP reset value");
+    expect_read(ADDR_TRACK, TRACK_RESET, 32'hFFFF_FFFF, "TRACK reset value");
+    expect_read(ADDR_STATUS, 32'h1, 32'h07FF_FF03, "STATUS in fill after reset");
+    expect_read(ADDR_OVR, 32'h0, 32'hFFFF_FFFF, "OVR_COUNT reset value");
+    for (int k = 0; k < ffe_taps; k++)
+      expect_read(ADDR_FFE + 12'(4 * k), (k == 2) ? 32'd256 : 32'd0, 32'hFFFF_FFFF, $sformatf("FFE_COEF[%0d] reset value", k));
+    for (int k = 0; k < 8; k++)
+      expect_read(ADDR_PRED + 12'(4 * k), 32'h0, 32'hFFFF_FFFF, $sformatf("PRED_TAP[%0d] reset value", k));
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_TONE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("TONE[%0d] reset value", i));
+
+    // read and write
+    reg_write(ADDR_CTRL, 32'h5);
+    expect_read(ADDR_CTRL, 32'h5, 32'hFFFF_FFFF, "CTRL after a write of 5");
+    reg_write(ADDR_CTRL, 32'hFFFF_FEFF);
+    expect_read(ADDR_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after a write of all ones but restart");
+    reg_write(ADDR_STEP, 32'hFFFF_F9A5);
+    expect_read(ADDR_STEP, 32'h9A5, 32'hFFFF_FFFF, "STEP after a write of FFFFF9A5");
+    reg_write(ADDR_TRACK, 32'hFFFF_1234);
+    expect_read(ADDR_TRACK, 32'h1234, 32'hFFFF_FFFF, "TRACK after a write of FFFF1234");
+    for (int k = 0; k < ffe_taps; k++) begin
+      value = 32'h0001_2345 + 32'(k * 32'h1_1111);
+      reg_write(ADDR_FFE + 12'(4 * k), value);
+      expect_read(ADDR_FFE + 12'(4 * k), sign_extend(value, ffe_width(k)), 32'hFFFF_FFFF,
+                  $sformatf("FFE_COEF[%0d] after a write of %h", k, value));
+      value = ~value;
+      reg_write(ADDR_FFE + 12'(4 * k), value);
+      expect_read(ADDR_FFE + 12'(4 * k), sign_extend(value, ffe_width(k)), 32'hFFFF_FFFF,
+                  $sformatf("FFE_COEF[%0d] after a write of %h", k, value));
+    end
+    for (int k = 0; k < 8; k++) begin
+      value = 32'h0005_1A3C + 32'(k * 32'h0000_0357);
+      reg_write(ADDR_PRED + 12'(4 * k), value);
+      expect_read(ADDR_PRED + 12'(4 * k), sign_extend(value, 13), 32'hFFFF_FFFF,
+                  $sformatf("PRED_TAP[%0d] after a write of %h", k, value));
+      value = ~value;
+      reg_write(ADDR_PRED + 12'(4 * k), value);
+      expect_read(ADDR_PRED + 12'(4 * k), sign_extend(value, 13), 32'hFFFF_FFFF,
+                  $sformatf("PRED_TAP[%0d] after a write of %h", k, value));
+    end
+    reg_write(ADDR_OVR, 32'h0);
+
+    // ERROR: unmapped, read-only, hsize, alignment
+    unmapped = '{12'h008, 12'h00C, 12'h01C, 12'h028, 12'h02C, 12'h03C, 12'h0A0, 12'h0BC, 12'h0D0, 12'h0FC,
+                 12'h100, 12'h400, 12'h800, 12'hFFC};
+    for (int k = ffe_taps; k < 16; k++)
+      unmapped.push_back(ADDR_FFE + 12'(4 * k));
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], '0, 3'b010, "unmapped address");
+      expect_error(1'b1, unmapped[i], 32'h0000_0001, 3'b010, "unmapped address");
+    end
+    expect_error(1'b1, ADDR_ID, 32'h0, 3'b010, "read-only ID");
+    expect_error(1'b1, ADDR_HSTATUS, 32'h1, 3'b010, "read-only HSTATUS");
+    expect_error(1'b1, ADDR_STATUS, 32'h3, 3'b010, "read-only STATUS");
+    for (int i = 0; i < 4; i++)
+      expect_error(1'b1, ADDR_TONE + 12'(4 * i), 32'h8000_0001, 3'b010, "read-only TONE");
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b1, ADDR_STEP, 32'h111, 3'(size), "hsize other than 010");
+        expect_error(1'b0, ADDR_STEP, '0, 3'(size), "hsize other than 010");
+        expect_error(1'b0, ADDR_ID, '0, 3'(size), "hsize other than 010");
+        expect_error(1'b1, ADDR_FFE, 32'h7, 3'(size), "hsize other than 010");
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b1, ADDR_STEP + 12'(offset), 32'h111, 3'b010, "unaligned address");
+      expect_error(1'b0, ADDR_STEP + 12'(offset), '0, 3'b010, "unaligned address");
+      expect_error(1'b0, ADDR_ID + 12'(offset), '0, 3'b010, "unaligned address");
+      expect_error(1'b1, ADDR_CTRL + 12'(offset), 32'h7, 3'b010, "unaligned address");
+    end
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after ERROR writes");
+    expect_read(ADDR_STEP, 32'h9A5, 32'hFFFF_FFFF, "STEP after ERROR writes");
+    expect_read(ADDR_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after ERROR writes");
+    expect_read(ADDR_FFE, sign_extend(~(32'h0001_2345), 9), 32'hFFFF_FFFF, "FFE_COEF[0] after ERROR writes");
+    expect_read(ADDR_STATUS, 32'h1, 32'h07FF_FF03, "STATUS after ERROR writes");
+    expect_read(ADDR_OVR, 32'h0, 32'hFFFF_FFFF, "OVR_COUNT after ERROR writes");
+
+    // no transfer without hsel or with htrans IDLE
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = ADDR_STEP;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b00;
+    hwdata = 32'h222;
+    @(posedge hclk);
+    #1;
+    htrans = 2'b00;
+    hsel = 1'b0;
+    hwdata = 32'h333;
+    repeat (3) begin
+      @(negedge hclk);
+      check(hreadyout && !hresp, "no transfer: expected hreadyout high and hresp low");
+    end
+    expect_read(ADDR_STEP, 32'h9A5, 32'hFFFF_FFFF, "STEP after a write with hsel low or htrans IDLE");
+
+    // reset values back, then traffic
+    for (int k = 0; k < ffe_taps; k++)
+      reg_write(ADDR_FFE + 12'(4 * k), (k == 2) ? 32'd256 : 32'd0);
+    for (int k = 0; k < 8; k++)
+      reg_write(ADDR_PRED + 12'(4 * k), 32'h0);
+    reg_write(ADDR_STEP, STEP_RESET);
+    reg_write(ADDR_CTRL, 32'h0);
+    channel_gain = 24.0;
+    echo_scale = 0.4;
+    bc_mode = 1;
+    next_strobe = cycle + 4;
+    adc_source = 0;
+    adc_start();
+    wait_valid("regs: traffic", 2000);
+    wait_cycles(6000);
+    read_status(state, restarts_before, reseeds, held);
+
+    // OVR_COUNT counts flagged samples and saturates; any write clears it
+    reg_write(ADDR_OVR, 32'h0);
+    wait_cycles(200);
+    expect_read(ADDR_OVR, 32'h0, 32'hFFFF_FFFF, "OVR_COUNT with no overrange");
+    ovr_force = 37;
+    wait_cycles(200);
+    expect_read(ADDR_OVR, 32'd37, 32'hFFFF_FFFF, "OVR_COUNT after 37 flagged samples");
+    ovr_force = 66000;
+    wait (ovr_force == 0);
+    wait_cycles(50);
+    expect_read(ADDR_OVR, 32'hFFFF, 32'hFFFF_FFFF, "OVR_COUNT saturated");
+    reg_write(ADDR_OVR, 32'h1234);
+    wait_cycles(50);
+    expect_read(ADDR_OVR, 32'h0, 32'hFFFF_FFFF, "OVR_COUNT after a write of 1234");
+    check(clipped_samples == 0, $sformatf("regs: the channel clipped %0d samples, expected none", clipped_samples));
+
+    // an AHB write wins over that cycle's LMS update; at step 15 an update
+    // moves an FFE coefficient up and a predictor tap down by at most one
+    // LSB in 1024 cycles, so the read that follows sees the written value
+    reg_write(ADDR_STEP, 32'hFFF);
+    hold_valid = 1'b1;
+    for (int k = 0; k < ffe_taps; k++) begin
+      if (k != 2) begin
+        reg_read(ADDR_FFE + 12'(4 * k), data);
+        value = data + 32'd3;
+        reg_write(ADDR_FFE + 12'(4 * k), value);
+        expect_read(ADDR_FFE + 12'(4 * k), value, 32'hFFFF_FFFF,
+                    $sformatf("FFE_COEF[%0d] written while it adapts", k));
+        reg_write(ADDR_FFE + 12'(4 * k), data);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      reg_read(ADDR_PRED + 12'(4 * k), data);
+      value = data + 32'd24;
+      reg_write(ADDR_PRED + 12'(4 * k), value);
+      reg_read(ADDR_PRED + 12'(4 * k), expected);
+      check(expected == value || expected == value - 1,
+            $sformatf("PRED_TAP[%0d] written while it adapts: expected %h or %h, seen %h", k, value, value - 1, expected));
+      reg_write(ADDR_PRED + 12'(4 * k), data);
+    end
+    reg_write(ADDR_STEP, STEP_RESET);
+    window_open();
+    wait_cycles(2000);
+    window_close("regs: traffic after coefficient writes", 0, 1900);
+    hold_valid = 1'b0;
+    read_status(state, restarts, reseeds, held);
+    check(state == STATE_VALID && restarts == restarts_before,
+          $sformatf("regs: expected state valid and restart_count %0d, seen %0d and %0d", restarts_before, state, restarts));
+  endtask
+
+  // TONES
+  localparam real TWO_PI = 6.283185307179586;
+
+  function automatic real bin_frequency(input int fine_bin);
+    return TWO_PI * real'(fine_bin) / 1024.0;
+  endfunction
+
+  task automatic tones_off();
+    for (int i = 0; i < 5; i++)
+      tone_amplitude[i] = 0.0;
+  endtask
+
+  task automatic wait_reseeds(input int count, input longint limit, input string what);
+    int     state;
+    int     restarts;
+    int     reseeds;
+    int     held;
+    longint start;
+    start = cycle;
+    reseeds = -1;
+    while (reseeds < count && cycle - start < limit)
+      read_status(state, restarts, reseeds, held);
+    if (reseeds != count)
+      fail($sformatf("%s: expected reseed_count %0d within %0d cycles, seen %0d", what, count, limit, reseeds));
+    else
+      $display("  %s: reseed %0d seen after %0d cycles", what, count, cycle - start);
+  endtask
+
+  task automatic expect_held(input int tone_bins [4], input int count, input string what);
+    int          state;
+    int          restarts;
+    int          reseeds;
+    int          held;
+    logic [31:0] expected;
+    read_status(state, restarts, reseeds, held);
+    check(held == count, $sformatf("%s: expected held_count %0d, seen %0d", what, count, held));
+    for (int i = 0; i < 4; i++) begin
+      expected = (i < count) ? (32'h8000_0000 | 32'(tone_bins[i])) : 32'h0;
+      expect_read(ADDR_TONE + 12'(4 * i), expected, 32'h8000_01FF, $sformatf("%s: TONE[%0d]", what, i));
+    end
+  endtask
+
+  // Right after a reseed at step 15 the LMS has moved each tap down by at
+  // most one LSB (floor of a negative update), so a tap reads the model's
+  // seed or one less.
+  task automatic expect_seeds(input int seeds [8], output logic [31:0] pred [8], input string what);
+    int value;
+    for (int k = 0; k < 8; k++) begin
+      reg_read(ADDR_PRED + 12'(4 * k), pred[k]);
+      value = $signed(pred[k]);
+      check(value == seeds[k] || value == seeds[k] - 1,
+            $sformatf("%s: PRED_TAP[%0d] expected the model's seed %0d or %0d, seen %0d", what, k, seeds[k],
+                      seeds[k] - 1, value));
+    end
+  endtask
+
+  task automatic expect_residual(input logic [31:0] pred [8], input real frequency, input real bound_db,
+                                 input string what);
+    real residual;
+    residual = residual_db(pred, frequency);
+    $display("  %s: tone at %.4f rad/symbol, 20 log10 |1 - H| = %.1f dB", what, frequency, residual);
+    check(residual <= bound_db, $sformatf("%s: expected the tone's residual at most %.1f dB, seen %.1f dB",
+                                          what, bound_db, residual));
+  endtask
+
+  // The tracker is enabled once the FFE and the echo tables have converged,
+  // with a threshold above the keys that noise of 1/16 of the level spacing
+  // gives (about 1,024 each).
+  localparam logic [31:0] TRACK_TONES = 32'h4000;
+  localparam int CONVERGE_CYCLES = 20000;
+  localparam real TONE_DROP_DB = -15.0;     // drop of the tone in e against r, from the reference model
+
+  task automatic start_tracker_traffic(input logic [31:0] ctrl, input logic [31:0] step);
+    bc_mode = 1;
+    next_strobe = cycle + 4;
+    bring_up(1'b1, 0);
+    reg_write(ADDR_CTRL, ctrl);
+    reg_write(ADDR_STEP, step);
+    reg_write(ADDR_TRACK, TRACK_TONES);
+    wait_valid("start", 2000);
+  endtask
+
+  // One tone at 9.375 MHz (fine bin 32)
+  task automatic run_tone();
+    logic [31:0] pred [8];
+    int          tone_bins [4];
+    int          reseeds;
+    int          state;
+    int          restarts;
+    int          held;
+    longint      reseed_cycle;
+
+    tone_frequency[0] = bin_frequency(32);
+    tone_amplitude[0] = 12.5;
+    tone_phase[0] = 1.3;
+    start_tracker_traffic(32'h0, STEP_RESET);
+    wait_cycles(CONVERGE_CYCLES);
+    read_coefficients_pred(pred);
+    expect_residual(pred, tone_frequency[0], TONE_DROP_DB, "tone, predictor LMS alone");
+
+    // one tone: 515 + A(1) + S(1) = 57,973 cycles from enable to the reseed
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    hold_valid = 1'b1;
+    wait_cycles(56000);
+    wait_reseeds(1, 6000, "tone");
+    reseed_cycle = cycle;
+    tone_bins = '{32, 0, 0, 0};
+    expect_held(tone_bins, 1, "tone");
+
+    // noise of 1/16 of the level spacing with the seeded tone
+    window_open();
+    wait_cycles(20000);
+    window_close("tone seeded, noise 1/16 of the level spacing", 0, 19900);
+    read_coefficients_pred(pred);
+    expect_residual(pred, tone_frequency[0], TONE_DROP_DB, "tone seeded, after convergence");
+
+    // a single large noise spike forces a wrong decision
+    window_open();
+    spike_value = 72.0;
+    spike_sample = sample_count + 1000;
+    wait_cycles(1200);
+    window_close("burst after a forced wrong decision", 4, 1100);
+    check(spike_cycle > 0 && last_error_cycle < spike_cycle + 64,
+          $sformatf("spike: expected every error within 64 cycles of the spike at cycle %0d, last at %0d",
+                    spike_cycle, last_error_cycle));
+    window_open();
+    wait_cycles(4000);
+    window_close("after the burst", 0, 3900);
+
+    // two more analyses of the same tone give no reseed
+    while (cycle < reseed_cycle + 2 * 57800)
+      wait_cycles(1000);
+    read_status(state, restarts, reseeds, held);
+    check(reseeds == 1, $sformatf("steady tone over three analyses: expected reseed_count 1, seen %0d", reseeds));
+    expect_held(tone_bins, 1, "tone after three analyses");
+    hold_valid = 1'b0;
+  endtask
+
+  task automatic read_coefficients_pred(output logic [31:0] pred [8]);
+    for (int k = 0; k < 8; k++)
+      reg_read(ADDR_PRED + 12'(4 * k), pred[k]);
+  endtask
+
+  // Two tones, then a low tone, each seed checked against the model
+  localparam int SEEDS_TWO [8] = '{-42, 4, 21, 2, -19, -5, 40, 75};
+  localparam int SEEDS_LOW [8] = '{61, 43, 23, 3, -17, -37, -56, -74};
+
+  task automatic run_tones();
+    logic [31:0] pred [8];
+    int          tone_bins [4];
+    int          state;
+    int          restarts;
+    int          reseeds;
+    int          held;
+
+    tone_frequency[0] = 0.37;
+    tone_amplitude[0] = 8.0;
+    tone_phase[0] = 0.3;
+    tone_frequency[1] = 1.1;
+    tone_amplitude[1] = 8.0;
+    tone_phase[1] = 1.0;
+    start_tracker_traffic(CTRL_PRED_FREEZE, 32'hF43);
+    wait_cycles(CONVERGE_CYCLES);
+
+    // the reseed, due 515 + A(2) + S(2) = 75,114 cycles after enable, waits for pred_freeze
+    reg_write(ADDR_CTRL, CTRL_TRACKER | CTRL_PRED_FREEZE);
+    wait_cycles(80000);
+    read_status(state, restarts, reseeds, held);
+    check(reseeds == 0, $sformatf("two tones, pred_freeze set: expected reseed_count 0, seen %0d", reseeds));
+    read_coefficients_pred(pred);
+    for (int k = 0; k < 8; k++)
+      check(pred[k] == 32'h0, $sformatf("two tones, pred_freeze set: expected PRED_TAP[%0d] 0, seen %h", k, pred[k]));
+
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    wait_reseeds(1, 200, "two tones, pred_freeze cleared");
+    expect_seeds(SEEDS_TWO, pred, "two tones");
+    expect_residual(pred, 0.37, -20.0, "two tones right after the reseed");
+    expect_residual(pred, 1.1, -20.0, "two tones right after the reseed");
+    tone_bins = '{60, 179, 0, 0};
+    expect_held(tone_bins, 2, "two tones");
+
+    // a low tone (fine bin 24) whose largest seed is on the last tap
+    tones_off();
+    tone_frequency[0] = bin_frequency(24);
+    tone_amplitude[0] = 8.0;
+    reg_write(ADDR_CTRL, CTRL_PRED_FREEZE);
+    reg_write(ADDR_CTRL, CTRL_TRACKER | CTRL_PRED_FREEZE);
+    wait_cycles(61000);
+    read_status(state, restarts, reseeds, held);
+    check(reseeds == 1, $sformatf("low tone, pred_freeze set: expected reseed_count 1, seen %0d", reseeds));
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    wait_reseeds(2, 200, "low tone, pred_freeze cleared");
+    expect_seeds(SEEDS_LOW, pred, "low tone");
+    expect_residual(pred, tone_frequency[0], -20.0, "low tone right after the reseed");
+    tone_bins = '{24, 0, 0, 0};
+    expect_held(tone_bins, 1, "low tone");
+  endtask
+
+  // Four tones held, then they stop and a fifth between coarse tone_bins appears
+  // Four tones of 3 LSB at the ADC on coarse bins give keys of 6,000 to
+  // 9,000 in r after the FFE, and the fifth of 5 LSB halfway between coarse
+  // bins about 5,900. Residual echo and noise give keys of about 1,900.
+  localparam logic [31:0] TRACK_FOUR = 32'h1000;
+
+  task automatic run_tone_change();
+    int tone_bins [4];
+
+    start_tracker_traffic(32'h0, STEP_RESET);
+    reg_write(ADDR_TRACK, TRACK_FOUR);
+    wait_cycles(CONVERGE_CYCLES);
+
+    // four tones: 515 + A(4) + S(4) = 110,272 cycles from enable to the reseed
+    tone_bins = '{112, 176, 304, 416};
+    for (int i = 0; i < 4; i++) begin
+      tone_frequency[i] = bin_frequency(tone_bins[i]);
+      tone_amplitude[i] = 3.0;
+      tone_phase[i] = 0.7 * real'(i);
+    end
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    window_open();
+    wait_cycles(108000);
+    window_close("four tones before the reseed", 0, 107000);
+    window_open();
+    wait_reseeds(1, 6000, "four tones");
+    expect_held(tone_bins, 4, "four tones");
+    wait_cycles(4000);
+    window_close("four tones seeded", 0, 4000);
+
+    // 11.719 MHz is fine bin 40, halfway between coarse bins 2 and 3
+    tones_off();
+    tone_frequency[4] = bin_frequency(40);
+    tone_amplitude[4] = 5.0;
+    tone_phase[4] = 0.2;
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    window_open();
+    wait_cycles(56000);
+    window_close("four tones stopped, fifth tone before its reseed", 0, 55000);
+    wait_reseeds(2, 6000, "fifth tone");
+    tone_bins = '{40, 0, 0, 0};
+    expect_held(tone_bins, 1, "fifth tone after four stop");
+    hold_valid = 1'b1;
+    wait_cycles(6000);
+    window_open();
+    wait_cycles(4000);
+    window_close("fifth tone seeded", 0, 3900);
+    hold_valid = 1'b0;
+  endtask
