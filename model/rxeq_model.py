@@ -101,9 +101,13 @@ class RxeqModel:
     """Core datapath, one call of step() per pair read from the FIFO.
 
     Control values (ctrl, step, track) hold from the pair at which they are
-    set. A tracker, when attached, is called once per pair with the r of that
-    pair, and a reseed that it returns replaces the predictor update of the
-    next pair.
+    set. A tracker, when attached, is stepped once per clk_core cycle. A pair
+    is one cycle during warm-up and valid, so the tracker is stepped once per
+    pair with the r of that pair, and a reseed that it returns replaces the
+    predictor update of the next pair. A restart steps it with r_valid low
+    for the cycles of the start sequence that the caller gives. This model
+    leaves out every other cycle without a pair, such as the cycles before
+    the first pair after reset.
     """
 
     def __init__(self, ffe_taps=8, ctrl=CTRL_RESET, step=STEP_RESET,
@@ -141,16 +145,26 @@ class RxeqModel:
         self.coef_writes = {}
         self.reseed_next = False
 
-    def restart(self, phase=None):
+    def restart(self, phase=None, gap_cycles=1):
         """Start sequence: clear the echo tables and drop the pairs in flight.
 
         The coefficients, the delay lines and the back-channel history are
         kept. The edges of the start sequence advance p by an amount that the
         caller gives as the new phase (the state of the pair before pair 0).
+        The tracker sees gap_cycles cycles without a pair. A reseed due with
+        the next pair, or made in those cycles, loads the predictor at once
+        because no pair update is left for it to replace.
         """
         self.restart_count = min(255, self.restart_count + 1)
         if phase is not None:
             self.back_channel.phase = phase
+        reseed = self.reseed_next
+        if self.tracker is not None:
+            for _ in range(gap_cycles):
+                reseed |= bool(self.tracker.step(
+                    (self.ctrl >> 3) & 1, self.track, (self.ctrl >> 2) & 1, False, 0, 0))
+            if reseed:
+                self.pred_acc = [wrap(seed, PRED_WIDTH) << 10 for seed in self.tracker.seeds]
         self._start()
 
     # REGISTER VIEW

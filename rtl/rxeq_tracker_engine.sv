@@ -1,0 +1,1046 @@
+// Serial analysis and seed solve engine of the tracker.
+module rxeq_tracker_engine (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               init,            // synchronous restart
+  input  logic               start,           // a full buffer is waiting
+  input  logic [15:0]        threshold,
+  input  logic               pred_freeze,
+  input  logic [2:0]         held_count,
+  input  logic [8:0]         held_bin [4],
+  input  logic [47:0]        read_data,       // registered read data of the analysed buffer
+  output logic               ram_enable,
+  output logic               ram_write,
+  output logic [7:0]         ram_address,
+  output logic [24:0]        ram_write_data,
+  output logic               busy,
+  output logic               finish,          // analysis ended, held set unchanged
+  output logic               fire,            // reseed now
+  output logic [2:0]         result_count,
+  output logic [8:0]         result_bin [4],
+  output logic [12:0]        seed [8]
+);
+
+  // PHASES
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    LOOP,
+    EPILOGUE,
+    EVALUATE,
+    DECIDE,
+    GENERATE,
+    DOT,
+    DIVIDE,
+    UPDATE,
+    NORM,
+    ACCUMULATE,
+    FINAL,
+    RESEED
+  } phase_t;
+
+  phase_t             phase;
+  phase_t             phase_next;
+  logic [13:0]        phase_hot;
+  logic [29:0]        step_hot;
+  logic [4:0]         step_next;
+  logic [9:0]         count_next;
+  logic [4:0]         step;
+  logic [9:0]         count;
+  logic [4:0]         step_last;
+  logic [9:0]         count_last;
+  logic               step_end;
+  logic               phase_end;
+  logic               fine;
+  logic [5:0]         pass;
+  logic [3:0]         block;
+  logic [2:0]         row;
+  logic [2:0]         column;
+  logic [3:0]         row_count;
+  logic               divide_gamma;
+
+  // SLOTS
+  logic signed [24:0] state1 [2];
+  logic signed [24:0] state2 [2];
+  logic signed [17:0] coefficient [2];
+  logic signed [17:0] sine [2];
+  logic [23:0]        power [2];
+  logic [8:0]         slot_bin [2];
+  logic               slot_active [2];
+  logic               slot_first [2];
+  logic [1:0]         slot_peak [2];
+  logic signed [11:0] sample_delayed;
+  logic [2:0]         fine_peak;
+  logic [4:0]         fine_offset;
+
+  // PEAKS
+  logic [4:0]         peak_bin [4];
+  logic [23:0]        peak_key [4];
+  logic [2:0]         peak_count;
+  logic [23:0]        key_previous2;
+  logic [23:0]        key_previous1;
+  logic               qualify;
+  logic [1:0]         weakest;
+  logic               stronger;
+  logic [2:0]         key_step;
+  logic [23:0]        compare_left;
+  logic [23:0]        compare_right;
+  logic               greater;
+  logic [23:0]        best_key;
+  logic               differs;
+
+  // MULTIPLIER
+  logic               issue;
+  logic               issue_wide;
+  logic               load_b;
+  logic signed [24:0] source_a;
+  logic signed [24:0] source_b;
+  logic signed [24:0] operand_a;
+  logic signed [24:0] operand_b;
+  logic [1:0]         chunk;
+  logic               wide;
+  logic               chunk_last;
+  logic signed [24:0] operand_a_next;
+  logic [1:0]         chunk_next;
+  logic               wide_next;
+  logic signed [6:0]  chunk_value;
+  logic [8:0]         booth_bits;
+  logic [3:0]         booth_negative;
+  logic [3:0]         booth_single;
+  logic [3:0]         booth_double;
+  logic signed [25:0] booth_row [4];
+  logic [7:0]         booth_carry;
+  logic signed [31:0] booth_sum;
+  logic               product_first;
+  logic signed [31:0] product;
+  logic signed [32:0] accumulator;
+  logic signed [32:0] accumulate_base;
+  logic signed [32:0] accumulate_product;
+  logic [17:0]        accumulate_low;
+  logic [15:0]        accumulate_high;
+  logic [15:0]        accumulate_high_carry;
+
+  // ADDERS
+  logic signed [32:0] sum;
+  logic signed [32:0] add_base;
+  logic signed [32:0] add_result;
+  logic signed [24:0] state_base;
+  logic signed [24:0] state_subtrahend;
+  logic signed [24:0] state_increment;
+  logic signed [24:0] state_result;
+  logic signed [24:0] half_result;
+  logic signed [17:0] rotation_value;
+  logic signed [23:0] weight_value;
+  logic signed [24:0] read_value;
+
+  // DIVIDER
+  logic               divide_load;
+  logic               divide_step;
+  logic               divide_finish;
+  logic signed [28:0] dot_value;
+  logic signed [29:0] dot_wide;
+  logic signed [25:0] read_wide;
+  logic [29:0]        dot_magnitude;
+  logic [25:0]        read_magnitude;
+  logic [46:0]        numerator;
+  logic               negative;
+  logic [24:0]        remainder;
+  logic [24:0]        quotient;
+  logic               quotient_sign;
+  logic               quotient_zero;
+  logic               quotient_overflow;
+  logic [25:0]        shifted;
+  // Bit 25 of the difference is zero whenever the divisor fits, so it is not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0]        magnitude;
+
+  // ROTATION
+  logic [9:0]         angle;
+  logic [5:0]         major;
+  logic               rotate_sine;
+  logic               rotate_second;
+  logic signed [17:0] major_cosine;
+  logic signed [17:0] minor_value;
+
+  // SHARED WIRES
+  logic               slot;
+  logic signed [11:0] sample;
+  logic [23:0]        slot_key;
+  logic [5:0]         coarse_bin;
+  logic [8:0]         fine_bin;
+  logic [8:0]         tone_bin;
+  logic [4:0]         candidate_bin;
+  logic [3:0]         element;
+  logic [1:0]         power_shift;
+  logic [18:0]        seed_rounded;
+  logic [12:0]        seed_value;
+
+  assign busy = phase != IDLE;
+  assign result_count = peak_count;
+  assign element = count[3:0];
+  assign read_value = $signed(read_data[24:0]);
+  assign power_shift = fine ? 2'd3 : 2'd0;
+
+  // PHASE LENGTHS
+  // A phase is count_last + 1 steps of step_last + 1 cycles.
+  always_comb begin
+    step_last = 5'd11;
+    count_last = 10'd7;
+    case (phase)
+      SETUP:      count_last = 10'd3;
+      LOOP: begin
+        step_last = 5'd5;
+        count_last = fine ? 10'd1023 : 10'd63;
+      end
+      EPILOGUE: begin
+        step_last = 5'd26;
+        count_last = 10'd0;
+      end
+      EVALUATE: begin
+        step_last = 5'd15;
+        count_last = 10'd0;
+      end
+      DECIDE: begin
+        step_last = 5'd1;
+        count_last = 10'd0;
+      end
+      GENERATE:   count_last = 10'd8;
+      DIVIDE: begin
+        step_last = 5'd29;
+        count_last = 10'd0;
+      end
+      UPDATE:     count_last = 10'd8;
+      default: begin
+        step_last = 5'd11;
+        count_last = 10'd7;
+      end
+    endcase
+  end
+
+  assign step_end = step == step_last;
+  assign phase_end = step_end && count == count_last;
+
+  // SEQUENCER
+  assign finish = phase_hot[DECIDE] && phase_end && !differs && !init;
+  assign fire = phase_hot[RESEED] && !pred_freeze && !init;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      IDLE: begin
+        if (start) begin
+          phase_next = SETUP;
+        end
+      end
+      SETUP: begin
+        if (phase_end) begin
+          phase_next = LOOP;
+        end
+      end
+      LOOP: begin
+        if (phase_end) begin
+          phase_next = EPILOGUE;
+        end
+      end
+      EPILOGUE: begin
+        if (phase_end) begin
+          phase_next = (!fine && block != 4'd15) ? LOOP : EVALUATE;
+        end
+      end
+      EVALUATE: begin
+        if (phase_end) begin
+          if (!fine && pass != 6'd15) begin
+            phase_next = SETUP;
+          end else if (!fine && peak_count == '0) begin
+            phase_next = DECIDE;
+          end else if (!fine || fine_peak < peak_count) begin
+            phase_next = SETUP;
+          end else begin
+            phase_next = DECIDE;
+          end
+        end
+      end
+      DECIDE: begin
+        if (phase_end) begin
+          if (!differs) begin
+            phase_next = IDLE;
+          end else if (peak_count == '0) begin
+            phase_next = FINAL;
+          end else begin
+            phase_next = GENERATE;
+          end
+        end
+      end
+      GENERATE: begin
+        if (phase_end) begin
+          phase_next = row == '0 ? NORM : DOT;
+        end
+      end
+      DOT: begin
+        if (phase_end) begin
+          phase_next = DIVIDE;
+        end
+      end
+      DIVIDE: begin
+        if (phase_end) begin
+          phase_next = divide_gamma ? ACCUMULATE : UPDATE;
+        end
+      end
+      UPDATE: begin
+        if (phase_end) begin
+          phase_next = column == row - 3'd1 ? NORM : DOT;
+        end
+      end
+      NORM: begin
+        if (phase_end) begin
+          phase_next = DIVIDE;
+        end
+      end
+      ACCUMULATE: begin
+        if (phase_end) begin
+          phase_next = 4'(row) == row_count - 4'd1 ? FINAL : GENERATE;
+        end
+      end
+      FINAL: begin
+        if (phase_end) begin
+          phase_next = RESEED;
+        end
+      end
+      RESEED: begin
+        if (!pred_freeze) begin
+          phase_next = IDLE;
+        end
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+    if (init) begin
+      phase_next = IDLE;
+    end
+  end
+
+  always_comb begin
+    if (init || phase == IDLE || phase == RESEED || phase_end) begin
+      step_next = '0;
+      count_next = '0;
+    end else if (step_end) begin
+      step_next = '0;
+      count_next = count + 10'd1;
+    end else begin
+      step_next = step + 5'd1;
+      count_next = count;
+    end
+  end
+
+  // Every phase and step test reads these one-hot copies, decoded from the
+  // next state a cycle ahead, so that no decode sits in front of a datapath select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      step <= '0;
+      count <= '0;
+      phase_hot <= 14'd1;
+      step_hot <= 30'd1;
+      slot <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      step <= step_next;
+      count <= count_next;
+      phase_hot <= 14'd1 << phase_next;
+      step_hot <= 30'd1 << step_next;
+      slot <= slot_of(phase_next, step_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine <= 1'b0;
+      pass <= '0;
+      block <= '0;
+      row <= '0;
+      column <= '0;
+      row_count <= '0;
+      divide_gamma <= 1'b0;
+    end else if (!init) begin
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            fine <= 1'b0;
+            pass <= '0;
+          end
+        end
+        SETUP: begin
+          if (phase_end) begin
+            block <= '0;
+          end
+        end
+        EPILOGUE: begin
+          if (phase_end && !fine && block != 4'd15) begin
+            block <= block + 4'd1;
+          end
+        end
+        EVALUATE: begin
+          if (phase_end) begin
+            if (!fine && pass != 6'd15) begin
+              pass <= pass + 6'd1;
+            end else if (!fine && peak_count != '0) begin
+              fine <= 1'b1;
+              pass <= '0;
+            end else if (fine && fine_peak < peak_count) begin
+              pass <= pass + 6'd1;
+            end
+          end
+        end
+        DECIDE: begin
+          if (phase_end) begin
+            row <= '0;
+            row_count <= {peak_count, 1'b0};
+          end
+        end
+        GENERATE: begin
+          if (phase_end) begin
+            column <= '0;
+          end
+        end
+        DOT: begin
+          if (phase_end) begin
+            divide_gamma <= 1'b0;
+          end
+        end
+        UPDATE: begin
+          if (phase_end && column != row - 3'd1) begin
+            column <= column + 3'd1;
+          end
+        end
+        NORM: begin
+          if (phase_end) begin
+            divide_gamma <= 1'b1;
+          end
+        end
+        ACCUMULATE: begin
+          if (phase_end && 4'(row) != row_count - 4'd1) begin
+            row <= row + 3'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // TABLE
+  // C(M + 16) is -S(M) and C(M - 16) is S(M), so both rotation terms are added.
+  assign rotate_sine = phase_hot[SETUP] ? count[0] : row[0];
+  assign rotate_second = step_hot[4];
+
+  always_comb begin
+    major = angle[9:4];
+    if (rotate_sine && !rotate_second) begin
+      major = angle[9:4] - 6'd16;
+    end else if (!rotate_sine && rotate_second) begin
+      major = angle[9:4] + 6'd16;
+    end
+  end
+
+  rxeq_tracker_table u_table (
+    .major        (major),
+    .minor        (angle[3:0]),
+    .minor_sine   (rotate_second),
+    .major_cosine (major_cosine),
+    .minor_value  (minor_value)
+  );
+
+  // SLOT SCHEDULE
+  // Slot 0 issues in beat 0 and is written back in beat 5, slot 1 issues in
+  // beat 3 and is written back in beat 2 of the next sample, so it takes its
+  // sample from sample_delayed.
+  function automatic logic slot_of(phase_t phase_value, logic [4:0] step_value);
+    case (phase_value)
+      LOOP:     slot_of = step_value == 5'd2 || step_value == 5'd3;
+      EPILOGUE: slot_of = step_value == 5'd2 || step_value == 5'd6 || step_value == 5'd9 || step_value == 5'd11 || step_value == 5'd18 || step_value == 5'd21 || step_value == 5'd23 || step_value == 5'd26;
+      EVALUATE: slot_of = step_value[3];
+      default:  slot_of = 1'b0;
+    endcase
+  endfunction
+
+  assign sample = $signed(read_data[12 * count[1:0] +: 12]);
+  assign slot_key = slot_active[slot] ? power[slot] : 24'd0;
+  assign coarse_bin = {pass[4:0], count[1]} + 6'd1;
+  assign fine_bin = {peak_bin[fine_peak[1:0]], 4'b0000} - 9'd8 + 9'(fine_offset);
+  assign tone_bin = result_bin[row[2:1]];
+
+  // ISSUE
+  always_comb begin
+    issue = 1'b0;
+    issue_wide = 1'b0;
+    load_b = 1'b0;
+    source_a = '0;
+    source_b = '0;
+    unique case (1'b1)
+      phase_hot[SETUP], phase_hot[GENERATE]: begin
+        issue = step_hot[1] || step_hot[4];
+        load_b = issue;
+        source_a = 25'(major_cosine);
+        source_b = 25'(minor_value);
+      end
+      phase_hot[LOOP]: begin
+        issue = step_hot[0] || step_hot[3];
+        load_b = issue;
+        source_a = 25'(coefficient[slot]);
+        source_b = state1[slot];
+      end
+      phase_hot[EPILOGUE]: begin
+        issue = step_hot[0] || step_hot[3] || step_hot[6] || step_hot[9] || step_hot[12] || step_hot[15] || step_hot[18] || step_hot[21];
+        load_b = issue;
+        if (step_hot[0] || step_hot[3] || step_hot[6] || step_hot[9]) begin
+          source_a = (step_hot[0] || step_hot[6]) ? 25'(coefficient[slot]) : 25'(sine[slot]);
+          source_b = state2[slot];
+        end else if (step_hot[12] || step_hot[18]) begin
+          source_a = state1[slot] >>> power_shift;
+          source_b = state1[slot];
+        end else begin
+          source_a = state2[slot] >>> power_shift;
+          source_b = state2[slot];
+        end
+      end
+      phase_hot[DOT], phase_hot[NORM]: begin
+        issue = step_hot[4];
+        issue_wide = 1'b1;
+        load_b = step_hot[3];
+        source_a = read_value;
+        source_b = read_value;
+      end
+      phase_hot[UPDATE], phase_hot[ACCUMULATE]: begin
+        issue = step_hot[4];
+        issue_wide = 1'b1;
+        load_b = step_hot[3];
+        source_a = $signed(quotient);
+        source_b = read_value;
+      end
+      phase_hot[DIVIDE]: begin
+        load_b = step_hot[3];
+        source_b = divide_gamma ? 25'(dot_value) : read_value;
+      end
+      default: begin
+        issue = 1'b0;
+      end
+    endcase
+  end
+
+  // MULTIPLIER
+  // Operand a is taken six bits a cycle, low chunks unsigned and the last one
+  // signed, and the accumulator drops the six bits below each new chunk.
+  // The Booth controls of each chunk are decoded from the operand's next
+  // value and registered, so that the rows select straight from flops.
+  assign operand_a_next = issue ? source_a : operand_a >>> 6;
+  assign chunk_next = issue ? 2'd0 : chunk + 2'd1;
+  assign wide_next = issue ? issue_wide : wide;
+  assign chunk_last = wide_next ? chunk_next == 2'd3 : chunk_next == 2'd2;
+  assign chunk_value = chunk_last ? operand_a_next[6:0] : {1'b0, operand_a_next[5:0]};
+  assign booth_bits = {chunk_value[6], chunk_value, 1'b0};
+
+  // Radix-4 Booth rows, each negated row completed by a one in booth_carry.
+  always_comb begin
+    booth_carry = '0;
+    for (int index = 0; index < 4; index++) begin
+      logic signed [25:0] row_value;
+      if (booth_double[index]) begin
+        row_value = 26'(operand_b) <<< 1;
+      end else if (booth_single[index]) begin
+        row_value = 26'(operand_b);
+      end else begin
+        row_value = '0;
+      end
+      if (booth_negative[index]) begin
+        booth_row[index] = ~row_value;
+      end else begin
+        booth_row[index] = row_value;
+      end
+      booth_carry[2 * index] = booth_negative[index];
+    end
+  end
+
+  assign booth_sum = 32'(booth_row[0]) + (32'(booth_row[1]) <<< 2) + (32'(booth_row[2]) <<< 4) + (32'(booth_row[3]) <<< 6) + 32'(booth_carry);
+
+  // The accumulator adds its two halves apart and selects the upper one by
+  // the lower carry, to keep both carry chains short.
+  assign accumulate_base = product_first ? 33'sd0 : accumulator >>> 6;
+  assign accumulate_product = 33'(product);
+  assign accumulate_low = {1'b0, accumulate_base[16:0]} + {1'b0, accumulate_product[16:0]};
+  assign accumulate_high = accumulate_base[32:17] + accumulate_product[32:17];
+  assign accumulate_high_carry = accumulate_base[32:17] + accumulate_product[32:17] + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+      operand_b <= '0;
+      chunk <= '0;
+      wide <= 1'b0;
+      booth_negative <= '0;
+      booth_single <= '0;
+      booth_double <= '0;
+      product <= '0;
+      product_first <= 1'b0;
+      accumulator <= '0;
+    end else begin
+      operand_a <= operand_a_next;
+      chunk <= chunk_next;
+      wide <= wide_next;
+
+      if (load_b) begin
+        operand_b <= source_b;
+      end
+
+      for (int index = 0; index < 4; index++) begin
+        logic [2:0] digit;
+        digit = booth_bits[2 * index +: 3];
+        booth_negative[index] <= digit[2] && digit != 3'b111;
+        booth_single[index] <= digit[1] ^ digit[0];
+        booth_double[index] <= digit == 3'b011 || digit == 3'b100;
+      end
+
+      product <= booth_sum;
+      product_first <= chunk == 2'd0;
+      accumulator <= {accumulate_low[17] ? accumulate_high_carry : accumulate_high, accumulate_low[16:0]};
+    end
+  end
+
+  // ACCUMULATING ADDER
+  always_comb begin
+    add_base = sum;
+    if ((phase_hot[SETUP] || phase_hot[GENERATE]) && step_hot[6]) begin
+      add_base = 33'sd8;
+    end else if (phase_hot[EPILOGUE]) begin
+      add_base = {9'd0, power[slot]};
+    end
+  end
+
+  assign add_result = add_base + accumulator;
+  assign rotation_value = 18'(sum >>> 4);
+  assign half_result = 25'(accumulator >>> 4);
+
+  always_comb begin
+    if (!sum[32] && sum[31:23] != 9'h000) begin
+      weight_value = 24'sh7f_ffff;
+    end else if (sum[32] && sum[31:23] != 9'h1ff) begin
+      weight_value = 24'sh80_0000;
+    end else begin
+      weight_value = 24'(sum);
+    end
+  end
+
+  // STATE ADDER
+  always_comb begin
+    if (phase_hot[LOOP] || (phase_hot[EPILOGUE] && step_hot[2])) begin
+      state_base = slot ? 25'(sample_delayed) : 25'(sample);
+      state_subtrahend = state2[slot];
+      state_increment = 25'(accumulator >>> 3);
+    end else begin
+      state_base = '0;
+      state_subtrahend = state1[slot];
+      state_increment = half_result;
+    end
+  end
+
+  assign state_result = state_base - state_subtrahend + state_increment;
+
+  // SLOT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_delayed <= '0;
+      for (int index = 0; index < 2; index++) begin
+        state1[index] <= '0;
+        state2[index] <= '0;
+        power[index] <= '0;
+        coefficient[index] <= '0;
+        sine[index] <= '0;
+      end
+    end else begin
+      if (phase_hot[SETUP] && count == '0 && step_hot[0]) begin
+        for (int index = 0; index < 2; index++) begin
+          state1[index] <= '0;
+          state2[index] <= '0;
+          power[index] <= '0;
+        end
+      end
+
+      if (phase_hot[SETUP] && step_hot[10]) begin
+        if (count[0]) begin
+          sine[count[1]] <= rotation_value;
+        end else begin
+          coefficient[count[1]] <= rotation_value;
+        end
+      end
+
+      if (phase_hot[LOOP] && step_hot[5]) begin
+        state1[0] <= state_result;
+        state2[0] <= state1[0];
+        sample_delayed <= sample;
+      end
+
+      if ((phase_hot[LOOP] && step_hot[2] && count != '0) || (phase_hot[EPILOGUE] && step_hot[2])) begin
+        state1[1] <= state_result;
+        state2[1] <= state1[1];
+      end
+
+      if (phase_hot[EPILOGUE]) begin
+        case (step)
+          5'd5:  state1[0] <= state_result;
+          5'd8:  state2[0] <= half_result;
+          5'd11: state1[1] <= state_result;
+          5'd14: state2[1] <= half_result;
+          5'd17, 5'd20: power[0] <= add_result[23:0];
+          5'd23: power[1] <= add_result[23:0];
+          5'd26: begin
+            power[1] <= add_result[23:0];
+            for (int index = 0; index < 2; index++) begin
+              state1[index] <= '0;
+              state2[index] <= '0;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // SLOT SETUP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_peak <= '0;
+      fine_offset <= '0;
+      angle <= '0;
+      for (int index = 0; index < 2; index++) begin
+        slot_bin[index] <= '0;
+        slot_active[index] <= 1'b0;
+        slot_first[index] <= 1'b0;
+        slot_peak[index] <= '0;
+      end
+    end else if (phase_hot[IDLE]) begin
+      fine_peak <= '0;
+      fine_offset <= '0;
+    end else if (phase_hot[SETUP] && step_hot[0] && !count[0]) begin
+      slot_first[count[1]] <= fine_offset == '0;
+      slot_peak[count[1]] <= fine_peak[1:0];
+      if (fine) begin
+        angle <= {1'b0, fine_bin};
+        slot_bin[count[1]] <= fine_bin;
+        slot_active[count[1]] <= fine_peak < peak_count;
+        if (fine_offset == 5'd16) begin
+          fine_offset <= '0;
+          fine_peak <= fine_peak + 3'd1;
+        end else begin
+          fine_offset <= fine_offset + 5'd1;
+        end
+      end else begin
+        angle <= {coarse_bin, 4'b0000};
+        slot_active[count[1]] <= coarse_bin <= 6'd31;
+      end
+    end else if (phase_hot[GENERATE] && step_hot[0]) begin
+      if (count == '0) begin
+        angle <= 10'({tone_bin, 3'b000} + {tone_bin, 1'b0});
+      end else begin
+        angle <= angle + 10'(tone_bin);
+      end
+    end
+  end
+
+  // SUM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum <= '0;
+    end else if ((phase_hot[DOT] || phase_hot[NORM]) && count == '0 && step_hot[0]) begin
+      sum <= '0;
+    end else if (step_hot[10] && (phase_hot[DOT] || phase_hot[NORM] || phase_hot[UPDATE] || phase_hot[ACCUMULATE])) begin
+      sum <= add_result;
+    end else if ((step_hot[6] || step_hot[9]) && (phase_hot[SETUP] || phase_hot[GENERATE])) begin
+      sum <= add_result;
+    end else if (phase_hot[UPDATE] && step_hot[4]) begin
+      sum <= 33'(read_value);
+    end else if (phase_hot[ACCUMULATE] && step_hot[4]) begin
+      sum <= row == '0 ? 33'sd0 : 33'(read_value);
+    end
+  end
+
+  // MEMORY REQUESTS
+  // Row j of the solve is held at words 16j to 16j + 9 (elements, target,
+  // norm), the weights at words 128 to 135.
+  always_comb begin
+    ram_enable = 1'b0;
+    ram_write = 1'b0;
+    ram_address = '0;
+    ram_write_data = '0;
+    unique case (1'b1)
+      phase_hot[LOOP]: begin
+        if (step_hot[0] && count[1:0] == 2'd0) begin
+          ram_enable = 1'b1;
+          ram_address = fine ? count[9:2] : {block, count[5:2]};
+        end
+      end
+      phase_hot[GENERATE]: begin
+        if (step_hot[10]) begin
+          ram_enable = 1'b1;
+          ram_write = 1'b1;
+          ram_address = {1'b0, row, element};
+          if (element == 4'd8) begin
+            ram_write_data = row[0] ? 25'd0 : 25'd131072;
+          end else begin
+            ram_write_data = 25'(rotation_value) <<< 5;
+          end
+        end
+      end
+      phase_hot[DOT], phase_hot[NORM]: begin
+        if (step_hot[0]) begin
+          ram_enable = 1'b1;
+          ram_address = {1'b0, row, element};
+        end else if (step_hot[1]) begin
+          ram_enable = 1'b1;
+          ram_address = {1'b0, phase_hot[DOT] ? column : row, element};
+        end
+      end
+      phase_hot[UPDATE]: begin
+        if (step_hot[0]) begin
+          ram_enable = 1'b1;
+          ram_address = {1'b0, column, element};
+        end else if (step_hot[1] || step_hot[11]) begin
+          ram_enable = 1'b1;
+          ram_write = step_hot[11];
+          ram_address = {1'b0, row, element};
+          ram_write_data = 25'(sum);
+        end
+      end
+      phase_hot[ACCUMULATE]: begin
+        if (step_hot[0]) begin
+          ram_enable = 1'b1;
+          ram_address = {1'b0, row, element};
+        end else if (step_hot[1] || step_hot[11]) begin
+          ram_enable = 1'b1;
+          ram_write = step_hot[11];
+          ram_address = {4'b1000, element};
+          ram_write_data = 25'(weight_value);
+        end
+      end
+      phase_hot[DIVIDE]: begin
+        if (step_hot[0]) begin
+          ram_enable = 1'b1;
+          ram_address = divide_gamma ? {1'b0, row, 4'd8} : {1'b0, column, 4'd9};
+        end else if (step_hot[1] && divide_gamma) begin
+          ram_enable = 1'b1;
+          ram_write = 1'b1;
+          ram_address = {1'b0, row, 4'd9};
+          ram_write_data = 25'(dot_value);
+        end
+      end
+      phase_hot[FINAL]: begin
+        if (step_hot[0]) begin
+          ram_enable = 1'b1;
+          ram_address = {4'b1000, element};
+        end
+      end
+      default: begin
+        ram_enable = 1'b0;
+      end
+    endcase
+  end
+
+  // DIVIDER
+  // Restoring division, one quotient bit a cycle. The divisor is held in
+  // operand_b, and the numerator's low bits shift out as the quotient shifts in.
+  assign dot_value = 29'(sum >>> 3);
+  assign dot_wide = 30'(dot_value);
+  assign read_wide = 26'(read_value);
+  assign dot_magnitude = dot_wide[29] ? 30'(-dot_wide) : 30'(dot_wide);
+  assign read_magnitude = read_wide[25] ? 26'(-read_wide) : 26'(read_wide);
+  assign divide_load = phase_hot[DIVIDE] && step_hot[3];
+  assign divide_step = phase_hot[DIVIDE] && |step_hot[28:4];
+  assign divide_finish = phase_hot[DIVIDE] && step_hot[29];
+
+  always_comb begin
+    if (divide_gamma) begin
+      numerator = 47'(read_magnitude) << 14;
+      negative = read_wide[25];
+    end else begin
+      numerator = 47'(dot_magnitude) << 18;
+      negative = !dot_wide[29];
+    end
+  end
+
+  assign shifted = {remainder, quotient[24]};
+  assign difference = {1'b0, shifted} - {2'b00, operand_b};
+  assign magnitude = (quotient_overflow || quotient[24]) ? 24'hff_ffff : quotient[23:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      quotient <= '0;
+      quotient_sign <= 1'b0;
+      quotient_zero <= 1'b0;
+      quotient_overflow <= 1'b0;
+    end else if (divide_load) begin
+      remainder <= 25'(numerator >> 25);
+      quotient <= numerator[24:0];
+      quotient_sign <= negative;
+      quotient_zero <= source_b == '0;
+      quotient_overflow <= 47'(numerator >> 25) >= 47'(source_b);
+    end else if (divide_step) begin
+      remainder <= difference[26] ? shifted[24:0] : difference[24:0];
+      quotient <= {quotient[23:0], !difference[26]};
+    end else if (divide_finish) begin
+      if (quotient_zero) begin
+        quotient <= '0;
+      end else if (quotient_sign) begin
+        quotient <= -{1'b0, magnitude};
+      end else begin
+        quotient <= {1'b0, magnitude};
+      end
+    end
+  end
+
+  // PEAK SELECTION
+  // One comparator serves every test. A coarse key takes eight cycles: the
+  // three peak tests of the bin below it, the search for the weakest entry,
+  // the test against it, then the list update and the shift of the previous
+  // keys. A fine key takes two.
+  assign key_step = step[2:0];
+  assign candidate_bin = {pass[3:0], step[3]};
+
+  always_comb begin
+    compare_left = key_previous1;
+    compare_right = key_previous2;
+    case (fine ? 3'd7 : key_step)
+      3'd1: begin
+        compare_left = slot_key;
+        compare_right = key_previous1;
+      end
+      3'd2: begin
+        compare_right = 24'(threshold);
+      end
+      3'd3, 3'd4, 3'd5: begin
+        compare_left = peak_key[2'(key_step - 3'd2)];
+        compare_right = peak_key[weakest];
+      end
+      3'd6: begin
+        compare_right = peak_key[weakest];
+      end
+      3'd7: begin
+        compare_left = slot_key;
+        compare_right = best_key;
+      end
+      default: begin
+        compare_right = key_previous2;
+      end
+    endcase
+  end
+
+  assign greater = compare_left > compare_right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_count <= '0;
+      key_previous2 <= '0;
+      key_previous1 <= '0;
+      qualify <= 1'b0;
+      stronger <= 1'b0;
+      differs <= 1'b0;
+      weakest <= '0;
+      best_key <= '0;
+      for (int index = 0; index < 4; index++) begin
+        peak_bin[index] <= '0;
+        peak_key[index] <= '0;
+        result_bin[index] <= '0;
+      end
+    end else if (phase_hot[IDLE]) begin
+      peak_count <= '0;
+      key_previous2 <= '0;
+      key_previous1 <= '0;
+    end else if (phase_hot[EVALUATE] && !fine) begin
+      case (key_step)
+        3'd0: begin
+          qualify <= candidate_bin != '0 && greater;
+          weakest <= '0;
+        end
+        3'd1: begin
+          qualify <= qualify && !greater;
+        end
+        3'd2: begin
+          qualify <= qualify && greater;
+        end
+        3'd3, 3'd4, 3'd5: begin
+          if (!greater) begin
+            weakest <= 2'(key_step - 3'd2);
+          end
+        end
+        3'd6: begin
+          stronger <= greater;
+        end
+        default: begin
+          if (qualify) begin
+            if (peak_count != 3'd4) begin
+              peak_bin[peak_count[1:0]] <= candidate_bin;
+              peak_key[peak_count[1:0]] <= key_previous1;
+              peak_count <= peak_count + 3'd1;
+            end else if (stronger) begin
+              for (int index = 0; index < 3; index++) begin
+                if (index >= weakest) begin
+                  peak_bin[index] <= peak_bin[index + 1];
+                  peak_key[index] <= peak_key[index + 1];
+                end
+              end
+              peak_bin[3] <= candidate_bin;
+              peak_key[3] <= key_previous1;
+            end
+          end
+          key_previous2 <= key_previous1;
+          key_previous1 <= slot_key;
+        end
+      endcase
+    end else if (phase_hot[EVALUATE] && fine) begin
+      if (step_hot[1] || step_hot[9]) begin
+        if (slot_active[slot] && (slot_first[slot] || greater)) begin
+          best_key <= slot_key;
+          result_bin[slot_peak[slot]] <= slot_bin[slot];
+        end
+      end
+    end else if (phase_hot[DECIDE] && step_hot[0]) begin
+      differs <= peak_count != held_count;
+      for (int index = 0; index < 4; index++) begin
+        if (3'(index) < peak_count && result_bin[index] != held_bin[index]) begin
+          differs <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SEEDS
+  assign seed_rounded = 19'((read_value + 25'sd32) >>> 6);
+
+  always_comb begin
+    if (peak_count == '0) begin
+      seed_value = '0;
+    end else if (!seed_rounded[18] && seed_rounded[17:12] != 6'b000000) begin
+      seed_value = 13'h0fff;
+    end else if (seed_rounded[18] && seed_rounded[17:12] != 6'b111111) begin
+      seed_value = 13'h1000;
+    end else begin
+      seed_value = seed_rounded[12:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 8; index++) begin
+        seed[index] <= '0;
+      end
+    end else if (phase_hot[FINAL] && step_hot[3] && !init) begin
+      for (int index = 0; index < 7; index++) begin
+        seed[index] <= seed[index + 1];
+      end
+      seed[7] <= seed_value;
+    end
+  end
+
+endmodule
