@@ -1,0 +1,132 @@
+// Unit testbench of rxeq_ffe, driven and checked cycle by cycle from a vector file.
+module tb_rxeq_ffe;
+
+  parameter int TAPS = 8;
+
+  logic        clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        present;
+  logic [7:0]  x_even;
+  logic [7:0]  x_odd;
+  logic [11:0] y_even;
+  logic [11:0] y_odd;
+  logic        adapt;
+  logic [9:0]  e_even;
+  logic [9:0]  e_odd;
+  logic [3:0]  mu;
+  logic        coef_write;
+  logic [3:0]  coef_index;
+  logic [11:0] coef_data;
+  logic [11:0] coef_read;
+
+  rxeq_ffe #(
+    .TAPS(TAPS)
+  ) u_ffe (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .present(present),
+    .x_even(x_even),
+    .x_odd(x_odd),
+    .y_even(y_even),
+    .y_odd(y_odd),
+    .adapt(adapt),
+    .e_even(e_even),
+    .e_odd(e_odd),
+    .mu(mu),
+    .coef_write(coef_write),
+    .coef_index(coef_index),
+    .coef_data(coef_data),
+    .coef_read(coef_read)
+  );
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // VECTORS
+  // Inputs are driven 1 ns after an edge and outputs are compared 3 ns later, inside the same cycle.
+  string       path;
+  integer      file;
+  integer      count;
+  integer      cycle;
+  integer      checks;
+  integer      errors;
+  logic        check_y;
+  logic [11:0] expect_even;
+  logic [11:0] expect_odd;
+  logic        check_coef;
+  logic [11:0] expect_coef;
+
+  // rst_n starts high so that the first vector gives the asynchronous reset a falling edge.
+  initial begin
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    present = 1'b0;
+    x_even = '0;
+    x_odd = '0;
+    adapt = 1'b0;
+    e_even = '0;
+    e_odd = '0;
+    mu = '0;
+    coef_write = 1'b0;
+    coef_index = '0;
+    coef_data = '0;
+    cycle = 0;
+    checks = 0;
+    errors = 0;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $display("FAIL tb_rxeq_ffe: no +vectors= file given");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL tb_rxeq_ffe: cannot open %s", path);
+      $finish;
+    end
+    #1;
+    forever begin
+      count = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                      rst_n, test_mode, present, x_even, x_odd, adapt, e_even, e_odd, mu,
+                      coef_write, coef_index, coef_data, check_y, expect_even, expect_odd, check_coef, expect_coef);
+      if (count != 17) begin
+        break;
+      end
+      #3;
+      if (check_y) begin
+        checks = checks + 1;
+        if (y_even !== expect_even || y_odd !== expect_odd) begin
+          errors = errors + 1;
+          if (errors <= 10) begin
+            $display("FAIL cycle %0d: y %h %h, expected %h %h", cycle, y_even, y_odd, expect_even, expect_odd);
+          end
+        end
+      end
+      if (check_coef) begin
+        checks = checks + 1;
+        if (coef_read !== expect_coef) begin
+          errors = errors + 1;
+          if (errors <= 10) begin
+            $display("FAIL cycle %0d: coef_read[%0d] %h, expected %h", cycle, coef_index, coef_read, expect_coef);
+          end
+        end
+      end
+      @(posedge clk);
+      #1;
+      cycle = cycle + 1;
+    end
+    $fclose(file);
+    if (cycle == 0 || checks == 0) begin
+      $display("FAIL tb_rxeq_ffe: no vectors read from %s", path);
+    end else if (errors != 0) begin
+      $display("FAIL tb_rxeq_ffe: %0d mismatches in %0d checks over %0d cycles, TAPS %0d", errors, checks, cycle, TAPS);
+    end else begin
+      $display("PASS tb_rxeq_ffe: %0d checks over %0d cycles, TAPS %0d", checks, cycle, TAPS);
+    end
+    $finish;
+  end
+
+endmodule
