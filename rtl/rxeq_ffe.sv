@@ -90,9 +90,11 @@ module rxeq_ffe #(
     end
   end
 
+  // The gate is open in reset so that the gated registers see a clock edge with reset low, even
+  // when reset is already low at power-up and never falls.
   rxeq_clock_gate u_update_gate (
     .clk(clk),
-    .enable(adapt | update | coef_write),
+    .enable(adapt | update | coef_write | ~rst_n),
     .test_enable(test_mode),
     .gated_clk(update_clk)
   );

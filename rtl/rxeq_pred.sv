@@ -193,7 +193,8 @@ module rxeq_pred (
     logic [22:0] updated;
 
     assign written = tap_write && (tap_index == 3'(k));
-    assign enable = written || reseed || update;
+    // open in reset, so the gated registers take their reset even with no falling edge on rst_n
+    assign enable = written || reseed || update || !rst_n;
 
     rxeq_clock_gate u_clock_gate (
       .clk         (clk),

@@ -57,9 +57,10 @@ module rxeq_tracker (
   logic [8:0]  result_bin [4];
 
   // CLOCK GATE
+  // Open in reset, so the gated registers and RAMs take their reset even with no falling edge on rst_n.
   rxeq_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (enable | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
