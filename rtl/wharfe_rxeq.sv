@@ -1,6 +1,6 @@
 // Receive equalizer with echo and ingress cancellation and source-synchronous ADC capture.
 module wharfe_rxeq #(
-    parameter int FFE_TAPS = 8
+    parameter int FFE_TAPS = 6
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
