@@ -23,10 +23,10 @@ module rxeq_pred (
   // Pairs are read on consecutive cycles within a run, and a prediction that
   // is used (pair 16 on) depends only on pairs of its own run, so the partial
   // sums and the delay line advance every cycle and need no pair strobe. The
-  // low bits of r and e are below the scaled widths r6 and e5.
+  // low bits of r are below the scaled width r6.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [18:0] unused;
-  assign unused = {r_present, r_even[3:0], r_odd[3:0], e_even[4:0], e_odd[4:0]};
+  logic [8:0] unused;
+  assign unused = {r_present, r_even[3:0], r_odd[3:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // TAPS
@@ -82,6 +82,34 @@ module rxeq_pred (
     sample_product = {5'b0, sample_row(sample, digits[2:0])} + {3'b0, sample_row(sample, digits[5:3]), 2'b0} + {1'b0, sample_row(sample, digits[8:6]), 4'b0} + {7'b0, digits[8], 1'b0, digits[5], 1'b0, digits[2]} + 12'd2752;
   endfunction
 
+  // R RECODING
+  // r is formed again here from e and the prediction, as the slicer forms it, and its Booth digits are
+  // registered at the same edge as the slicer's r. The products then start from local flops instead of
+  // a slicer register with sixteen products behind it.
+  logic [9:0] pred_even_delayed;
+  logic [9:0] pred_odd_delayed;
+  logic [5:0] r_even_next;         // r6
+  logic [5:0] r_odd_next;
+  logic [8:0] digits_even;
+  logic [8:0] digits_odd;
+
+  assign r_even_next = 6'((e_even + pred_even_delayed) >> 4);
+  assign r_odd_next = 6'((e_odd + pred_odd_delayed) >> 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred_even_delayed <= '0;
+      pred_odd_delayed <= '0;
+      digits_even <= '0;
+      digits_odd <= '0;
+    end else begin
+      pred_even_delayed <= pred_even[9:0];
+      pred_odd_delayed <= pred_odd[9:0];
+      digits_even <= booth_digits(r_even_next);
+      digits_odd <= booth_digits(r_odd_next);
+    end
+  end
+
   // PRODUCTS AND PARTIAL SUMS
   // Only bits 14:3 of the sum reach the prediction, so products and partial
   // sums are kept modulo 2^15. The products of a pair are formed in the cycle
@@ -89,12 +117,6 @@ module rxeq_pred (
   // earlier pair, since the update of this pair lands at the next edge. Each
   // partial sum adds the products of the newest pair to the partial sum of the
   // pair before, and the newest pair enters in the last adder.
-  logic [8:0] digits_even;
-  logic [8:0] digits_odd;
-
-  assign digits_even = booth_digits(r_even[9:4]);
-  assign digits_odd = booth_digits(r_odd[9:4]);
-
   logic [4:1][14:0] partial_even;    // partial d completes d pairs later
   logic [3:1][14:0] partial_odd;
   logic [11:0]      sum_even;
@@ -180,6 +202,12 @@ module rxeq_pred (
       update <= adapt;
     end
   end
+
+  // ASSERTIONS
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) digits_even == booth_digits(r_even[9:4]) && digits_odd == booth_digits(r_odd[9:4]))
+    else $error("rxeq_pred: r formed from e and the prediction differs from the slicer's r");
+  /* verilator lint_on SYNCASYNCNET */
 
   // ACCUMULATORS
   // Each tap has its own clock gate, so a tap that is neither updated, seeded
