@@ -1,0 +1,67 @@
+export DESIGN_NAME = wharfe_rxeq
+export DESIGN_NICKNAME = wharfe_rxeq
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# SOURCES
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+
+# CONSTRAINTS
+export SDC_FILE = $(FLOW_DIR)/wharfe_rxeq.sdc
+export RXEQ_CONSTRAINTS = $(PROJECT_DIR)/constraints
+
+# MACROS
+export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# CORNERS
+# Synthesis maps against the slow corner, where setup closes.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6667
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The die is computed once from the synthesized area by scripts/die_area.tcl.
+export DIE_FILE ?= $(FLOW_DIR)/die.mk
+-include $(DIE_FILE)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# Scan stitching on this kit needs the placer without its timing-driven mode.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. The trunk script hands the tree builder its tap nets through CTS_ARGS.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,28 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip.
+# Metal5 straps over the rows blocked the rails' stacked vias to TopMetal1 (PDN-0179), so Metal5 carries supply only over the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend srams [[$inst getMaster] getName] }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains CORE -grid_over_boundary -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.2 -offset 6.3
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,70 @@
+include = "signoff/wharfe_rxeq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/wharfe_rxeq/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wharfe_rxeq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wharfe_rxeq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n", "hresetn"]
+modes = ["func"]
+reason = "each domain's reset is asserted at once and released through a two-flop synchronizer of that domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds each reset steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray pointers of the sample FIFO, which change one bit a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.wr_hold", "u_fifo.wr_hold_ack", "u_fifo.wr_overflow"]
+reason = "level signals of the write-side hold handshake and the overflow flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset_sync.u_sync.q", "u_hclk_reset_sync.u_sync.q"]
+modes = ["func"]
+reason = "the core sees each other domain's released reset as data through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u_regs.acknowledge_data"]
+reason = "handshake words are stable while the request or the acknowledge that qualifies them is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
