@@ -16,7 +16,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	DIE_FILE=$(abspath $(DIE_FILE)) SCAN_REPLACE_TCL=$(if $(SCAN_REPLACE_TCL),$(abspath $(SCAN_REPLACE_TCL)))
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth die floorplan gplace place cts ci-flow check-floorplan check-floorplan-fails place-report \
+
+.PHONY: ci all synth die floorplan gplace place cts ci-flow check-floorplan check-floorplan-fails place-report \
 	clock-insertion clock-insertion-fails clean-flow FORCE
 all: place
 
@@ -107,6 +108,10 @@ clock-insertion-fails: $(STAMPS)/cts
 		CHECK_ODB=$(WORK_HOME)/slow_clock_trunk.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=slow
 	grep -q "FAIL insertion" $(LOGS)/clock_insertion_bad.log
 	@echo "clock-insertion-fails: the slow trunk was rejected"
+
+# Landing check, as .ci/run calls it.
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -106,7 +106,7 @@ A bin at angle a over a block of L samples starting at n0 runs, with c = cos_a a
     im   = mul_3(sin_a, s[L-2]) >> 4
     P    = mul_3(re >> h, re) + mul_3(im >> h, im)
 
-The first line is exactly s[n-1] times 2 cos, since the floor shifts compose. P is the block's power |X|^2, scaled by 2^-(12 + h), with h = 0 in the coarse stage and h = 3 in the fine stage. The key of a bin is K = the sum of P over its blocks, 24 bits. Every value stays within its width for any r in -512 to 511 (the model checks each one).
+The first line is exactly s[n-1] times 2 cos, since the floor shifts compose. P is the block's power |X|^2, scaled by 2^-(12 + h), with h = 0 in the coarse stage and h = 3 in the fine stage. The key of a bin is K = the sum of P over its blocks, 24 bits. Every value stays within its width for any r in -512 to 511 (the model asserts each one).
 
 Coarse stage and tone pick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ class Channel:
 
 
 def reference_channel(seed=1, tones=((0.87, 12.5, 0.3),)):
-    """Coax channel of the model checks: outer levels at +-90 LSB, noise of 1/16 spacing."""
+    """Coax channel of the model tests: outer levels at +-90 LSB, noise of 1/16 spacing."""
     return Channel(echo=echo_response(), tones=tones, seed=seed)
 
 

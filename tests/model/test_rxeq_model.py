@@ -14,7 +14,7 @@ from rxeq_model import (CTRL_RESET, PRED_LAG, PRED_TAPS, STEP_RESET,  # noqa: E4
                         RxeqModel, slice_sample, wrap)
 
 
-# HELPERS
+# UTILITIES
 
 def simulate(pairs, ctrl=0x0, step=STEP_RESET, ffe_taps=8, seed=1, off_grid=(), tones=None):
     """Run the reference channel and log every pair with the state after it."""

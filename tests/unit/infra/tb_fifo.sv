@@ -151,7 +151,7 @@ module tb_fifo;
         read_pending = rd_enable;
     end
 
-    // HELPERS
+    // UTILITIES
     task automatic hold_and_clear();
         wr_hold = 1'b1;
         reading = 1'b0;

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn and counts them; a check that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name (build/ci/$name.log)"
+        tail -20 "build/ci/$name.log"
+    fi
+}
+
+# A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL are listed misses.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run signoff/wharfe_rxeq.toml "$@" --out "build/ci/$name"
+    grep -E "^(PASS|OPEN|FAIL|N/A) |^SIGNOFF" "build/ci/$name.log" || true
+}
+
+# SPECIFICATION, RTL AND TESTBENCH
+signoff_step signoff_function --only lock,design,bench,mutants
+step model python3 -m unittest discover -s tests/model
+step unit_echo bash tests/unit/echo/run.sh
+step unit_pred bash tests/unit/pred/run.sh
+step unit_ffe bash tests/unit/ffe/run.sh
+step unit_infra bash tests/unit/infra/run.sh
+step unit_tracker bash tests/tracker/run.sh
+step xprop bash tests/xprop/run.sh
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make ci-flow NUM_CORES=8
+signoff_step signoff_early --early build/flow/results/ihp-sg13g2/wharfe_rxeq/base/3_3_place_gp.odb
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
