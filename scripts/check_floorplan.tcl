@@ -225,7 +225,38 @@ result "routing layers" [expr {$minimum eq "Metal2" && $maximum eq "Metal5" && !
   "signals on $minimum to $maximum, $above nets with wires above Metal5"
 
 # CHAINS
-# A chain runs from a scan_in port through the scan data pins of its flops to a scan_out port.
+# A chain runs from a scan_in port through the scan data pins of its flops to the scan_out port of the same index,
+# through buffers on the way. Every scan flop is in a chain, every flop of a chain has the chain's clock, clk_core's
+# six chains differ by one flop at most, and no chain ends on a synchronizer's first stage.
+proc clock_port {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return {none {}}
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
@@ -233,32 +264,28 @@ foreach inst [$block getInsts] {
 if {!$scan_flops && [env_var_or_empty SCAN_REPLACE_TCL] eq ""} {
   puts "SKIP chains: the flow inserts no scan yet, so chains are not judged"
 } else {
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
+  set lengths {}
+  set faults {}
+  for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
-    set seen {}
-    while {$net ne "NULL" && [lsearch -exact $seen $net] < 0} {
-      lappend seen $net
-      set next "NULL"
-      foreach bout [$net getBTerms] {
-        if {[string match scan_out* [$bout getName]] && $length > 0} { incr chains; set next "NULL"; break }
-      }
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD" || ([$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd3_1})} {
-          if {$pin eq "SCD"} { incr length }
-          foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal] && [[$out getMTerm] getName] in {Q X}} { set next [$out getNet] }
-          }
-          break
-        }
-      }
-      set net $next
+    set last ""
+    lassign [scan_next [[$block findBTerm "scan_in\[$chain\]"] getNet]] kind next
+    set clock [lindex {clk_core clk_core clk_core clk_core clk_core clk_core hclk adc_fclk} $chain]
+    while {$kind eq "flop" && $length <= $scan_flops} {
+      incr length
+      set last [$next getName]
+      set port [clock_port [[$next findITerm CLK] getNet]]
+      if {$port ne $clock && [llength $faults] < 10} { lappend faults "$last in chain $chain is clocked by '$port', not $clock" }
+      lassign [scan_next [[$next findITerm Q] getNet]] kind next
     }
+    lappend lengths $length
+    if {$kind ne "port" || $next ne "scan_out\[$chain\]"} { lappend faults "scan_in\[$chain\] reaches $kind $next after $length flops" }
+    if {[regexp {/meta[\\$]} $last]} { lappend faults "chain $chain ends on the synchronizer stage $last" }
   }
-  result chains [expr {$chains == 8}] "$chains complete chains among $scan_flops scan flops (8 wanted)"
+  set core [lrange $lengths 0 5]
+  if {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core] > 1} { lappend faults "clk_core chains unbalanced" }
+  if {[tcl::mathop::+ {*}$lengths] != $scan_flops} { lappend faults "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops in chains" }
+  result chains [expr {![llength $faults]}] "lengths [join $lengths {, }] ([join [concat $faults [list "$scan_flops scan flops"]] {; }])"
 }
 
 if {$failures} {

@@ -64,7 +64,7 @@ from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u
 reason = "handshake words are stable while the request or the acknowledge that qualifies them is high"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
+reason = "the flow puts in scan flops at the floorplan and stitches the chains after global placement; functional mode holds scan_en and test_mode low"
