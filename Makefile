@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 DESIGN_JSON ?= design.json
 DIE_FILE ?= flow/die.mk
-SCAN_REPLACE_TCL ?=
+SCAN_REPLACE_TCL ?= flow/scan_replace.tcl
 
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/wharfe_rxeq/base
@@ -18,7 +18,7 @@ RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 
 
 .PHONY: ci all synth die floorplan gplace place cts ci-flow check-floorplan check-floorplan-fails place-report \
-	clock-insertion clock-insertion-fails clean-flow FORCE
+	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE
 all: place
 
 # STAGES
@@ -39,7 +39,7 @@ YOSYS_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
 SDC_INPUTS = flow/wharfe_rxeq.sdc constraints/wharfe_rxeq_func.sdc
 FLOORPLAN_INPUTS = $(DIE_FILE) flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(SCAN_REPLACE_TCL)
-CTS_INPUTS = flow/plan.tcl flow/clock_trunk.tcl
+CTS_INPUTS = flow/plan.tcl flow/clock_trunk.tcl flow/capture_leaf.tcl
 
 # The constraints are copied in beside the netlist, so that a change to them does not rerun Yosys.
 $(eval $(call stage,yosys,,SOURCES$(comma)MACROS$(comma)CORNERS$(comma)SYNTHESIS,$(YOSYS_INPUTS), \
@@ -47,7 +47,7 @@ $(eval $(call stage,yosys,,SOURCES$(comma)MACROS$(comma)CORNERS$(comma)SYNTHESIS
 $(eval $(call stage,synth,yosys,CONSTRAINTS,$(SDC_INPUTS), \
 	cp flow/wharfe_rxeq.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth))
 $(eval $(call stage,floorplan,synth,FLOORPLAN,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan))
-$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl, \
+$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl, \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts))
@@ -103,11 +103,39 @@ clock-insertion: $(STAMPS)/cts
 # A trunk of delay cells must be rejected.
 clock-insertion-fails: $(STAMPS)/cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_clock_trunk \
-		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_clock_trunk.odb
+		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_clock_trunk.odb SLOW_CLOCK=trunk
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_bad \
 		CHECK_ODB=$(WORK_HOME)/slow_clock_trunk.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=slow
 	grep -q "FAIL insertion" $(LOGS)/clock_insertion_bad.log
 	@echo "clock-insertion-fails: the slow trunk was rejected"
+
+# Clock spread, lane slack and data-to-clock offset of the adc_fclk capture flops, judged at both corners.
+capture-clock: $(STAMPS)/cts
+	for corner in fast slow; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/capture_clock.tcl RUN_LOG_NAME_STEM=capture_clock_$$corner \
+	    CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=$$corner || exit 1; \
+	done
+
+# A capture leaf with one buffer swapped for a delay cell must be rejected.
+capture-clock-fails: $(STAMPS)/cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_capture_leaf \
+		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_capture_leaf.odb SLOW_CLOCK=capture
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/capture_clock.tcl RUN_LOG_NAME_STEM=capture_clock_bad \
+		CHECK_ODB=$(WORK_HOME)/slow_capture_leaf.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=slow
+	grep -q "FAIL clock spread" $(LOGS)/capture_clock_bad.log
+	@echo "capture-clock-fails: the slow capture leaf was rejected"
+
+# Every chain must shift a pattern out after exactly its stitched length, and a chain with one flop left out must be
+# rejected.
+SCAN_SIM := $(WORK_HOME)/scan_sim
+SCAN_CHAINS := $(WORK_HOME)/reports/ihp-sg13g2/wharfe_rxeq/base/scan_chains.txt
+scan-sim: $(STAMPS)/place
+	bash tests/scan/run.sh $(RESULTS)/3_place.odb $(SCAN_CHAINS) $(SCAN_SIM)/placed
+	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(SCAN_SIM)/broken_chain.odb \
+		openroad -no_init -no_splash -exit tests/cases/broken_scan_chain.tcl
+	! bash tests/scan/run.sh $(SCAN_SIM)/broken_chain.odb $(SCAN_CHAINS) $(SCAN_SIM)/broken
+	grep -q "SCAN FAIL chain 3: expected length" $(SCAN_SIM)/broken/scan_shift.log
+	@echo "scan-sim: every chain shifts at its length, and the broken chain was rejected"
 
 # Landing check, as .ci/run calls it.
 ci:

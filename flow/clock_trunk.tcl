@@ -2,17 +2,17 @@ source [file join [file dirname [info script]] plan.tcl]
 
 set block [ord::get_db_block]
 set ::trunk_spacing 450.0     ;# longest run between two trunk buffers
-set ::trunk_cluster 400       ;# most sinks left to the tree builder under one leg
-set ::trunk_large_gate 200    ;# gated branches at least this large get their own leg and clusters
-set ::trunk_stage_ns 0.2      ;# estimated delay of one trunk buffer and its run, slow corner
-set ::trunk_pad_ns 0.13       ;# of one buffer added without a run
-set ::trunk_gate_ns 0.37      ;# of a clock gate and its buffer
+set ::trunk_cluster 256       ;# most sinks left to the tree builder under one leg
+set ::trunk_span 300.0        ;# widest side of one leg's sink region, um
+set ::trunk_large_gate 200    ;# gates with at least this many sinks move to the centre of their registers
+set ::trunk_fanout 8          ;# Liberty's fanout limit
+set ::trunk_pad_master sg13g2_buf_4
 set ::trunk_count 0
 
 # Places one clock buffer at x y (um), driven by net, and returns the net it drives.
-proc trunk_buffer {net x y {master sg13g2_buf_16}} {
+proc trunk_buffer {net x y {master sg13g2_buf_16} {prefix clk_trunk}} {
   set block [ord::get_db_block]
-  set name clk_trunk_[incr ::trunk_count]
+  set name ${prefix}_[incr ::trunk_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set row [plan::dbu [plan::row_height]]
   set core [$block getCoreArea]
@@ -72,55 +72,250 @@ proc trunk_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
-# Halves a group of sinks across its longer side until no part has more than trunk_cluster sinks.
+# Halves a group of sinks across its longer side until every part is small and compact enough for three levels of
+# the tree builder.
 proc trunk_clusters {sinks} {
-  if {[llength $sinks] <= $::trunk_cluster} { return [list $sinks] }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::trunk_cluster && max($width, $height) <= $::trunk_span} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [trunk_clusters [lrange $sorted 0 [expr {$half - 1}]]] [trunk_clusters [lrange $sorted $half end]]]
 }
 
-proc trunk_stages {length} {
-  return [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
-}
-
-proc trunk_path {x y sinks} {
-  lassign [trunk_centre $sinks] cx cy
+proc trunk_path {x y cx cy} {
   if {$cx > $x} {
     return [list $x $y $x $cy $cx $cy]
   }
   return [list $x $y $cx $y $cx $cy]
 }
 
-# Runs a leg from x y to the centre of each cluster and moves the cluster's sinks onto it. Buffers added at the end
-# bring the leg's estimated delay up to target_ns. A clock gate among the sinks joins ahead of the last buffers that
-# stand in for its own delay. Each leg's last net is listed for the tree builder.
-proc trunk_legs {net x y groups target_ns label} {
-  foreach sinks $groups {
-    set path [trunk_path $x $y $sinks]
-    lassign [lrange $path end-1 end] cx cy
-    set stages [trunk_stages [expr {abs([lindex $path 2] - $x) + abs([lindex $path 3] - $y) + abs($cx - [lindex $path 2]) + abs($cy - [lindex $path 3])}]]
-    set pad [expr {max(0, int(round(($target_ns - $stages * $::trunk_stage_ns) / $::trunk_pad_ns)))}]
-    set gate_pad [expr {int(round($::trunk_gate_ns / $::trunk_pad_ns))}]
-    set leg [trunk_run $net $path]
-    set gate_leg $leg
-    for {set k 0} {$k < $pad} {incr k} {
-      if {$pad - $k == $gate_pad} { set gate_leg $leg }
-      set leg [trunk_buffer $leg $cx $cy]
+# Drives every item from net at x y: a leg runs to each item, through a second level of tap buffers where there are
+# more items than the fanout limit. An item is {cluster sinks} or {gate instance}. A cluster's leg ends in the net that
+# the tree builder grows, and a gate's leg in its clock pin. Clusters and gates go to separate second-level taps where
+# they can, and the legs of a tap without gates are noted, so that their common pads can sit ahead of the tap.
+proc trunk_fanout {net x y items label} {
+  if {[llength $items] > $::trunk_fanout} {
+    set angles {}
+    foreach item $items {
+      lassign [trunk_item_centre $item] cx cy
+      lappend angles [list [expr {atan2($cy - $y, $cx - $x)}] $item]
     }
-    foreach sink $sinks {
+    set sorted [lsort -index 0 [lmap pair [lsort -real -index 0 $angles] {lindex $pair 1}]]
+    set taps [expr {int(ceil([llength $sorted] / double($::trunk_fanout)))}]
+    if {$taps > $::trunk_fanout} { error "clock trunk: $label has [llength $items] items, more than two tap levels" }
+    set size [expr {int(ceil([llength $sorted] / double($taps)))}]
+    for {set t 0} {$t < $taps} {incr t} {
+      set tap [trunk_buffer $net [expr {$x + 14.0 * ($t % 2)}] [expr {$y + [plan::row_height] * ($t / 2 + 1)}]]
+      set part [lrange $sorted [expr {$t * $size}] [expr {($t + 1) * $size - 1}]]
+      set first [dict size $::clock_legs]
+      trunk_fanout $tap $x $y $part $label
+      if {[lsearch -index 0 $part gate] < 0} {
+        foreach leg [lrange [dict keys $::clock_legs] $first end] { dict set ::clock_leg_tap $leg [$tap getName] }
+      }
+    }
+    return
+  }
+  foreach item $items {
+    lassign $item kind what
+    lassign [trunk_item_centre $item] cx cy
+    set leg [trunk_run $net [trunk_path $x $y $cx $cy]]
+    if {$kind eq "gate"} {
+      [$what findITerm CLK] disconnect
+      [$what findITerm CLK] connect $leg
+      puts [format "clock leg %-10s gate %s at %4.0f %4.0f, net %s" $label [$what getName] $cx $cy [$leg getName]]
+      continue
+    }
+    foreach sink $what {
       set iterm [lindex $sink 0]
       $iterm disconnect
-      $iterm connect [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? $gate_leg : $leg}]
+      $iterm connect $leg
     }
     lappend ::clock_tap_nets [$leg getName]
-    puts [format "clock leg %-8s %5d sinks, end at %4.0f %4.0f, %d run and %d added buffers, net %s" \
-      $label [llength $sinks] $cx $cy $stages $pad [$leg getName]]
+    dict set ::clock_legs [$leg getName] $label
+    puts [format "clock leg %-10s %5d sinks at %4.0f %4.0f, net %s" $label [llength $what] $cx $cy [$leg getName]]
   }
 }
+
+proc trunk_item_centre {item} {
+  lassign $item kind what
+  if {$kind eq "gate"} {
+    set box [$what getBBox]
+    return [list [plan::um [$box xMin]] [plan::um [$box yMin]]]
+  }
+  return [trunk_centre $what]
+}
+
+# Clock pins of registers and macros below net, through the buffers of the tree builder
+proc trunk_leaf_pins {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Latest arrival of the rising edge at the registers below each leg
+proc trunk_leg_arrivals {} {
+  estimate_parasitics -placement
+  worst_slack -max
+  array set arrival {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      set arrival([[sta::sta_to_db_pin $pin] getInst]) [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  set legs {}
+  dict for {name label} $::clock_legs {
+    set latest {}
+    set earliest {}
+    foreach iterm [trunk_leaf_pins [[ord::get_db_block] findNet $name]] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![info exists arrival($inst)]} continue
+      set latest [expr {$latest eq "" ? $arrival($inst) : max($latest, $arrival($inst))}]
+      set earliest [expr {$earliest eq "" ? $arrival($inst) : min($earliest, $arrival($inst))}]
+    }
+    if {$latest eq ""} { error "clock trunk: no clk_core register below leg $name" }
+    dict set legs $name [list $earliest $latest]
+  }
+  return $legs
+}
+
+# AFTER THE TREE
+# This file is sourced again once the tree is built. Every leg is brought up to the latest leg without pads by
+# buffers ahead of its last buffer, counted from the arrivals measured at the slow corner. The delay of one pad is
+# measured from each round, and a leg that overshoots loses pads again. Pads that all legs of a second-level tap
+# need are placed once, ahead of the tap.
+proc trunk_pad {name} {
+  set last [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+  lassign [$last getLocation] x y
+  set input [[$last findITerm A] getNet]
+  set output [trunk_buffer $input [plan::um $x] [plan::um $y] $::trunk_pad_master clk_pad]
+  [$last findITerm A] disconnect
+  [$last findITerm A] connect $output
+  dict lappend ::clock_pads $name [[$output getFirstOutput] getInst]
+}
+
+proc trunk_unpad {name} {
+  set pads [dict get $::clock_pads $name]
+  set pad [lindex $pads end]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  dict set ::clock_pads $name [lrange $pads 0 end-1]
+}
+
+# Pads ahead of a leg, its own and those ahead of its second-level tap
+proc trunk_pad_count {name} {
+  set count [llength [dict get $::clock_pads $name]]
+  if {[dict exists $::clock_leg_tap $name]} {
+    incr count [llength [dict get $::clock_pads [dict get $::clock_leg_tap $name]]]
+  }
+  return $count
+}
+
+if {[info exists ::clock_legs]} {
+  set_propagated_clock [all_clocks]
+  set pad_ns 0.12
+  set ::clock_pads [dict create]
+  dict for {name label} $::clock_legs { dict set ::clock_pads $name {} }
+  foreach tap [lsort -unique [dict values $::clock_leg_tap]] { dict set ::clock_pads $tap {} }
+  set changed {}
+  for {set round 1} {$round <= 6} {incr round} {
+    set legs [trunk_leg_arrivals]
+    set gains {}
+    dict for {name step} $changed {
+      lappend gains [expr {([lindex [dict get $legs $name] 1] - [lindex [dict get $before $name] 1]) / $step}]
+    }
+    if {[llength $gains]} { set pad_ns [expr {max(0.02, [tcl::mathop::+ {*}$gains] / [llength $gains])}] }
+    set target 0.0
+    dict for {name span} $legs {
+      if {![trunk_pad_count $name]} { set target [expr {max($target, [lindex $span 1])}] }
+    }
+    set steps {}
+    dict for {name span} $legs {
+      set step [expr {int(round(($target - [lindex $span 1]) / $pad_ns))}]
+      dict set steps $name [expr {max($step, -[trunk_pad_count $name])}]
+    }
+    set changed {}
+    set before $legs
+
+    # A second-level tap takes the pads that all its legs need, and gives back those that all its legs have too many.
+    foreach tap [lsort -unique [dict values $::clock_leg_tap]] {
+      set wanted {}
+      dict for {name other} $::clock_leg_tap {
+        if {$other eq $tap} { lappend wanted [dict get $steps $name] }
+      }
+      set shift [tcl::mathfunc::min {*}$wanted]
+      if {$shift < 0} {
+        set shift [expr {max(-[llength [dict get $::clock_pads $tap]], min(0, [tcl::mathfunc::max {*}$wanted]))}]
+      }
+      for {set k 0} {$k < abs($shift)} {incr k} {
+        if {$shift > 0} { trunk_pad $tap } else { trunk_unpad $tap }
+      }
+      dict for {name other} $::clock_leg_tap {
+        if {$other eq $tap && $shift != 0} {
+          dict set steps $name [expr {[dict get $steps $name] - $shift}]
+          dict set changed $name $shift
+        }
+      }
+    }
+
+    dict for {name step} $steps {
+      set step [expr {max($step, -[llength [dict get $::clock_pads $name]])}]
+      for {set k 0} {$k < abs($step)} {incr k} {
+        if {$step > 0} { trunk_pad $name } else { trunk_unpad $name }
+      }
+      set total [expr {$step + ([dict exists $changed $name] ? [dict get $changed $name] : 0)}]
+      if {$total != 0} { dict set changed $name $total } else { dict unset changed $name }
+    }
+    puts [format "clock balance round %d: target %.3f ns, %d legs changed at %.3f ns a pad" $round $target \
+      [dict size $changed] $pad_ns]
+    if {![dict size $changed]} break
+  }
+  global_connect
+  detailed_placement
+  set legs [trunk_leg_arrivals]
+  set total 0
+  dict for {name pads} $::clock_pads { incr total [llength $pads] }
+  dict for {name span} $legs {
+    puts [format "clock leg %-18s %-10s %2d pads, registers %.3f to %.3f ns" $name [dict get $::clock_legs $name] \
+      [trunk_pad_count $name] {*}$span]
+  }
+  puts "clock balance: $total pads"
+  unset_propagated_clock [all_clocks]
+  return
+}
+
+# CAPTURE LEAF
+source [file join [file dirname [info script]] capture_leaf.tcl]
+
+# CLOCK WIRES
+# Every clock net is routed on Metal4 and Metal5, so the tree is built and timed with their resistance and
+# capacitance rather than the platform's average clock wire.
+set_routing_layers -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # FLOORPLAN POINTS
 set core [$block getCoreArea]
@@ -138,18 +333,19 @@ set tap_y [expr {($channel_a_top + [lindex $sites 2 2]) / 2}]
 set corridor_y [expr {$core_ly + $plan::corridor / 2}]
 set root [[$block findBTerm clk_core] getNet]
 
-# LARGE CLOCK GATES
+# CLOCK GATES
 # A gate with a large branch moves to the centre of its registers, so that its branch starts where its registers are.
-set large_gates {}
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] ne $root} continue
+  lappend gates $inst
   set gated_sinks [trunk_sinks $gated]
-  if {[llength $gated_sinks] < $::trunk_large_gate} continue
-  lassign [trunk_centre $gated_sinks] x y
-  $inst setLocation [plan::dbu $x] [[$inst getBBox] yMin]
-  lappend large_gates $inst
+  if {[llength $gated_sinks] >= $::trunk_large_gate} {
+    lassign [trunk_centre $gated_sinks] x y
+    $inst setLocation [plan::dbu $x] [[$inst getBBox] yMin]
+  }
 }
 
 # SINKS BY REGION
@@ -159,7 +355,7 @@ set height_mid [expr {($core_ly + $core_uy) / 2}]
 array set sinks {}
 foreach sink [trunk_sinks $root] {
   lassign $sink iterm x y
-  if {[lsearch -exact $large_gates [$iterm getInst]] >= 0} continue
+  if {[lsearch -exact $gates [$iterm getInst]] >= 0} continue
   if {$y > $echo_top + 10.0 && $x > $history_west - 60.0} {
     set region tracker
   } elseif {$x > $tap_x} {
@@ -178,82 +374,51 @@ set net [trunk_buffer $root $pin_x [expr {$core_ly + 2.0}]]
 set tap [trunk_run $net [list $pin_x $corridor_y $tap_x $corridor_y $tap_x $tap_y]]
 
 # LEGS
-# Liberty's fanout limit of 8 holds at the tap too, so the smallest group joins its nearest neighbour until the ungated
-# groups and the large gates' legs number 8 at most. Ungated legs carry extra buffers at their ends, which stand in for
-# the delay of a gated branch.
-set groups {}
-foreach region [lsort [array names sinks]] {
-  foreach cluster [trunk_clusters $sinks($region)] { lappend groups $cluster }
-}
-while {[llength $groups] + [llength $large_gates] > 8} {
-  set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
-  lassign [trunk_centre [lindex $groups 0]] x0 y0
-  set nearest 1
-  set distance 1e9
-  for {set i 1} {$i < [llength $groups]} {incr i} {
-    lassign [trunk_centre [lindex $groups $i]] x y
-    if {abs($x - $x0) + abs($y - $y0) < $distance} {
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      set nearest $i
-    }
-  }
-  set merged [concat [lindex $groups 0] [lindex $groups $nearest]]
-  set groups [lreplace [lreplace $groups $nearest $nearest $merged] 0 0]
-}
-# The ungated legs are padded to the estimated delay of the slowest large gated branch.
-set target 0.0
-foreach inst $large_gates {
-  lassign [plan::um [lindex [$inst getLocation] 0]] gate_x
-  set gate_y [plan::um [lindex [$inst getLocation] 1]]
-  set gated_sinks [trunk_sinks [[$inst findITerm GCLK] getNet]]
-  set branch 0
-  foreach cluster [trunk_clusters $gated_sinks] {
-    lassign [trunk_centre $cluster] cx cy
-    set branch [expr {max($branch, [trunk_stages [expr {abs($cx - $gate_x) + abs($cy - $gate_y)}]])}]
-  }
-  set to_gate [trunk_stages [expr {abs($gate_x - $tap_x) + abs($gate_y - $tap_y)}]]
-  set target [expr {max($target, ($to_gate + $branch) * $::trunk_stage_ns + $::trunk_gate_ns)}]
-}
+# The tap drives a leg to every cluster of ungated sinks and to every clock gate, through a second level of tap
+# buffers where there are more than eight.
 set ::clock_tap_nets {}
-trunk_legs $tap $tap_x $tap_y $groups $target ungated
+set ::clock_legs [dict create]
+set ::clock_leg_tap [dict create]
+set items {}
+foreach region [lsort [array names sinks]] {
+  foreach cluster [trunk_clusters $sinks($region)] { lappend items [list cluster $cluster] }
+}
+foreach inst $gates { lappend items [list gate $inst] }
+trunk_fanout $tap $tap_x $tap_y $items tap
 
 # GATED BRANCHES
-# Each clock gate drives one buffer. A large gate gets its own leg from the tap, and its buffer drives a leg to each
-# cluster of its registers. The tree builder grows a small gated branch below the buffer alone.
-set gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+# Each clock gate drives one buffer, because the gate cannot drive eight flops within the slew limit. The buffer
+# drives the gate's registers as one leg of the tree builder, or legs to clusters of them where they are many.
+set gate_count 0
+foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set gated_sinks [trunk_sinks $gated]
   set box [$inst getBBox]
   set x [plan::um [$box xMin]]
   set y [plan::um [$box yMin]]
-  set out [odb::dbNet_create $block clk_gated_[incr gates]]
-  $out setSigType CLOCK
-  set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_gate_buffer_$gates]
+  set gated_sinks [trunk_sinks $gated]
+  set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_gate_buffer_[incr gate_count]]
   $gate_buffer setLocation [$box xMin] [$box yMin]
   $gate_buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block clk_gated_$gate_count]
+  $out setSigType CLOCK
   [$gate_buffer findITerm A] connect $gated
   [$gate_buffer findITerm X] connect $out
-  if {[lsearch -exact $large_gates $inst] < 0} {
+  set clusters [trunk_clusters $gated_sinks]
+  if {[llength $clusters] == 1} {
     foreach sink $gated_sinks {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $out
     }
     lappend ::clock_tap_nets [$out getName]
+    dict set ::clock_legs [$out getName] gate_$gate_count
+    puts [format "clock leg %-10s %5d sinks at %4.0f %4.0f, net %s" gate_$gate_count [llength $gated_sinks] $x $y [$out getName]]
     continue
   }
-  set clk [$inst findITerm CLK]
-  $clk disconnect
-  $clk connect [trunk_run $tap [list $tap_x $tap_y $tap_x $y $x $y]]
-  trunk_legs $out $x $y [trunk_clusters $gated_sinks] 0.0 gate_$gates
+  trunk_fanout $out $x $y [lmap cluster $clusters {list cluster $cluster}] gate_$gate_count
 }
 
 # OTHER CLOCKS
-foreach port {adc_fclk hclk} {
-  lappend ::clock_tap_nets [[[$block findBTerm $port] getNet] getName]
-}
+lappend ::clock_tap_nets [$::capture_tree_net getName] [[[$block findBTerm hclk] getNet] getName]
 global_connect
 
 set ::env(CTS_ARGS) [list -clk_nets $::clock_tap_nets -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

@@ -57,10 +57,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. The trunk script hands the tree builder its tap nets through CTS_ARGS.
+# Liberty's fanout limit of 8 binds the tree too. The trunk script hands the tree builder its tap nets through CTS_ARGS,
+# and is sourced again after the tree to balance its legs. Below a leg of at most 300 um, a buffer distance of 200 or
+# 100 um left the tree builder's first buffer driving 16 to 32 others, and 50 um added two levels.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 75
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR

@@ -6,3 +6,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 05,2026-12-20,0837399,cts,,,,,,,groups merged to a tap fanout of 8 and six buffers added on ungated legs; insertion 2.970 ns and skew 1.047 ns (fail)
 06,2026-12-20,0837399,cts,,,,,,,added buffers sized from estimated branch delay at 0.09 ns each; insertion 3.128 ns and skew 0.977 ns (fail)
 07,2026-12-20,0837399,cts,,,,,,,added buffers at 0.13 ns each; insertion 2.823 ns and skew 0.797 ns at slow (fail); fast 1.015 to 1.501 ns
+08,2026-12-20,eb03d24,cts,,,,,,,run 07 trunk on the FFE_TAPS 6 placement; clk_core insertion 2.539 ns and skew 0.475 ns at slow (pass); 3 clock nets over fanout 8 (fail)
+09,2026-12-20,eb03d24,cts,,,,,,,two-level tap with legs of at most 256 sinks and 300 um; legs padded by measured arrival; clock wires on Metal4 and Metal5; insertion 2.404 ns and skew 0.139 ns at slow; capture leaf inverters cloned by the flow (spread 0.115 ns)
+10,2026-12-20,eb03d24,cts,,,,,,,capture leaf cells dont_touch; insertion 2.404 ns and skew 0.173 ns at slow; capture spread 0.033 ns; 24 clock nets over fanout 8 (fail)
+11,2026-12-20,eb03d24,cts,,,,,,,CTS_BUF_DISTANCE 50; insertion 2.563 ns and skew 0.145 ns at slow (pass)
+12,2026-12-20,eb03d24,cts,,,,,,,CTS_BUF_DISTANCE 100; insertion 2.331 ns and skew 0.146 ns at slow; 8 clock nets over fanout 8 (fail)
+13,2026-12-20,eb03d24,cts,,,,,,,CTS_BUF_DISTANCE 75; insertion 2.416 ns and skew 0.150 ns at slow (pass); fast 0.997 to 1.082 ns; 278 pads
+14,2026-12-20,eb03d24,cts,,,,,,,pads common to a second-level tap placed ahead of it and never given back; insertion 2.484 ns and skew 0.254 ns at slow (pass); 137 pads
+15,2026-12-20,eb03d24,cts,,,,,,,shared pads given back when all legs of a tap overshoot; insertion 2.381 ns and skew 0.151 ns at slow (pass); fast 0.986 to 1.070 ns; 153 pads; capture spread 0.033 ns slow and 0.015 ns fast; lanes pass at both corners

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(CLOCK_CORNER)
 set limit_insertion 2.7
 set limit_skew 0.6
+set limit_fanout 8
 
 # One corner is loaded, so every arrival is that corner's.
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -11,8 +12,26 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# CLOCK WIRES
+# Where the database keeps clock nets to a range of layers, their wires are estimated on those layers.
+set block [ord::get_db_block]
+if {[$block getMinLayerForClock] > 0} {
+  set tech [ord::get_db_tech]
+  set clock_layers {}
+  for {set level [$block getMinLayerForClock]} {$level <= [$block getMaxLayerForClock]} {incr level} {
+    lappend clock_layers [[$tech findRoutingLayer $level] getName]
+  }
+  set_wire_rc -clock -layers $clock_layers
+  puts "clock wires on [join $clock_layers {, }]"
+} else {
+  puts "clock wires at the platform's average"
+}
+
+# The clocks are propagated first, because with clock layers in the database the estimate gives an ideal clock's
+# nets no wire at all.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ARRIVALS
 # The late arrival of the rising edge at every register and macro clock pin of clk_core, with the derates applied.
@@ -49,6 +68,40 @@ if {[llength $macros]} {
   puts [format "clk_core %s: %d macro clock pins, %.3f to %.3f ns" $corner [llength $macros] [lindex $macros 0 0] [lindex $macros end 0]]
 }
 
+# FANOUT
+# Liberty's fanout limit holds on every net of every clock's network, traced from its port through buffers, inverters,
+# delay cells and clock gates.
+set nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+array set seen {}
+set wide {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {$net eq "NULL" || [info exists seen([$net getName])]} continue
+  set seen([$net getName]) 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      lappend nets [[$inst getFirstOutput] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$loads > $limit_fanout} { lappend wide [list $loads [$net getName]] }
+}
+set wide [lsort -integer -decreasing -index 0 $wide]
+puts [format "clock nets over a fanout of %d: %d of %d%s" $limit_fanout [llength $wide] [array size seen] \
+  [expr {[llength $wide] ? ", largest [lindex $wide 0 0] on [lindex $wide 0 1]" : ""}]]
+
 # LIMITS
 # The limits bind at the slow corner. The fast corner is reported only.
 if {$corner ne "slow"} {
@@ -62,6 +115,11 @@ if {$latest > $limit_insertion} {
 }
 if {$skew > $limit_skew} {
   puts [format "FAIL skew %.3f ns is over %.1f ns" $skew $limit_skew]
+  incr failures
+}
+if {[llength $wide]} {
+  puts [format "FAIL fanout %d on %s is over %d, and %d more clock nets" [lindex $wide 0 0] [lindex $wide 0 1] \
+    $limit_fanout [expr {[llength $wide] - 1}]]
   incr failures
 }
 if {$failures} { exit 1 }
