@@ -1,10 +1,11 @@
 // Runs and the review findings they cover
 //   test=workload     B5 (FIGURE decisions_per_cycle, dec_valid never drops)
-//   test=exact        bit-exact decisions and coefficients against the model
+//   test=exact        bit-exact decisions and coefficients against the model,
+//                     random samples against the plan's datapath and LMS updates
 //   test=tone         O1, O2, second review cases 1 and 2
-//   test=tones        O3, O4, reseed held off by pred_freeze
-//   test=tone_change  second review cases 3 and 4
-//   test=core_reset   L1, L2, L5, second review case 6
+//   test=tones        O3, reseed held off by pred_freeze
+//   test=tone_change  O4, second review cases 3 and 4
+//   test=core_reset   L1, L2, L5, second review case 6, test mode
 //   test=adc_reset    L1, L4
 //   test=ahb_reset    L2, L5, second review case 5
 //   test=adc_stop     L3
@@ -266,7 +267,7 @@ module wharfe_rxeq_tb;
   endfunction
 
   // ADC
-  int     adc_source = 0;              // 0 channel, 1 stimulus file, 2 zeros
+  int     adc_source = 0;              // 0 channel, 1 stimulus file, 2 zeros, 3 datapath probe
   bit     adc_enable = 1'b0;
   bit     adc_idle = 1'b1;
   longint sample_count = 0;
@@ -331,6 +332,7 @@ module wharfe_rxeq_tb;
           ovr = odd ? stim_mem[index / 2][17]   : stim_mem[index / 2][8];
         end
       end
+      3: probe_sample(sample_count, x);
       default: begin
       end
     endcase
@@ -425,6 +427,7 @@ module wharfe_rxeq_tb;
   bit     valid_previous = 1'b0;
   bit     hold_valid = 1'b0;
   bit     exact_mode = 1'b0;
+  bit     replay_mode = 1'b0;          // decisions kept for a replay, no lock
   longint first_valid_cycle = -1;
   longint valid_cycles = 0;
   longint last_rise_cycle = -1;
@@ -530,7 +533,7 @@ module wharfe_rxeq_tb;
           first_valid_cycle = cycle;
         segment_pairs = 0;
         locked = 1'b0;
-        lock_from = 0;
+        lock_from = replay_mode ? -1 : 0;
       end
       if (!dec_valid && valid_previous) begin
         valid_falls++;
@@ -605,6 +608,8 @@ module wharfe_rxeq_tb;
   endtask
 
   // AHB MASTER
+  logic [31:0] ahb_idle_state = 32'h6D2B_79F5;
+
   // A transfer's address phase is taken at the first hclk edge after the
   // call, so the caller sets the cycle. Outputs are sampled at the falling
   // edge before each rising edge.
@@ -633,9 +638,14 @@ module wharfe_rxeq_tb;
         break;
       end
     end
+    // address and control are left random while no transfer is made
     #1;
+    ahb_idle_state = xorshift(ahb_idle_state);
     hsel = 1'b0;
     htrans = 2'b00;
+    haddr = ahb_idle_state[11:0];
+    hwrite = ahb_idle_state[12];
+    hsize = ahb_idle_state[15:13];
     hwdata = data;
 
     count = 0;
@@ -805,6 +815,158 @@ module wharfe_rxeq_tb;
       reg_read(ADDR_PRED + 12'(4 * k), pred[k]);
   endtask
 
+  // DATAPATH PROBE
+  // Random samples through frozen random coefficients, with the echo tables
+  // cleared and frozen, put z = wrap12(y - pred) anywhere in the slicer's
+  // range, so an error of one LSB in y or pred changes some decisions. The
+  // expected code of every sample goes to sent_code, where the decision
+  // monitor finds it.
+  localparam int PROBE_RING = 32;
+
+  logic [31:0] probe_state = 32'h3C6E_F372;
+  int          probe_ffe [MAX_TAPS];
+  int          probe_pred [8];
+  int          probe_x [0:PROBE_RING-1];
+  int          probe_r6 [0:PROBE_RING-1];
+  int          probe_x_all [0:SENT_SIZE-1];
+
+  function automatic int wrap_bits(input longint value, input int bits);
+    longint modulus;
+    modulus = longint'(1) << bits;
+    value = value & (modulus - 1);
+    if (value >= modulus / 2)
+      value -= modulus;
+    return int'(value);
+  endfunction
+
+  task automatic probe_sample(input longint n, output logic [7:0] x);
+    longint sum;
+    int     y;
+    int     prediction;
+    probe_state = xorshift(probe_state);
+    x = probe_state[19:12];
+    probe_x[n & (PROBE_RING - 1)] = int'($signed(x));
+    probe_x_all[n & SENT_MASK] = int'($signed(x));
+
+    sum = 0;
+    for (int k = 0; k < ffe_taps; k++)
+      sum += longint'(probe_ffe[k]) * longint'(probe_x[(n - k) & (PROBE_RING - 1)]);
+    y = wrap_bits(sum >>> 4, 12);
+    probe_r6[n & (PROBE_RING - 1)] = wrap_bits(y - 512, 10) >>> 4;
+
+    sum = 0;
+    for (int k = 0; k < 8; k++)
+      sum += longint'(probe_pred[k]) * longint'(probe_r6[(n - 10 - k) & (PROBE_RING - 1)]);
+    prediction = wrap_bits(sum >>> 3, 12);
+    sent_code[n & SENT_MASK] = 2'(wrap_bits(y - prediction, 12) >>> 10);
+  endtask
+
+  // With the predictor's LMS on, and the FFE's if ffe_adapts, the kept
+  // decisions are replayed from the first valid pair (pair 16), whose even sample is
+  // number base, through the plan's update rules. y of pair m takes the FFE
+  // updates through pair m - 6, and a product w_k * r6[s] takes w_k as it
+  // was when the pair holding symbol s entered the predictor.
+  function automatic int probe_y(input longint n);
+    longint sum;
+    sum = 0;
+    for (int k = 0; k < ffe_taps; k++)
+      sum += longint'(probe_ffe[k]) * longint'(probe_x_all[(n - k) & SENT_MASK]);
+    return wrap_bits(sum >>> 4, 12);
+  endfunction
+
+  function automatic int replay_mismatches(input longint base, input int pairs, input bit ffe_adapts, input int mu_ffe,
+                                           input int mu_pred);
+    localparam int WRING = 16;
+    int     taps [WRING][8];
+    longint accumulator [8];
+    longint ffe_accumulator [MAX_TAPS];
+    longint ffe_update [WRING][MAX_TAPS];
+    int     coef [MAX_TAPS];
+    int     r6 [0:PROBE_RING-1];
+    int     e5 [2];
+    int     e6 [2];
+    int     mismatches;
+    int     y;
+    int     z;
+    int     e;
+    longint limit;
+    longint n;
+    longint s;
+    longint sum;
+    longint h;
+    longint pair;
+    logic [3:0] decision;
+
+    for (int k = 0; k < ffe_taps; k++)
+      ffe_accumulator[k] = longint'(probe_ffe[k]) * 1024;
+    for (int k = 0; k < 8; k++)
+      accumulator[k] = longint'(probe_pred[k]) * 1024;
+    for (int p = 0; p < WRING; p++)
+      for (int k = 0; k < 8; k++)
+        taps[p][k] = probe_pred[k];
+    for (longint t = base - 18; t < base; t++)
+      r6[t & (PROBE_RING - 1)] = wrap_bits(probe_y(t) - 512, 10) >>> 4;
+
+    mismatches = 0;
+    for (int j = 0; j < pairs; j++) begin
+      // FFE update of pair m - 6
+      if (ffe_adapts && j >= 6) begin
+        for (int k = 0; k < ffe_taps; k++) begin
+          limit = longint'(1) << (ffe_width(k) + 9);
+          ffe_accumulator[k] = ffe_accumulator[k] - ffe_update[(j - 6) % WRING][k];
+          if (ffe_accumulator[k] > limit - 1)
+            ffe_accumulator[k] = limit - 1;
+          if (ffe_accumulator[k] < -limit)
+            ffe_accumulator[k] = -limit;
+        end
+      end
+      for (int k = 0; k < ffe_taps; k++)
+        coef[k] = int'(ffe_accumulator[k] >>> 10);
+      for (int k = 0; k < 8; k++)
+        taps[(16 + j) % WRING][k] = int'(accumulator[k] >>> 10);
+
+      // both samples
+      decision = segment_decision[j];
+      for (int i = 0; i < 2; i++) begin
+        n = base + 2 * j + i;
+        sum = 0;
+        for (int k = 0; k < ffe_taps; k++)
+          sum += longint'(coef[k]) * longint'(probe_x_all[(n - k) & SENT_MASK]);
+        y = wrap_bits(sum >>> 4, 12);
+        r6[n & (PROBE_RING - 1)] = wrap_bits(y - 512, 10) >>> 4;
+        sum = 0;
+        for (int k = 0; k < 8; k++) begin
+          s = n - 10 - k;
+          pair = 16 + ((s - base) >>> 1);
+          sum += longint'(pair < 16 ? probe_pred[k] : taps[pair % WRING][k]) * longint'(r6[s & (PROBE_RING - 1)]);
+        end
+        z = wrap_bits(y - wrap_bits(sum >>> 3, 12), 12);
+        mismatches += int'(decision[2 * i +: 2] != 2'(z >>> 10));
+        e = int'(z & 1023) - 512;
+        e5[i] = e >>> 5;
+        e6[i] = e >>> 4;
+      end
+
+      // predictor update and FFE gradient of pair m
+      n = base + 2 * j;
+      for (int k = 0; k < 8; k++) begin
+        h = longint'(e5[0]) * longint'(r6[(n - 10 - k) & (PROBE_RING - 1)])
+          + longint'(e5[1]) * longint'(r6[(n - 9 - k) & (PROBE_RING - 1)]);
+        accumulator[k] = accumulator[k] + (h >>> mu_pred);
+        if (accumulator[k] > (longint'(1) << 22) - 1)
+          accumulator[k] = (longint'(1) << 22) - 1;
+        if (accumulator[k] < -(longint'(1) << 22))
+          accumulator[k] = -(longint'(1) << 22);
+      end
+      for (int k = 0; k < ffe_taps; k++) begin
+        h = longint'(e6[0]) * longint'(probe_x_all[(n - k) & SENT_MASK])
+          + longint'(e6[1]) * longint'(probe_x_all[(n + 1 - k) & SENT_MASK]);
+        ffe_update[j % WRING][k] = h >>> mu_ffe;
+      end
+    end
+    return mismatches;
+  endfunction
+
   // PREDICTOR RESPONSE
   // The residual of a tone in the error is |1 - W| of the tone in r, where
   // W is the predictor's response at lags 10 to 17 (taps in units of 1/128).
@@ -859,10 +1021,10 @@ module wharfe_rxeq_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":    watchdog_ns = 400_000;
-      "exact":       watchdog_ns = 200_000;
-      "tone":        watchdog_ns = 1_800_000;
-      "tones":       watchdog_ns = 1_400_000;
-      "tone_change": watchdog_ns = 1_700_000;
+      "exact":       watchdog_ns = 300_000;
+      "tone":        watchdog_ns = 3_400_000;
+      "tones":       watchdog_ns = 1_900_000;
+      "tone_change": watchdog_ns = 3_900_000;
       default:       watchdog_ns = 600_000;
     endcase
     #(real'(watchdog_ns));

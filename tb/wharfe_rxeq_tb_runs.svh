@@ -28,6 +28,7 @@
   // EXACT
   localparam logic [31:0] EXACT_CTRL = 32'h0;
   localparam int BC_LINE_EDGE = -7;    // line m of the back-channel file is sampled at edge T(m) - 7
+  localparam int PROBE_CYCLES = 16000;
 
   task automatic load_exact_files();
     logic [1:0] bc_lines [0:STIM_PAIRS-1];
@@ -116,6 +117,82 @@
     for (int k = 0; k < 8; k++)
       check(pred[k] == coef_mem[ffe_taps + k][31:0],
             $sformatf("exact: PRED_TAP[%0d] expected %h, seen %h", k, coef_mem[ffe_taps + k][31:0], pred[k]));
+
+    // random samples and frozen random coefficients against the plan's datapath
+    reg_write(ADDR_CTRL, CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    probe_coefficients();
+    adc_source = 3;
+    bc_mode = 1;
+    next_strobe = cycle + 4;
+    adc_start();
+    wait_locked("datapath probe", 2000);
+    window_open();
+    wait_cycles(PROBE_CYCLES);
+    window_close("datapath probe, random samples and coefficients", 0, PROBE_CYCLES - 100);
+
+    // the same with the predictor's LMS on, then with the FFE's too
+    replay_probe(1'b0, 32'h043);
+    replay_probe(1'b1, 32'h143);
+  endtask
+
+  // The LMS is switched on in the clear state, because a freeze written
+  // with the restart is not fixed against the last update before it.
+  task automatic replay_probe(input bit ffe_adapts, input logic [31:0] step);
+    reg_write(ADDR_STEP, step);
+    probe_coefficients();
+    replay_mode = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_RESTART | CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    reg_write(ADDR_CTRL, ffe_adapts ? CTRL_ECHO_FREEZE : (CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE));
+    wait_valid("datapath probe with the LMS", 1000);
+    wait_cycles(SEGMENT_PAIRS + 16);
+    reg_write(ADDR_CTRL, CTRL_FFE_FREEZE | CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    replay_mode = 1'b0;
+    check_replay(ffe_adapts, int'(step[3:0]), int'(step[11:8]));
+  endtask
+
+  // written values clear the accumulators' fraction bits
+  task automatic probe_coefficients();
+    for (int k = 0; k < ffe_taps; k++) begin
+      probe_state = xorshift(probe_state);
+      probe_ffe[k] = int'($signed(sign_extend(probe_state, ffe_width(k))));
+      reg_write(ADDR_FFE + 12'(4 * k), 32'(probe_ffe[k]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      probe_state = xorshift(probe_state);
+      probe_pred[k] = int'($signed(sign_extend(probe_state, 13)));
+      reg_write(ADDR_PRED + 12'(4 * k), 32'(probe_pred[k]));
+    end
+  endtask
+
+  // The alignment is the one under which the first pairs replay best.
+  task automatic check_replay(input bit ffe_adapts, input int mu_ffe, input int mu_pred);
+    longint first;
+    longint best_base;
+    int     best;
+    int     mismatches;
+    int     pairs;
+    string  what;
+    first = segment_sent[0];
+    best = 1 << 30;
+    best_base = 0;
+    for (longint base = (first - 2 * MAX_LAG_PAIRS) & ~longint'(1); base < first; base += 2) begin
+      mismatches = replay_mismatches(base, 32, ffe_adapts, mu_ffe, mu_pred);
+      if (mismatches < best) begin
+        best = mismatches;
+        best_base = base;
+      end
+    end
+    pairs = (segment_pairs < SEGMENT_PAIRS) ? segment_pairs : SEGMENT_PAIRS;
+    mismatches = replay_mismatches(best_base, pairs, ffe_adapts, mu_ffe, mu_pred);
+    if (ffe_adapts)
+      what = "LMS replay, FFE and predictor adapting";
+    else
+      what = "LMS replay, predictor adapting";
+    if (mismatches != 0 || pairs < SEGMENT_PAIRS)
+      fail($sformatf("%s: expected 0 of %0d decisions to differ, seen %0d of %0d", what, 2 * SEGMENT_PAIRS,
+                     mismatches, 2 * pairs));
+    else
+      $display("  %s: %0d decisions, 0 differ", what, 2 * pairs);
   endtask
 
   // CORE RESET
@@ -199,6 +276,31 @@
     wait_cycles(4000);
     window_close("after rst_core_n and convergence", 0, 3900);
     hold_valid = 1'b0;
+
+    // test mode bypasses the reset synchronizers and opens every clock gate
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    test_mode = 1'b1;
+    bring_up(1'b0, 0);
+    expect_read(ADDR_STEP, STEP_RESET, 32'hFFFF_FFFF, "STEP after reset in test mode");
+    wait_valid("test mode", 2000);
+    wait_cycles(10000);
+    hold_valid = 1'b1;
+    window_open();
+    wait_cycles(2000);
+    window_close("test mode after convergence", 0, 1900);
+    hold_valid = 1'b0;
+
+    // the core reset still reaches HSTATUS
+    rst_core_n = 1'b0;
+    wait_cycles(4);
+    expect_read(ADDR_HSTATUS, 32'h1, 32'h1, "HSTATUS.core_reset during rst_core_n in test mode");
+    #2.9;
+    rst_core_n = 1'b1;
+    wait_core_ready("after rst_core_n in test mode");
+    expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after rst_core_n in test mode");
   endtask
 
   // ADC RESET
@@ -507,6 +609,30 @@
   endtask
 
   // REGISTER MAP
+  // A coefficient written to one end of its range and left to adapt on a
+  // link that it breaks stays within reach of that end. At the steps used
+  // an update moves a coefficient by at most one LSB a cycle.
+  task automatic expect_saturation(input logic [11:0] address, input int width, input int reach, input string what);
+    logic [31:0] data;
+    int          low;
+    int          high;
+    int          value;
+    low = -(1 << (width - 1));
+    high = (1 << (width - 1)) - 1;
+    reg_write(address, 32'(low));
+    wait_cycles(reach / 2);
+    reg_read(address, data);
+    value = $signed(data);
+    check(value >= low && value <= low + reach,
+          $sformatf("%s written to %0d and adapting: expected %0d to %0d, seen %0d", what, low, low, low + reach, value));
+    reg_write(address, 32'(high));
+    wait_cycles(reach / 2);
+    reg_read(address, data);
+    value = $signed(data);
+    check(value >= high - reach && value <= high,
+          $sformatf("%s written to %0d and adapting: expected %0d to %0d, seen %0d", what, high, high - reach, high, value));
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -519,6 +645,8 @@
     int          reseeds;
     int          held;
     logic [11:0] unmapped [$];
+    logic [31:0] ffe_saved [MAX_TAPS];
+    logic [31:0] pred_saved [8];
 
     load_coef_file();
     bring_up(1'b1, 2);
@@ -657,9 +785,10 @@
     reg_write(ADDR_OVR, 32'h0);
     wait_cycles(200);
     expect_read(ADDR_OVR, 32'h0, 32'hFFFF_FFFF, "OVR_COUNT with no overrange");
+    reg_write(ADDR_OVR, 32'h55);
     ovr_force = 37;
     wait_cycles(200);
-    expect_read(ADDR_OVR, 32'd37, 32'hFFFF_FFFF, "OVR_COUNT after 37 flagged samples");
+    expect_read(ADDR_OVR, 32'd37, 32'hFFFF_FFFF, "OVR_COUNT after a write and 37 flagged samples");
     ovr_force = 66000;
     wait (ovr_force == 0);
     wait_cycles(50);
@@ -693,6 +822,22 @@
             $sformatf("PRED_TAP[%0d] written while it adapts: expected %h or %h, seen %h", k, value, value - 1, expected));
       reg_write(ADDR_PRED + 12'(4 * k), data);
     end
+    // accumulators saturate at both ends of every range
+    read_coefficients(ffe_saved, pred_saved);
+    reg_write(ADDR_CTRL, CTRL_ECHO_FREEZE | CTRL_PRED_FREEZE);
+    reg_write(ADDR_STEP, 32'h004);
+    for (int k = 0; k < ffe_taps; k++)
+      expect_saturation(ADDR_FFE + 12'(4 * k), ffe_width(k), 64, $sformatf("FFE_COEF[%0d]", k));
+    for (int k = 0; k < ffe_taps; k++)
+      reg_write(ADDR_FFE + 12'(4 * k), ffe_saved[k]);
+    reg_write(ADDR_CTRL, CTRL_ECHO_FREEZE | CTRL_FFE_FREEZE);
+    reg_write(ADDR_STEP, 32'h000);
+    for (int k = 0; k < 8; k++)
+      expect_saturation(ADDR_PRED + 12'(4 * k), 13, 128, $sformatf("PRED_TAP[%0d]", k));
+    for (int k = 0; k < 8; k++)
+      reg_write(ADDR_PRED + 12'(4 * k), pred_saved[k]);
+    reg_write(ADDR_CTRL, CTRL_RESET);
+
     reg_write(ADDR_STEP, STEP_RESET);
     window_open();
     wait_cycles(2000);
@@ -729,6 +874,48 @@
       fail($sformatf("%s: expected reseed_count %0d within %0d cycles, seen %0d", what, count, limit, reseeds));
     else
       $display("  %s: reseed %0d seen after %0d cycles", what, count, cycle - start);
+  endtask
+
+  // Tracker schedule from the enable to the first reseed, 515 + A(k) + S(k)
+  // cycles for k tones present from the start, and one analysis of one tone
+  localparam longint RESEED_ONE = 163_862;
+  localparam longint RESEED_TWO = 215_572;
+  localparam longint RESEED_FOUR = 328_035;
+  localparam int SEEDS_NONE [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // After a reseed H0 fills in cycles 1 to 512 and H1 in 513 to 1024. With
+  // the tone in H0 only, the analysis of H0 ends at 513 + A(1) without a
+  // reseed, the analysis of H1 begins in the next cycle, and the empty set
+  // is seeded 513 + A(1) + 1 + A(0) + S(0) + 2 cycles after the reseed. The
+  // tone pauses between HOLD_FIRST and HOLD_LAST at the tracker's input,
+  // inside H1's fill by the time STATUS is polled.
+  localparam longint RESEED_GAP = 269_211;
+  localparam longint HOLD_FIRST = 516;
+  localparam longint HOLD_LAST = 1006;
+
+  // The enable takes effect inside its AHB write, some 10 to 20 cycles
+  // before the write returns, and STATUS is polled every 15 to 20 cycles.
+  localparam longint RESEED_MARGIN = 100;
+
+  task automatic expect_reseed(input int count, input longint origin_cycle, input string origin, input longint due,
+                               input string what);
+    int     state;
+    int     restarts;
+    int     reseeds;
+    int     held;
+    if (cycle < origin_cycle + due - RESEED_MARGIN)
+      wait_cycles(origin_cycle + due - RESEED_MARGIN - cycle);
+    read_status(state, restarts, reseeds, held);
+    check(reseeds == count - 1,
+          $sformatf("%s: expected reseed_count %0d until %0d cycles after %s, seen %0d", what, count - 1,
+                    due - RESEED_MARGIN, origin, reseeds));
+    while (reseeds < count && cycle < origin_cycle + due + RESEED_MARGIN)
+      read_status(state, restarts, reseeds, held);
+    if (reseeds != count)
+      fail($sformatf("%s: expected reseed_count %0d at %0d cycles after %s, seen %0d after %0d cycles", what, count,
+                     due, origin, reseeds, cycle - origin_cycle));
+    else
+      $display("  %s: reseed %0d seen %0d cycles after %s (due %0d)", what, count, cycle - origin_cycle, origin, due);
   endtask
 
   task automatic expect_held(input int tone_bins [4], input int count, input string what);
@@ -768,11 +955,16 @@
                                           what, bound_db, residual));
   endtask
 
+  task automatic read_coefficients_pred(output logic [31:0] pred [8]);
+    for (int k = 0; k < 8; k++)
+      reg_read(ADDR_PRED + 12'(4 * k), pred[k]);
+  endtask
+
   // The tracker is enabled once the FFE and the echo tables have converged,
   // with a threshold above the keys that noise of 1/16 of the level spacing
   // gives (about 1,024 each).
   localparam logic [31:0] TRACK_TONES = 32'h4000;
-  localparam int CONVERGE_CYCLES = 20000;
+  localparam int CONVERGE_CYCLES = 12000;
   localparam real TONE_DROP_DB = -15.0;     // drop of the tone in e against r, from the reference model
 
   task automatic start_tracker_traffic(input logic [31:0] ctrl, input logic [31:0] step);
@@ -785,30 +977,38 @@
     wait_valid("start", 2000);
   endtask
 
-  // One tone at 9.375 MHz (fine bin 32)
+  // One tone at 9.375 MHz (fine bin 32). The tone pauses while H1 fills
+  // after the reseed, so the second analysis (of H0) holds it and the third
+  // (of H1) drops it.
   task automatic run_tone();
     logic [31:0] pred [8];
     int          tone_bins [4];
-    int          reseeds;
-    int          state;
-    int          restarts;
-    int          held;
+    longint      enable_cycle;
     longint      reseed_cycle;
+    longint      latency;
 
     tone_frequency[0] = bin_frequency(32);
     tone_amplitude[0] = 12.5;
     tone_phase[0] = 1.3;
     start_tracker_traffic(32'h0, STEP_RESET);
     wait_cycles(CONVERGE_CYCLES);
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    enable_cycle = cycle;
+    hold_valid = 1'b1;
+
+    // the predictor's LMS alone, late in the first analysis
+    wait_cycles(RESEED_ONE - 4000);
     read_coefficients_pred(pred);
     expect_residual(pred, tone_frequency[0], TONE_DROP_DB, "tone, predictor LMS alone");
+    @(negedge clk_core);
+    latency = (sample_count - lock_base - 2 * longint'(segment_pairs)) / 2;
 
-    // one tone: 515 + A(1) + S(1) = 57,973 cycles from enable to the reseed
-    reg_write(ADDR_CTRL, CTRL_TRACKER);
-    hold_valid = 1'b1;
-    wait_cycles(56000);
-    wait_reseeds(1, 6000, "tone");
+    expect_reseed(1, enable_cycle, "the enable", RESEED_ONE, "tone");
     reseed_cycle = cycle;
+    wait_cycles(reseed_cycle + HOLD_FIRST - latency - cycle);
+    tone_amplitude[0] = 0.0;
+    wait_cycles(reseed_cycle + HOLD_LAST - latency - cycle);
+    tone_amplitude[0] = 12.5;
     tone_bins = '{32, 0, 0, 0};
     expect_held(tone_bins, 1, "tone");
 
@@ -832,23 +1032,20 @@
     wait_cycles(4000);
     window_close("after the burst", 0, 3900);
 
-    // two more analyses of the same tone give no reseed
-    while (cycle < reseed_cycle + 2 * 57800)
-      wait_cycles(1000);
-    read_status(state, restarts, reseeds, held);
-    check(reseeds == 1, $sformatf("steady tone over three analyses: expected reseed_count 1, seen %0d", reseeds));
-    expect_held(tone_bins, 1, "tone after three analyses");
+    // the second analysis keeps the held tone, the third seeds the empty set
+    wait_cycles(reseed_cycle + RESEED_GAP - 3000 - cycle);
+    expect_held(tone_bins, 1, "tone after the second analysis");
+    reg_write(ADDR_STEP, 32'hF43);
+    expect_reseed(2, reseed_cycle, "the first reseed", RESEED_GAP, "tone missing from the third snapshot");
+    expect_seeds(SEEDS_NONE, pred, "tone missing from the third snapshot");
+    tone_bins = '{0, 0, 0, 0};
+    expect_held(tone_bins, 0, "tone missing from the third snapshot");
     hold_valid = 1'b0;
   endtask
 
-  task automatic read_coefficients_pred(output logic [31:0] pred [8]);
-    for (int k = 0; k < 8; k++)
-      reg_read(ADDR_PRED + 12'(4 * k), pred[k]);
-  endtask
-
-  // Two tones, then a low tone, each seed checked against the model
+  // Two tones, the reseed held off by pred_freeze and the seeds checked
+  // against the model
   localparam int SEEDS_TWO [8] = '{-42, 4, 21, 2, -19, -5, 40, 75};
-  localparam int SEEDS_LOW [8] = '{61, 43, 23, 3, -17, -37, -56, -74};
 
   task automatic run_tones();
     logic [31:0] pred [8];
@@ -857,6 +1054,7 @@
     int          restarts;
     int          reseeds;
     int          held;
+    longint      enable_cycle;
 
     tone_frequency[0] = 0.37;
     tone_amplitude[0] = 8.0;
@@ -867,9 +1065,9 @@
     start_tracker_traffic(CTRL_PRED_FREEZE, 32'hF43);
     wait_cycles(CONVERGE_CYCLES);
 
-    // the reseed, due 515 + A(2) + S(2) = 75,114 cycles after enable, waits for pred_freeze
     reg_write(ADDR_CTRL, CTRL_TRACKER | CTRL_PRED_FREEZE);
-    wait_cycles(80000);
+    enable_cycle = cycle;
+    wait_cycles(RESEED_TWO + RESEED_MARGIN);
     read_status(state, restarts, reseeds, held);
     check(reseeds == 0, $sformatf("two tones, pred_freeze set: expected reseed_count 0, seen %0d", reseeds));
     read_coefficients_pred(pred);
@@ -883,38 +1081,30 @@
     expect_residual(pred, 1.1, -20.0, "two tones right after the reseed");
     tone_bins = '{60, 179, 0, 0};
     expect_held(tone_bins, 2, "two tones");
-
-    // a low tone (fine bin 24) whose largest seed is on the last tap
-    tones_off();
-    tone_frequency[0] = bin_frequency(24);
-    tone_amplitude[0] = 8.0;
-    reg_write(ADDR_CTRL, CTRL_PRED_FREEZE);
-    reg_write(ADDR_CTRL, CTRL_TRACKER | CTRL_PRED_FREEZE);
-    wait_cycles(61000);
-    read_status(state, restarts, reseeds, held);
-    check(reseeds == 1, $sformatf("low tone, pred_freeze set: expected reseed_count 1, seen %0d", reseeds));
-    reg_write(ADDR_CTRL, CTRL_TRACKER);
-    wait_reseeds(2, 200, "low tone, pred_freeze cleared");
-    expect_seeds(SEEDS_LOW, pred, "low tone");
-    expect_residual(pred, tone_frequency[0], -20.0, "low tone right after the reseed");
-    tone_bins = '{24, 0, 0, 0};
-    expect_held(tone_bins, 1, "low tone");
   endtask
 
-  // Four tones held, then they stop and a fifth between coarse tone_bins appears
-  // Four tones of 3 LSB at the ADC on coarse bins give keys of 6,000 to
-  // 9,000 in r after the FFE, and the fifth of 5 LSB halfway between coarse
-  // bins about 5,900. Residual echo and noise give keys of about 1,900.
+  // Four tones held, then they stop and a low fifth tone appears halfway
+  // between coarse bins 1 and 2 (fine bin 24), with its largest seed on the
+  // last tap. Four tones of 3 LSB at the ADC on coarse bins give keys of
+  // 6,000 to 9,000 in r after the FFE. Residual echo and noise give keys of
+  // about 1,900.
   localparam logic [31:0] TRACK_FOUR = 32'h1000;
+  localparam int SEEDS_LOW [8] = '{61, 43, 23, 3, -17, -37, -56, -74};
 
   task automatic run_tone_change();
-    int tone_bins [4];
+    logic [31:0] pred [8];
+    int          tone_bins [4];
+    int          state;
+    int          restarts;
+    int          reseeds;
+    int          held;
+    longint      enable_cycle;
 
     start_tracker_traffic(32'h0, STEP_RESET);
     reg_write(ADDR_TRACK, TRACK_FOUR);
     wait_cycles(CONVERGE_CYCLES);
 
-    // four tones: 515 + A(4) + S(4) = 110,272 cycles from enable to the reseed
+    // four tones
     tone_bins = '{112, 176, 304, 416};
     for (int i = 0; i < 4; i++) begin
       tone_frequency[i] = bin_frequency(tone_bins[i]);
@@ -922,28 +1112,41 @@
       tone_phase[i] = 0.7 * real'(i);
     end
     reg_write(ADDR_CTRL, CTRL_TRACKER);
+    enable_cycle = cycle;
     window_open();
-    wait_cycles(108000);
-    window_close("four tones before the reseed", 0, 107000);
+    wait_cycles(RESEED_FOUR - RESEED_MARGIN);
+    window_close("four tones before the reseed", 0, RESEED_FOUR - RESEED_MARGIN - 1000);
     window_open();
-    wait_reseeds(1, 6000, "four tones");
+    expect_reseed(1, enable_cycle, "the enable", RESEED_FOUR, "four tones");
     expect_held(tone_bins, 4, "four tones");
     wait_cycles(4000);
     window_close("four tones seeded", 0, 4000);
 
-    // 11.719 MHz is fine bin 40, halfway between coarse bins 2 and 3
+    // the fifth tone, its reseed held off by pred_freeze at a slow mu_pred
     tones_off();
-    tone_frequency[4] = bin_frequency(40);
-    tone_amplitude[4] = 5.0;
+    tone_frequency[4] = bin_frequency(24);
+    tone_amplitude[4] = 6.0;
     tone_phase[4] = 0.2;
     reg_write(ADDR_CTRL, 32'h0);
     reg_write(ADDR_CTRL, CTRL_TRACKER);
+    enable_cycle = cycle;
     window_open();
-    wait_cycles(56000);
-    window_close("four tones stopped, fifth tone before its reseed", 0, 55000);
-    wait_reseeds(2, 6000, "fifth tone");
-    tone_bins = '{40, 0, 0, 0};
+    wait_cycles(RESEED_ONE - 4000);
+    reg_write(ADDR_STEP, 32'hF43);
+    reg_write(ADDR_CTRL, CTRL_TRACKER | CTRL_PRED_FREEZE);
+    wait_cycles(enable_cycle + RESEED_ONE + RESEED_MARGIN - cycle);
+    window_close("four tones stopped, fifth tone before its reseed", 0, RESEED_ONE - 1000);
+    read_status(state, restarts, reseeds, held);
+    check(reseeds == 1, $sformatf("fifth tone, pred_freeze set: expected reseed_count 1, seen %0d", reseeds));
+
+    reg_write(ADDR_CTRL, CTRL_TRACKER);
+    wait_reseeds(2, 200, "fifth tone, pred_freeze cleared");
+    expect_seeds(SEEDS_LOW, pred, "fifth tone");
+    expect_residual(pred, tone_frequency[4], -20.0, "fifth tone right after the reseed");
+    tone_bins = '{24, 0, 0, 0};
     expect_held(tone_bins, 1, "fifth tone after four stop");
+
+    reg_write(ADDR_STEP, STEP_RESET);
     hold_valid = 1'b1;
     wait_cycles(6000);
     window_open();
