@@ -24,7 +24,7 @@ First review
      - Reseeds computed from snapshots older than the previous reseed reseeded a held tone again and again.
      - medium
      - A snapshot older than the latest reseed is discarded, and a reseed is made only when the held set changes.
-     - bench ``test=tone``: exactly one reseed over several analyses; tracker unit test
+     - bench ``test=tone``: one reseed while the tone holds, and a reseed to the empty set once it has gone; tracker unit test ``steady`` (one reseed over seven analyses)
    * - O3
      - Seeds from a per-bin table on separate tap pairs do not add up. Two tones gave abs(1 - W) of 0.54 and 2.03.
      - medium
@@ -34,7 +34,7 @@ First review
      - Predictor end taps trimmed too narrow for seeds of about 9.5.
      - low
      - All predictor taps share one range of -32 to +32 (Q6.7) and lose fraction bits only.
-     - bench ``test=tones`` with a low tone, against the model; tracker unit test bit for bit
+     - bench ``test=tone_change`` (low tone on the last tap pair, seeds against the model); tracker unit test bit for bit
    * - L1
      - The echo table clear overlapped the FIFO start: two writers on port B and reads of uncleared words.
      - high
@@ -107,17 +107,17 @@ Second review
      - Seeds on taps 0 and 1 alone amplify noise by 6.45 times and break decisions.
      - high
      - Minimum-norm solve over all eight taps with the same unity conditions.
-     - tracker unit test against the double-precision solve; bench ``test=tones`` error rate with noise
+     - tracker unit test against the double-precision solve; bench ``test=tone`` error rate with noise after the reseed
    * - 3
      - Held tones are never released, so a fifth tone cannot be seeded.
      - medium
      - The history holds r, and each analysis rebuilds the held set from the strongest tones, at most four.
-     - tracker unit test (four tones stop, a fifth appears); bench ``test=tones``
+     - tracker unit test (four tones stop, a fifth appears); bench ``test=tone_change``
    * - 4
      - Thirty-two 1,024-sample bins miss most tone frequencies, such as 11.719 MHz.
      - medium
      - Coarse search with 64-sample blocks, then 1,024-sample bins at fine spacing around each peak.
-     - tracker unit test (tone between coarse bins); bench ``test=tones``
+     - tracker unit test (tone between coarse bins); bench ``test=tone_change`` (fifth tone halfway between coarse bins 1 and 2)
    * - 5
      - ``hresetn`` during a write in flight could change address and data while the core sampled them.
      - medium
@@ -128,3 +128,31 @@ Second review
      - medium
      - Two more hclk flops after the reset synchronizer, and the core ignores the request after its reset until it has seen it low.
      - bench ``test=core_reset``
+
+Findings from our own runs
+--------------------------
+
+These were found while the design was built, by the model, the testbench or reasoning, and are not closed unless the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Finding
+     - Status
+     - Evidence
+   * - With the tracker enabled from reset it analyses the start-up transient, holds two spurious bins with seeds up to 9.5, and the link did not recover within 120,000 pairs.
+     - fixed: ``CTRL`` resets with the tracker disabled, and software enables it after convergence
+     - model run (``tests/model/figures.py``)
+   * - Four tones of 5 LSB with the tracker disabled make the link collapse over about 130,000 pairs, every decision one level off; the model shows the same. A slow drift of the predictor taps under the floor quantizers of e5 and r6 is the suspected cause.
+     - open
+     - model run with the reference channel; bench ``test=tone_change`` uses tones of 3 and 5 LSB to stay clear of it
+   * - In ``test_mode`` the predictor keeps adapting with ``pred_freeze`` set, because its freeze rests on its clock gates, which ``test_mode`` opens.
+     - open; functional mode is not affected
+     - bench probe, not kept as a check
+   * - A write of ``rst_adc_n`` in mid-traffic reset the write pointer before the core saw the reset, so the read side saw a level above eight.
+     - fixed: the sequencer restarts on a level above eight and reads no pair there
+     - bench ``test=adc_reset``
+   * - Four mutants survive: the first flop of the ADC reset synchronizer without reset, the FFE clock-gate enable stuck at 1, read data loaded without a valid request in ``rxeq_regs``, and ``access_write`` in ``rxeq_ahb``.
+     - open (the bars are met: 28 of 30 and 18 of 20)
+     - ``signoff run --only mutants``

@@ -323,7 +323,9 @@ Each lane is valid from 1.15 ns before to 1.15 ns after every edge, so the input
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails, Metal5 horizontal straps (which also cross the RAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal2 to Metal5. Static IR drop must stay within 3% on each rail, fed where the chip's TopMetal2 straps cross our TopMetal1 straps.
+Metal1 rails follow the rows, and TopMetal1 vertical straps (2.2 um at a 75.6 um pitch) are the block's supply pins, joined to the rails by via stacks. TopMetal2 is left to the chip. The SRAMs' supply pins run upright on Metal4, so a macro grid of Metal5 straps crosses them and joins TopMetal1 above. Signals route on Metal2 to Metal5. Static IR drop must stay within 3% on each rail, fed where the chip's TopMetal2 straps cross our TopMetal1 straps.
+
+We first planned Metal5 horizontal straps over the whole core. The power-grid generator could not join the rails to TopMetal1 beside them (PDN-0179), so Metal5 carries supply only over the SRAMs (runs/01_trial_placement.rst). Whether the rails alone hold the drop within 3% is judged at sign-off. Row pieces too short for a TopMetal1 strap to cross (in the gaps beside the macros) are removed for the same reason.
 
 Verification
 ------------
