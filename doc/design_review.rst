@@ -150,7 +150,7 @@ These were found while the design was built, by the model, the testbench or reas
    * - In ``test_mode`` the predictor keeps adapting with ``pred_freeze`` set, because its freeze rests on its clock gates, which ``test_mode`` opens.
      - open; functional mode is not affected
      - bench probe, not kept as a check
-   * - A write of ``rst_adc_n`` in mid-traffic reset the write pointer before the core saw the reset, so the read side saw a level above eight.
+   * - Asserting ``rst_adc_n`` in mid-traffic reset the write pointer before the core saw the reset, so the read side saw a level above eight.
      - fixed: the sequencer restarts on a level above eight and reads no pair there
      - bench ``test=adc_reset``
    * - Four mutants survive: the first flop of the ADC reset synchronizer without reset, the FFE clock-gate enable stuck at 1, read data loaded without a valid request in ``rxeq_regs``, and ``access_write`` in ``rxeq_ahb``.
