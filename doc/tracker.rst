@@ -319,9 +319,15 @@ Implementation
    * - ``rxeq_tracker_table``
      - quarter-wave and fine-step tables
 
-The multiplier takes one chunk a cycle. Operand a is loaded into a shift register that drops six bits a cycle, and operand b is held. A chunk of 7 bits is multiplied by b as four radix-4 Booth rows and registered (32 bits), and the accumulator adds it to its own value shifted down by six (33 bits). The Booth controls of each chunk are decoded a cycle ahead from the operand's next value and registered. The result of an operation issued in cycle t is ready in cycle t + n + 2 for n chunks. The Goertzel states are written back through one adder, the powers, sums and taps through another. In the solve, that adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. A single comparator makes every key test of the evaluate phase in turn. The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
+The multiplier takes one chunk a cycle. Operand a is loaded into a shift register that drops six bits a cycle, and operand b is held. A chunk of 7 bits is multiplied by b as four radix-4 Booth rows and registered (32 bits), and the accumulator adds it to its own value shifted down by six (33 bits). The accumulator adds its lower 17 bits and its upper 16 bits apart and keeps the carry out of bit 16 in a flip-flop. An incrementer on the upper half adds that carry wherever the accumulator is read, so no carry chain of the multiplier is longer than 17 bits. The Booth controls of each chunk are decoded a cycle ahead from the operand's next value and registered. The result of an operation issued in cycle t is ready in cycle t + n + 2 for n chunks. The Goertzel states, the powers and the sums each have their own adder:
 
-Synthesis of the tracker alone with yosys on the kit's slow library (``synth``, ``abc`` in area mode, history RAMs and clock gate as black boxes, run in ``build/tracker3``) gives 7,437 cells, 1,214 of them flip-flops. This is over the plan of 4,500 cells and over 5,000. The earlier design was 13,512 cells, and 7,223 before the timing changes below.
+* The state adder adds the product to the difference of the sample and the older state, which is registered a cycle earlier while both are stable, so it has two operands and no slot select.
+* The power adder is 24 bits wide.
+* The sum register keeps its carry out of bit 16 like the accumulator. The next add takes that carry in at bit 17, and a cycle without an add resolves it. The readers one cycle after an add (rotation, tap saturation, RAM write data) go through an incrementer, and the divider reads the sum without it, since its last add is at least two cycles back.
+
+In the solve, the sum adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The slot register has two more copies, one for the power adder and one for the key tests, and the read data multiplexer of the two RAMs has two copies of its select, one for each half of the word. The copies carry a ``keep`` attribute, because synthesis would otherwise merge them into one flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. Its overflow test compares the loaded remainder with the divisor in the first divide step. A single comparator makes every key test of the evaluate phase in turn. The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
+
+Synthesis of the tracker alone with yosys on the kit's slow library (``synth``, ``abc`` in area mode, history RAMs and clock gate as black boxes, run in ``build/timing_tracker``) gives 7,632 cells, 1,244 of them flip-flops. The same script gives 7,507 cells (1,214 flip-flops) for the RTL before the split carries, the state offset and the copies, and the earlier count of that RTL in ``build/tracker3`` was 7,437. This is over the plan of 4,500 cells and over 5,000. The earlier design was 13,512 cells, and 7,223 before the timing changes below.
 
 Timing has been checked with the flow's own synthesis (ORFS ``synth`` with ``ABC_AREA`` = 1, flat, a 6.667 ns clock with 0.2 ns uncertainty, inputs and outputs at 1 ns, the history RAM macro's own timing model, run in ``build/tracker3``), then OpenSTA at the slow corner with a late derate of 5 %, before placement. The flow's netlist has 10,100 instances (985 of them buffers that ``abc`` adds for fanout). These are estimates without wires.
 
@@ -341,7 +347,48 @@ Timing has been checked with the flow's own synthesis (ORFS ``synth`` with ``ABC
      - +0.431 ns
      - multiplier accumulator (33-bit ripple, 5.8 ns)
 
-The history RAM's read data into its register has +0.74 ns, the divider +1.08 ns, the Goertzel state adder +1.16 ns and the Booth product +0.81 ns. The margin of +0.5 ns is not reached. The 33-bit accumulator is mapped as one ripple chain in area mode, and an explicit carry select around its two halves was folded back into a ripple by ``abc``. The remaining fix is to keep the accumulator's carry out of bit 16 in a register and resolve it in the adders that read the accumulator.
+The history RAM's read data into its register has +0.74 ns, the divider +1.08 ns, the Goertzel state adder +1.16 ns and the Booth product +0.81 ns. The 33-bit accumulator is mapped as one ripple chain in area mode, and an explicit carry select around its two halves was folded back into a ripple by ``abc``.
+
+After placement of the whole block and timing repair with ideal clocks, the tracker had the worst paths of the block, into the sum and power registers through the 33-bit adder and the slot select. The split carries of the accumulator and the sum, the separate power adder, the state offset, the copies of the slot and read select registers and the later overflow test were made for these paths. The table gives the worst slack of the tracker's endpoint groups at the slow corner after ``place_repair`` (run in ``build/timing_tracker``). The run before the changes had plain flip-flops and the other units' RTL of its day, and the run after them has scan flip-flops, whose setup time is about 0.16 ns longer, and the other units' RTL of its day. The same die was used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Before (ns)
+     - After (ns)
+   * - sum
+     - -2.27
+     - -0.02
+   * - power
+     - -1.80
+     - +0.03
+   * - result_bin, best_key
+     - -1.30
+     - -0.02
+   * - quotient_overflow
+     - -1.09
+     - above +0.5
+   * - state1
+     - -1.06
+     - -0.77
+   * - accumulator
+     - -0.41
+     - +0.01
+   * - remainder (divider)
+     - +0.02
+     - -1.51
+   * - state_offset
+     - (new)
+     - -1.11
+   * - product (Booth rows)
+     - -0.02
+     - -0.50
+   * - worst of the block
+     - -2.27
+     - -1.51
+
+The worst slack of -0.33 ns for the block is not met. The three worst paths after the changes are carried mostly by chains of single buffers that the repair inserted (45 of 57 stages into ``remainder``, 34 of 54 into ``state1``) and that detailed placement then stretched, since the repair itself ended at -0.45 ns. Their logic alone is well inside the cycle, but this was not checked by a run without those chains.
 
 Verification
 ------------
@@ -394,7 +441,7 @@ The bit-true model is ``model/tracker.py``. Its ``Tracker`` class runs cycle by 
      - five peaks, the two weakest (bins 9 and 14) exactly equal, the later one is dropped
      - 1 (64, 144, 304, 384)
 
-All thirteen cases pass (regenerated for the 12-cycle solve element). The runner was seen to fail on a copy of the expected files with a reseed one cycle late in one case. The divider has no check of its own any more, only through the cases.
+All thirteen cases pass (regenerated for the 12-cycle solve element). The split carries, the state offset and the copies change neither the schedule nor the arithmetic, so the model is unchanged, and the cases regenerated after them are identical. The runner was seen to fail on a copy of the expected files with a reseed one cycle late in one case. The divider has no check of its own any more, only through the cases.
 
 The two tie rules (K[b] >= K[b+1] made strict, and the later of two equal weakest entries made the earlier) were mutated in the RTL, and each mutant fails its tie case (``equal_neighbours`` and ``equal_weakest``) and passes the other.
 

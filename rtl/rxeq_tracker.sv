@@ -35,6 +35,8 @@ module rxeq_tracker (
   logic [23:0] fill_hold;
   logic        full [2];
   logic        analysed;
+  logic        read_select_low;     // copies of analysed for the read data
+  logic        read_select_high;
   logic        target_free;
   logic        target;
   logic        fill_write;
@@ -47,6 +49,7 @@ module rxeq_tracker (
   logic [47:0] ram_write_data [2];
   logic [47:0] ram_read_data [2];
   logic [47:0] read_data_q [2];
+  logic [47:0] read_data;
   logic        engine_enable;
   logic        engine_write;
   logic [7:0]  engine_address;
@@ -139,6 +142,30 @@ module rxeq_tracker (
     end
   end
 
+  // READ DATA SELECT
+  // Two copies of analysed drive the read data multiplexer, each for half of
+  // the word. The keep attribute stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_low <= 1'b0;
+    end else if (!init && !fire && start) begin
+      read_select_low <= full[1] && !full[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_high <= 1'b0;
+    end else if (!init && !fire && start) begin
+      read_select_high <= full[1] && !full[0];
+    end
+  end
+
+  assign read_data = {read_select_high ? read_data_q[1][47:24] : read_data_q[0][47:24],
+                      read_select_low ? read_data_q[1][23:0] : read_data_q[0][23:0]};
+
   // RAM INPUT REGISTERS
   for (genvar index = 0; index < 2; index++) begin : g_port
     logic fill_owns;
@@ -198,7 +225,7 @@ module rxeq_tracker (
     .pred_freeze    (pred_freeze),
     .held_count     (held_count),
     .held_bin       (held_bin),
-    .read_data      (analysed ? read_data_q[1] : read_data_q[0]),
+    .read_data      (read_data),
     .ram_enable     (engine_enable),
     .ram_write      (engine_write),
     .ram_address    (engine_address),

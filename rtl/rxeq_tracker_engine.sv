@@ -111,21 +111,30 @@ module rxeq_tracker_engine (
   logic signed [25:0] booth_row [4];
   logic [7:0]         booth_carry;
   logic signed [31:0] booth_sum;
-  logic               product_first;
+  logic               product_first_low;
+  logic               product_first_high;
   logic signed [31:0] product;
-  logic signed [32:0] accumulator;
+  logic [16:0]        accumulator_low;
+  logic               accumulator_carry;    // carry into bit 17, not yet added
+  logic [15:0]        accumulator_high;
+  logic signed [32:0] accumulator;          // carry resolved
   logic signed [32:0] accumulate_base;
   logic signed [32:0] accumulate_product;
   logic [17:0]        accumulate_low;
-  logic [15:0]        accumulate_high;
-  logic [15:0]        accumulate_high_carry;
 
   // ADDERS
-  logic signed [32:0] sum;
-  logic signed [32:0] add_base;
-  logic signed [32:0] add_result;
+  logic [16:0]        sum_low;
+  logic               sum_carry;            // carry into bit 17, not yet added
+  logic [15:0]        sum_high;
+  logic signed [32:0] sum;                  // carry resolved
+  logic signed [32:0] sum_stored;           // carry left out
+  logic               sum_restart;
+  logic [17:0]        add_low;
+  logic [15:0]        add_high;
+  logic [23:0]        power_result;
   logic signed [24:0] state_base;
   logic signed [24:0] state_subtrahend;
+  logic signed [24:0] state_offset;
   logic signed [24:0] state_increment;
   logic signed [24:0] state_result;
   logic signed [24:0] half_result;
@@ -165,9 +174,11 @@ module rxeq_tracker_engine (
   logic signed [17:0] minor_value;
 
   // SHARED WIRES
-  logic               slot;
+  logic               slot;                 // operand selects
+  logic               power_slot;           // power adder
+  logic               key_slot;             // key tests
   logic signed [11:0] sample;
-  logic [23:0]        slot_key;
+  logic [23:0]        candidate_key;
   logic [5:0]         coarse_bin;
   logic [8:0]         fine_bin;
   logic [8:0]         tone_bin;
@@ -355,6 +366,27 @@ module rxeq_tracker_engine (
     end
   end
 
+  // The power adder and the key tests each take their own copy of the slot,
+  // to keep the select fanout off the adders. The keep attribute stops
+  // synthesis from merging the copies back into one flip-flop.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_slot <= 1'b0;
+    end else begin
+      power_slot <= slot_of(phase_next, step_next);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_slot <= 1'b0;
+    end else begin
+      key_slot <= slot_of(phase_next, step_next);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine <= 1'b0;
@@ -467,7 +499,7 @@ module rxeq_tracker_engine (
   endfunction
 
   assign sample = $signed(read_data[12 * count[1:0] +: 12]);
-  assign slot_key = slot_active[slot] ? power[slot] : 24'd0;
+  assign candidate_key = slot_active[key_slot] ? power[key_slot] : 24'd0;
   assign coarse_bin = {pass[4:0], count[1]} + 6'd1;
   assign fine_bin = {peak_bin[fine_peak[1:0]], 4'b0000} - 9'd8 + 9'(fine_offset);
   assign tone_bin = result_bin[row[2:1]];
@@ -565,13 +597,13 @@ module rxeq_tracker_engine (
 
   assign booth_sum = 32'(booth_row[0]) + (32'(booth_row[1]) <<< 2) + (32'(booth_row[2]) <<< 4) + (32'(booth_row[3]) <<< 6) + 32'(booth_carry);
 
-  // The accumulator adds its two halves apart and selects the upper one by
-  // the lower carry, to keep both carry chains short.
-  assign accumulate_base = product_first ? 33'sd0 : accumulator >>> 6;
+  // The accumulator adds its halves apart and keeps the carry out of bit 16
+  // in a flip-flop, so that no carry chain is longer than 17 bits. Its value
+  // is resolved by an incrementer on the upper half where it is read.
+  assign accumulator = $signed({accumulator_high + 16'(accumulator_carry), accumulator_low});
+  assign accumulate_base = {{16{!product_first_high}} & 16'(accumulator >>> 23), {17{!product_first_low}} & 17'(accumulator >>> 6)};
   assign accumulate_product = 33'(product);
   assign accumulate_low = {1'b0, accumulate_base[16:0]} + {1'b0, accumulate_product[16:0]};
-  assign accumulate_high = accumulate_base[32:17] + accumulate_product[32:17];
-  assign accumulate_high_carry = accumulate_base[32:17] + accumulate_product[32:17] + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -583,8 +615,9 @@ module rxeq_tracker_engine (
       booth_single <= '0;
       booth_double <= '0;
       product <= '0;
-      product_first <= 1'b0;
-      accumulator <= '0;
+      accumulator_low <= '0;
+      accumulator_carry <= 1'b0;
+      accumulator_high <= '0;
     end else begin
       operand_a <= operand_a_next;
       chunk <= chunk_next;
@@ -603,22 +636,44 @@ module rxeq_tracker_engine (
       end
 
       product <= booth_sum;
-      product_first <= chunk == 2'd0;
-      accumulator <= {accumulate_low[17] ? accumulate_high_carry : accumulate_high, accumulate_low[16:0]};
+      accumulator_low <= accumulate_low[16:0];
+      accumulator_carry <= accumulate_low[17];
+      accumulator_high <= accumulate_base[32:17] + accumulate_product[32:17];
+    end
+  end
+
+  // One copy of the first-chunk flag for each half of the accumulator.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_first_low <= 1'b0;
+    end else begin
+      product_first_low <= chunk == 2'd0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_first_high <= 1'b0;
+    end else begin
+      product_first_high <= chunk == 2'd0;
     end
   end
 
   // ACCUMULATING ADDER
-  always_comb begin
-    add_base = sum;
-    if ((phase_hot[SETUP] || phase_hot[GENERATE]) && step_hot[6]) begin
-      add_base = 33'sd8;
-    end else if (phase_hot[EPILOGUE]) begin
-      add_base = {9'd0, power[slot]};
-    end
-  end
+  // The sum register keeps its carry out of bit 16 like the accumulator. The
+  // next add takes that carry in at bit 17, and a cycle without an add
+  // resolves it, so the sum is resolved again two cycles after its last add.
+  assign sum = $signed({sum_high + 16'(sum_carry), sum_low});
+  assign sum_stored = $signed({sum_high, sum_low});
+  assign sum_restart = (phase_hot[SETUP] || phase_hot[GENERATE]) && step_hot[6];
+  assign add_low = {1'b0, sum_restart ? 17'd8 : sum_low} + {1'b0, accumulator_low};
+  assign add_high = (sum_restart ? 16'd0 : sum_high) + accumulator[32:17] + 16'(!sum_restart && sum_carry);
 
-  assign add_result = add_base + accumulator;
+  // POWER ADDER
+  assign power_result = power[power_slot] + accumulator[23:0];
+
   assign rotation_value = 18'(sum >>> 4);
   assign half_result = 25'(accumulator >>> 4);
 
@@ -633,19 +688,35 @@ module rxeq_tracker_engine (
   end
 
   // STATE ADDER
+  // The difference of the sample and the older state is formed a cycle
+  // before the product is back, while both are already stable, so that the
+  // write-back adds two operands only.
   always_comb begin
-    if (phase_hot[LOOP] || (phase_hot[EPILOGUE] && step_hot[2])) begin
-      state_base = slot ? 25'(sample_delayed) : 25'(sample);
-      state_subtrahend = state2[slot];
-      state_increment = 25'(accumulator >>> 3);
+    if (phase_hot[LOOP] && step_hot[4]) begin
+      state_base = 25'(sample);
+      state_subtrahend = state2[0];
+    end else if (step_hot[1]) begin
+      state_base = 25'(sample_delayed);
+      state_subtrahend = state2[1];
+    end else if (step_hot[4]) begin
+      state_base = '0;
+      state_subtrahend = state1[0];
     end else begin
       state_base = '0;
-      state_subtrahend = state1[slot];
-      state_increment = half_result;
+      state_subtrahend = state1[1];
     end
   end
 
-  assign state_result = state_base - state_subtrahend + state_increment;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_offset <= '0;
+    end else begin
+      state_offset <= state_base - state_subtrahend;
+    end
+  end
+
+  assign state_increment = (phase_hot[LOOP] || (phase_hot[EPILOGUE] && step_hot[2])) ? 25'(accumulator >>> 3) : half_result;
+  assign state_result = state_offset + state_increment;
 
   // SLOT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -692,10 +763,10 @@ module rxeq_tracker_engine (
           5'd8:  state2[0] <= half_result;
           5'd11: state1[1] <= state_result;
           5'd14: state2[1] <= half_result;
-          5'd17, 5'd20: power[0] <= add_result[23:0];
-          5'd23: power[1] <= add_result[23:0];
+          5'd17, 5'd20: power[0] <= power_result;
+          5'd23: power[1] <= power_result;
           5'd26: begin
-            power[1] <= add_result[23:0];
+            power[1] <= power_result;
             for (int index = 0; index < 2; index++) begin
               state1[index] <= '0;
               state2[index] <= '0;
@@ -752,17 +823,24 @@ module rxeq_tracker_engine (
   // SUM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum <= '0;
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
     end else if ((phase_hot[DOT] || phase_hot[NORM]) && count == '0 && step_hot[0]) begin
-      sum <= '0;
-    end else if (step_hot[10] && (phase_hot[DOT] || phase_hot[NORM] || phase_hot[UPDATE] || phase_hot[ACCUMULATE])) begin
-      sum <= add_result;
-    end else if ((step_hot[6] || step_hot[9]) && (phase_hot[SETUP] || phase_hot[GENERATE])) begin
-      sum <= add_result;
-    end else if (phase_hot[UPDATE] && step_hot[4]) begin
-      sum <= 33'(read_value);
-    end else if (phase_hot[ACCUMULATE] && step_hot[4]) begin
-      sum <= row == '0 ? 33'sd0 : 33'(read_value);
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
+    end else if ((step_hot[10] && (phase_hot[DOT] || phase_hot[NORM] || phase_hot[UPDATE] || phase_hot[ACCUMULATE])) || ((step_hot[6] || step_hot[9]) && (phase_hot[SETUP] || phase_hot[GENERATE]))) begin
+      sum_low <= add_low[16:0];
+      sum_carry <= add_low[17];
+      sum_high <= add_high;
+    end else if ((phase_hot[UPDATE] || phase_hot[ACCUMULATE]) && step_hot[4]) begin
+      sum_low <= (phase_hot[ACCUMULATE] && row == '0) ? 17'd0 : 17'(read_value);
+      sum_carry <= 1'b0;
+      sum_high <= (phase_hot[ACCUMULATE] && row == '0) ? 16'd0 : 16'(read_value >>> 17);
+    end else begin
+      sum_carry <= 1'b0;
+      sum_high <= sum[32:17];
     end
   end
 
@@ -850,7 +928,10 @@ module rxeq_tracker_engine (
   // DIVIDER
   // Restoring division, one quotient bit a cycle. The divisor is held in
   // operand_b, and the numerator's low bits shift out as the quotient shifts in.
-  assign dot_value = 29'(sum >>> 3);
+  // The sum has resolved its carry by the divide phase, two cycles after the
+  // last add of the dot or norm phase, so the divider reads it without the
+  // incrementer.
+  assign dot_value = 29'(sum_stored >>> 3);
   assign dot_wide = 30'(dot_value);
   assign read_wide = 26'(read_value);
   assign dot_magnitude = dot_wide[29] ? 30'(-dot_wide) : 30'(dot_wide);
@@ -885,10 +966,13 @@ module rxeq_tracker_engine (
       quotient <= numerator[24:0];
       quotient_sign <= negative;
       quotient_zero <= source_b == '0;
-      quotient_overflow <= 47'(numerator >> 25) >= 47'(source_b);
     end else if (divide_step) begin
       remainder <= difference[26] ? shifted[24:0] : difference[24:0];
       quotient <= {quotient[23:0], !difference[26]};
+      // The overflow test reads the loaded remainder and divisor in the first step, not the numerator's negation.
+      if (step_hot[4]) begin
+        quotient_overflow <= !operand_b[24] && remainder >= operand_b[24:0];
+      end
     end else if (divide_finish) begin
       if (quotient_zero) begin
         quotient <= '0;
@@ -913,7 +997,7 @@ module rxeq_tracker_engine (
     compare_right = key_previous2;
     case (fine ? 3'd7 : key_step)
       3'd1: begin
-        compare_left = slot_key;
+        compare_left = candidate_key;
         compare_right = key_previous1;
       end
       3'd2: begin
@@ -927,7 +1011,7 @@ module rxeq_tracker_engine (
         compare_right = peak_key[weakest];
       end
       3'd7: begin
-        compare_left = slot_key;
+        compare_left = candidate_key;
         compare_right = best_key;
       end
       default: begin
@@ -995,14 +1079,14 @@ module rxeq_tracker_engine (
             end
           end
           key_previous2 <= key_previous1;
-          key_previous1 <= slot_key;
+          key_previous1 <= candidate_key;
         end
       endcase
     end else if (phase_hot[EVALUATE] && fine) begin
       if (step_hot[1] || step_hot[9]) begin
-        if (slot_active[slot] && (slot_first[slot] || greater)) begin
-          best_key <= slot_key;
-          result_bin[slot_peak[slot]] <= slot_bin[slot];
+        if (slot_active[key_slot] && (slot_first[key_slot] || greater)) begin
+          best_key <= candidate_key;
+          result_bin[slot_peak[key_slot]] <= slot_bin[key_slot];
         end
       end
     end else if (phase_hot[DECIDE] && step_hot[0]) begin
