@@ -100,7 +100,8 @@ def hex_files(seed, ffe_taps, stimulus, strobe, symbol, decisions, registers, ov
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ffe-taps", type=int, default=8)
+    # the length that rtl/wharfe_rxeq.sv sets
+    parser.add_argument("--ffe-taps", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
     args = parser.parse_args()
