@@ -194,7 +194,7 @@ Edges of ``clk_core`` are counted from the echo read of pair m at edge t. The de
    * - t + 3
      - echo estimate, FFE output and prediction registered at the slicer
    * - t + 3 to t + 4
-     - slicer cycle: subtract, wrap, slice, error
+     - slicer cycle: subtract, wrap, slice, error; the scaled echo error and each consumer's copy of the error are formed here and registered beside the FFE, the predictor and both channel mouths
    * - t + 4
      - decision and error registered
    * - t + 4 to t + 5

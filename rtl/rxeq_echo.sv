@@ -10,7 +10,7 @@ module rxeq_echo (
   output logic [11:0] echo_even,
   output logic [11:0] echo_odd,
   input  logic        writeback,
-  input  logic [9:0]  e_even,
+  input  logic [9:0]  e_even,       // slicer cycle, registered here at t + 4
   input  logic [9:0]  e_odd,
   input  logic [3:0]  mu
 );
@@ -173,13 +173,44 @@ module rxeq_echo (
     end
   end
 
-  // ENTRY UPDATE
-  logic signed [13:0] delta_even;
-  logic signed [13:0] delta_odd;
-  logic [3:0][31:0]   updated;
+  // SCALED ERROR
+  // The scaled error is formed in the slicer cycle and registered once for each channel, so that
+  // every copy is placed at its channel mouth and the update cycle holds only the saturating add.
+  // The copies are equal, so their registers are kept apart from synthesis merging.
+  logic signed [13:0] delta_next_even;
+  logic signed [13:0] delta_next_odd;
+  logic signed [13:0] delta_a_even;     // tables 0 and 1
+  logic signed [13:0] delta_a_odd;
+  logic signed [13:0] delta_b_even;     // tables 2 and 3
+  logic signed [13:0] delta_b_odd;
 
-  assign delta_even = $signed({e_even, 4'b0000}) >>> mu;
-  assign delta_odd = $signed({e_odd, 4'b0000}) >>> mu;
+  assign delta_next_even = $signed({e_even, 4'b0000}) >>> mu;
+  assign delta_next_odd = $signed({e_odd, 4'b0000}) >>> mu;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_a_even <= '0;
+      delta_a_odd <= '0;
+    end else begin
+      delta_a_even <= delta_next_even;
+      delta_a_odd <= delta_next_odd;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_b_even <= '0;
+      delta_b_odd <= '0;
+    end else begin
+      delta_b_even <= delta_next_even;
+      delta_b_odd <= delta_next_odd;
+    end
+  end
+
+  // ENTRY UPDATE
+  logic [3:0][31:0] updated;
 
   function automatic logic [15:0] saturated_sum(input logic [15:0] entry, input logic signed [13:0] delta);
     logic signed [16:0] sum;
@@ -190,8 +221,12 @@ module rxeq_echo (
       saturated_sum = sum[15:0];
   endfunction
 
-  for (genvar g = 0; g < 4; g++) begin : gen_update
-    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_odd), saturated_sum(entry_4[g][15:0], delta_even)};
+  for (genvar g = 0; g < 2; g++) begin : gen_update_a
+    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_a_odd), saturated_sum(entry_4[g][15:0], delta_a_even)};
+  end
+
+  for (genvar g = 2; g < 4; g++) begin : gen_update_b
+    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_b_odd), saturated_sum(entry_4[g][15:0], delta_b_even)};
   end
 
   // CLEAR COUNTER

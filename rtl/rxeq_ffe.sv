@@ -11,7 +11,7 @@ module rxeq_ffe #(
   output logic [11:0] y_even,
   output logic [11:0] y_odd,
   input  logic        adapt,
-  input  logic [9:0]  e_even,
+  input  logic [9:0]  e_even,                  // slicer cycle, registered here at t + 4
   input  logic [9:0]  e_odd,
   input  logic [3:0]  mu,
   input  logic        coef_write,
@@ -100,11 +100,33 @@ module rxeq_ffe #(
   );
 
   // ERROR
+  // e6 is registered here from the slicer's subtractor, so that the gradient cycle starts beside the
+  // taps. The gating by adapt moves to the gradient register's input.
   logic [5:0] error_even;
   logic [5:0] error_odd;
 
-  assign error_even = adapt ? e_even[9:4] : 6'd0;
-  assign error_odd = adapt ? e_odd[9:4] : 6'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_even <= '0;
+      error_odd <= '0;
+    end else begin
+      error_even <= e_even[9:4];
+      error_odd <= e_odd[9:4];
+    end
+  end
+
+  // STEP SIZE
+  // mu is registered beside the taps, because the register file is far away and the shift by mu
+  // starts the accumulator cycle.
+  logic [3:0] step_size;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_size <= '0;
+    end else begin
+      step_size <= mu;
+    end
+  end
 
   // TAPS
   logic [coef_offset(TAPS)-1:0] coefficients;   // c_k at bit coef_offset(k)
@@ -151,15 +173,17 @@ module rxeq_ffe #(
     always_ff @(posedge update_clk or negedge rst_n) begin
       if (!rst_n) begin
         gradient <= '0;
-      end else begin
+      end else if (adapt) begin
         gradient <= gradient_next;
+      end else begin
+        gradient <= '0;
       end
     end
 
     // accumulator, a_k - floor(g_k / 2^mu) saturated, or the written coefficient
     // The step only reaches the low 15 bits, so the high bits choose among a_hi - 1, a_hi and a_hi + 1,
     // which keeps the carry chain to 15 bits.
-    assign step = gradient >>> mu;
+    assign step = gradient >>> step_size;
     assign low = {1'b0, accumulator[GRADIENT_WIDTH-1:0]} - {1'b0, step};
     assign high = accumulator[ACCUMULATOR-1:GRADIENT_WIDTH];
     assign raise = step[GRADIENT_WIDTH-1] & ~low[GRADIENT_WIDTH];

@@ -9,7 +9,7 @@ module rxeq_pred (
   output logic [11:0] pred_even,
   output logic [11:0] pred_odd,
   input  logic        adapt,
-  input  logic [9:0]  e_even,
+  input  logic [9:0]  e_even,       // slicer cycle, registered here at t + 4
   input  logic [9:0]  e_odd,
   input  logic [3:0]  mu,
   input  logic        reseed,
@@ -82,6 +82,28 @@ module rxeq_pred (
     sample_product = {5'b0, sample_row(sample, digits[2:0])} + {3'b0, sample_row(sample, digits[5:3]), 2'b0} + {1'b0, sample_row(sample, digits[8:6]), 4'b0} + {7'b0, digits[8], 1'b0, digits[5], 1'b0, digits[2]} + 12'd2752;
   endfunction
 
+  // ERROR
+  // The error and the Booth digits of e5 are registered here from the slicer's subtractor, at the
+  // same edge as the slicer's error, so that r and the gradient start from local flops.
+  logic [9:0] error_even;
+  logic [9:0] error_odd;
+  logic [8:0] error_digits_even;
+  logic [8:0] error_digits_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_even <= '0;
+      error_odd <= '0;
+      error_digits_even <= '0;
+      error_digits_odd <= '0;
+    end else begin
+      error_even <= e_even;
+      error_odd <= e_odd;
+      error_digits_even <= booth_digits({e_even[9], e_even[9:5]});
+      error_digits_odd <= booth_digits({e_odd[9], e_odd[9:5]});
+    end
+  end
+
   // R RECODING
   // r is formed again here from e and the prediction, as the slicer forms it, and its Booth digits are
   // registered at the same edge as the slicer's r. The products then start from local flops instead of
@@ -93,8 +115,8 @@ module rxeq_pred (
   logic [8:0] digits_even;
   logic [8:0] digits_odd;
 
-  assign r_even_next = 6'((e_even + pred_even_delayed) >> 4);
-  assign r_odd_next = 6'((e_odd + pred_odd_delayed) >> 4);
+  assign r_even_next = 6'((error_even + pred_even_delayed) >> 4);
+  assign r_odd_next = 6'((error_odd + pred_odd_delayed) >> 4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,19 +132,35 @@ module rxeq_pred (
     end
   end
 
-  // PRODUCTS AND PARTIAL SUMS
+  // PRODUCTS
   // Only bits 14:3 of the sum reach the prediction, so products and partial
   // sums are kept modulo 2^15. The products of a pair are formed in the cycle
   // after its r is registered, with taps that hold the updates of every
-  // earlier pair, since the update of this pair lands at the next edge. Each
-  // partial sum adds the products of the newest pair to the partial sum of the
-  // pair before, and the newest pair enters in the last adder.
+  // earlier pair, since the update of this pair lands at the next edge. They
+  // are registered before the partial sums, which the prediction's three
+  // cycles leave room for.
+  logic [7:0][14:0] product_even;    // w_k times the even r6
+  logic [7:0][14:0] product_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_even <= '0;
+      product_odd <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        product_even[k] <= tap_product(tap[k], digits_even);
+        product_odd[k] <= tap_product(tap[k], digits_odd);
+      end
+    end
+  end
+
+  // PARTIAL SUMS
+  // Each partial sum adds the products of the newest pair to the partial sum
+  // of the pair before, and the newest pair enters in the last adder.
   logic [4:1][14:0] partial_even;    // partial d completes d pairs later
   logic [3:1][14:0] partial_odd;
   logic [11:0]      sum_even;
   logic [11:0]      sum_odd;
-  logic [11:0]      sum_even_delayed;
-  logic [11:0]      sum_odd_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,30 +169,26 @@ module rxeq_pred (
       sum_even <= '0;
       sum_odd <= '0;
     end else begin
-      partial_even[4] <= tap_product(tap[7], digits_odd);
-      partial_even[3] <= tap_product(tap[5], digits_odd) + tap_product(tap[6], digits_even) + partial_even[4];
-      partial_even[2] <= tap_product(tap[3], digits_odd) + tap_product(tap[4], digits_even) + partial_even[3];
-      partial_even[1] <= tap_product(tap[1], digits_odd) + tap_product(tap[2], digits_even) + partial_even[2];
-      sum_even <= 12'((tap_product(tap[0], digits_even) + partial_even[1]) >> 3);
-      partial_odd[3] <= tap_product(tap[6], digits_odd) + tap_product(tap[7], digits_even);
-      partial_odd[2] <= tap_product(tap[4], digits_odd) + tap_product(tap[5], digits_even) + partial_odd[3];
-      partial_odd[1] <= tap_product(tap[2], digits_odd) + tap_product(tap[3], digits_even) + partial_odd[2];
-      sum_odd <= 12'((tap_product(tap[0], digits_odd) + tap_product(tap[1], digits_even) + partial_odd[1]) >> 3);
+      partial_even[4] <= product_odd[7];
+      partial_even[3] <= product_odd[5] + product_even[6] + partial_even[4];
+      partial_even[2] <= product_odd[3] + product_even[4] + partial_even[3];
+      partial_even[1] <= product_odd[1] + product_even[2] + partial_even[2];
+      sum_even <= 12'((product_even[0] + partial_even[1]) >> 3);
+      partial_odd[3] <= product_odd[6] + product_even[7];
+      partial_odd[2] <= product_odd[4] + product_even[5] + partial_odd[3];
+      partial_odd[1] <= product_odd[2] + product_even[3] + partial_odd[2];
+      sum_odd <= 12'((product_odd[0] + product_even[1] + partial_odd[1]) >> 3);
     end
   end
 
   // PREDICTION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_even_delayed <= '0;
-      sum_odd_delayed <= '0;
       pred_even <= '0;
       pred_odd <= '0;
     end else begin
-      sum_even_delayed <= sum_even;
-      sum_odd_delayed <= sum_odd;
-      pred_even <= sum_even_delayed;
-      pred_odd <= sum_odd_delayed;
+      pred_even <= sum_even;
+      pred_odd <= sum_odd;
     end
   end
 
@@ -179,14 +213,9 @@ module rxeq_pred (
   end
 
   // GRADIENT
-  logic [8:0]       error_digits_even;
-  logic [8:0]       error_digits_odd;
   logic [7:0][11:0] step;
   logic [7:0][11:0] gradient;
   logic             update;
-
-  assign error_digits_even = booth_digits({e_even[9], e_even[9:5]});
-  assign error_digits_odd = booth_digits({e_odd[9], e_odd[9:5]});
 
   for (genvar i = 0; i < 4; i++) begin : gen_step
     assign step[2 * i] = $signed(sample_product(history_even[4 + i], error_digits_even) + sample_product(history_odd[4 + i], error_digits_odd)) >>> mu;

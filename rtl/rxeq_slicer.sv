@@ -12,6 +12,8 @@ module rxeq_slicer (
   output logic [1:0]  code_odd,
   output logic [9:0]  e_even,
   output logic [9:0]  e_odd,
+  output logic [9:0]  e_next_even,    // error in the slicer cycle
+  output logic [9:0]  e_next_odd,
   output logic [9:0]  r_even,
   output logic [9:0]  r_odd
 );
@@ -26,6 +28,11 @@ module rxeq_slicer (
   assign z_odd = y_odd - echo_odd - pred_odd;
 
   // DECISION AND ERROR
+  // The error also leaves before its register, because the FFE, the echo channels and the predictor
+  // each register their own copy at the same edge, placed beside them.
+  assign e_next_even = {~z_even[9], z_even[8:0]};
+  assign e_next_odd = {~z_odd[9], z_odd[8:0]};
+
   logic [9:0] pred_even_delayed;
   logic [9:0] pred_odd_delayed;
 
@@ -40,8 +47,8 @@ module rxeq_slicer (
     end else begin
       code_even <= z_even[11:10];
       code_odd <= z_odd[11:10];
-      e_even <= {~z_even[9], z_even[8:0]};
-      e_odd <= {~z_odd[9], z_odd[8:0]};
+      e_even <= e_next_even;
+      e_odd <= e_next_odd;
       pred_even_delayed <= pred_even[9:0];
       pred_odd_delayed <= pred_odd[9:0];
     end

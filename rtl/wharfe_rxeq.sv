@@ -75,6 +75,8 @@ module wharfe_rxeq #(
     logic [1:0]  code_odd;
     logic [9:0]  e_even;
     logic [9:0]  e_odd;
+    logic [9:0]  e_next_even;
+    logic [9:0]  e_next_odd;
     logic [9:0]  r_even;
     logic [9:0]  r_odd;
 
@@ -230,8 +232,8 @@ module wharfe_rxeq #(
         .y_even     (y_even),
         .y_odd      (y_odd),
         .adapt      (valid_e & ~ffe_freeze),
-        .e_even     (e_even),
-        .e_odd      (e_odd),
+        .e_even     (e_next_even),
+        .e_odd      (e_next_odd),
         .mu         (mu_ffe),
         .coef_write (coef_write),
         .coef_index (coef_index),
@@ -251,27 +253,29 @@ module wharfe_rxeq #(
         .echo_even  (echo_even),
         .echo_odd   (echo_odd),
         .writeback  (valid_e & ~echo_freeze),
-        .e_even     (e_even),
-        .e_odd      (e_odd),
+        .e_even     (e_next_even),
+        .e_odd      (e_next_odd),
         .mu         (mu_echo)
     );
 
     // SLICER
     rxeq_slicer u_slicer (
-        .clk       (clk_core),
-        .rst_n     (core_rst_n),
-        .y_even    (y_even),
-        .y_odd     (y_odd),
-        .echo_even (echo_even),
-        .echo_odd  (echo_odd),
-        .pred_even (pred_even),
-        .pred_odd  (pred_odd),
-        .code_even (code_even),
-        .code_odd  (code_odd),
-        .e_even    (e_even),
-        .e_odd     (e_odd),
-        .r_even    (r_even),
-        .r_odd     (r_odd)
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .y_even      (y_even),
+        .y_odd       (y_odd),
+        .echo_even   (echo_even),
+        .echo_odd    (echo_odd),
+        .pred_even   (pred_even),
+        .pred_odd    (pred_odd),
+        .code_even   (code_even),
+        .code_odd    (code_odd),
+        .e_even      (e_even),
+        .e_odd       (e_odd),
+        .e_next_even (e_next_even),
+        .e_next_odd  (e_next_odd),
+        .r_even      (r_even),
+        .r_odd       (r_odd)
     );
 
     // PREDICTOR
@@ -285,8 +289,8 @@ module wharfe_rxeq #(
         .pred_even (pred_even),
         .pred_odd  (pred_odd),
         .adapt     (valid_e & ~pred_freeze),
-        .e_even    (e_even),
-        .e_odd     (e_odd),
+        .e_even    (e_next_even),
+        .e_odd     (e_next_odd),
         .mu        (mu_pred),
         .reseed    (reseed),
         .seed      (seed),

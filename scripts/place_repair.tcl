@@ -10,7 +10,11 @@ estimate_parasitics -placement
 # The flow repairs timing only after the clock tree; this stage repairs the placed design with ideal clocks,
 # so that the placed slack is judged after the resizer has sized the fanout trees it built.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.0
+set sequence {}
+if {[info exists ::env(REPAIR_SEQUENCE)] && $::env(REPAIR_SEQUENCE) ne ""} {
+  set sequence [list -sequence $::env(REPAIR_SEQUENCE)]
+}
+repair_timing -setup -repair_tns 100 -setup_margin 0.0 {*}$sequence
 
 detailed_placement
 check_placement -verbose

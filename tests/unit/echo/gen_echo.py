@@ -111,10 +111,11 @@ def build(seed, segments, pairs, off_grid_rate):
             entry = cycle_entry(t + 3)
             entry["check_echo"] = 1
             entry["echo_even"], entry["echo_odd"] = result.echo
-            entry = cycle_entry(t + 4)
-            entry["writeback"] = int(result.valid and not (ctrl >> 1) & 1)
+            # the error and the step size come in the slicer cycle, before edge t + 4
             entry["e_even"], entry["e_odd"] = result.e
             entry["mu"] = mu
+            entry = cycle_entry(t + 4)
+            entry["writeback"] = int(result.valid and not (ctrl >> 1) & 1)
             checks.append((segment, m, t))
 
         # the next clear starts while the write of the last pair is in flight

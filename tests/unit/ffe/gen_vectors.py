@@ -19,7 +19,7 @@ FIELDS = ("rst_n", "test_mode", "present", "x_even", "x_odd", "adapt", "e_even",
 WIDTHS = {"x_even": 8, "x_odd": 8, "e_even": 10, "e_odd": 10, "mu": 4, "coef_index": 4, "coef_data": 12,
           "y_even": 12, "y_odd": 12, "coef_read": 12}
 PIPELINE = 3            # y of the pair in the input register at t is registered at t + 3
-ERROR_DELAY = 4         # its error and adapt arrive at t + 4
+ERROR_DELAY = 4         # its adapt arrives at t + 4, and its error in the cycle before
 UPDATE_DELAY = 2        # the accumulators take that update two edges later, at t + 6
 
 
@@ -282,8 +282,15 @@ def main():
                 if cycles[c]["rst_n"] and not cycles[c]["present"]:
                     cycles[c + 1]["adapt"] = 1
                     break
+    # The error of a pair is driven in the slicer cycle, one cycle ahead of its adapt, and mu one
+    # cycle ahead of the update, because the FFE registers both.
+    driven = [dict(v) for v in cycles]
+    for c, v in enumerate(driven):
+        after = cycles[c + 1] if c + 1 < len(cycles) else cycles[c]
+        v["e_even"], v["e_odd"] = after.get("e_even", 0), after.get("e_odd", 0)
+        v["mu"] = after["mu"]
     with open(args.output, "w") as handle:
-        for v in cycles:
+        for v in driven:
             handle.write(line(v) + "\n")
 
 

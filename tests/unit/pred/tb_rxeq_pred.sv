@@ -14,6 +14,8 @@ module tb_rxeq_pred;
   logic [1:0]  code_odd;
   logic [9:0]  e_even;
   logic [9:0]  e_odd;
+  logic [9:0]  e_next_even;
+  logic [9:0]  e_next_odd;
   logic [9:0]  r_even;
   logic [9:0]  r_odd;
   logic        valid;
@@ -41,8 +43,8 @@ module tb_rxeq_pred;
     .pred_even (pred_even),
     .pred_odd  (pred_odd),
     .adapt     (adapt),
-    .e_even    (e_even),
-    .e_odd     (e_odd),
+    .e_even    (e_next_even),
+    .e_odd     (e_next_odd),
     .mu        (mu),
     .reseed    (reseed),
     .seed      (seed),
