@@ -257,7 +257,11 @@ module rxeq_tracker_engine (
       end
       EPILOGUE: begin
         if (phase_end) begin
-          phase_next = (!fine && block != 4'd15) ? LOOP : EVALUATE;
+          if (!fine && block != 4'd15) begin
+            phase_next = LOOP;
+          end else begin
+            phase_next = EVALUATE;
+          end
         end
       end
       EVALUATE: begin
@@ -286,7 +290,11 @@ module rxeq_tracker_engine (
       end
       GENERATE: begin
         if (phase_end) begin
-          phase_next = row == '0 ? NORM : DOT;
+          if (row == '0) begin
+            phase_next = NORM;
+          end else begin
+            phase_next = DOT;
+          end
         end
       end
       DOT: begin
@@ -296,12 +304,20 @@ module rxeq_tracker_engine (
       end
       DIVIDE: begin
         if (phase_end) begin
-          phase_next = divide_gamma ? ACCUMULATE : UPDATE;
+          if (divide_gamma) begin
+            phase_next = ACCUMULATE;
+          end else begin
+            phase_next = UPDATE;
+          end
         end
       end
       UPDATE: begin
         if (phase_end) begin
-          phase_next = column == row - 3'd1 ? NORM : DOT;
+          if (column == row - 3'd1) begin
+            phase_next = NORM;
+          end else begin
+            phase_next = DOT;
+          end
         end
       end
       NORM: begin
@@ -311,7 +327,11 @@ module rxeq_tracker_engine (
       end
       ACCUMULATE: begin
         if (phase_end) begin
-          phase_next = 4'(row) == row_count - 4'd1 ? FINAL : GENERATE;
+          if (4'(row) == row_count - 4'd1) begin
+            phase_next = FINAL;
+          end else begin
+            phase_next = GENERATE;
+          end
         end
       end
       FINAL: begin

@@ -3,7 +3,8 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TRACKER_BUILD:-$root/build/tracker}
-standin=$build/standin
+standin=$root/tests/tracker/standin
+mkdir -p "$build"
 cases=$root/tests/cases
 
 for file in "$standin/rxeq_ram_1p256x48.sv" "$standin/rxeq_clock_gate.sv"; do
