@@ -65,7 +65,7 @@ Units
      - output registers by the east edge
      - 20
 
-The FFE length ``FFE_TAPS`` sets the block's size, at about 1,250 cells a tap. It is planned at 8 and may be set from 6 to 10, with the same throughput. It is set on the placed cell count of the trial run (runs/), to the value that comes nearest 32,000 cells.
+The FFE length ``FFE_TAPS`` sets the block's size, at about 1,250 cells a tap. It is planned at 8 and may be set from 6 to 10, with the same throughput. It is set on the placed cell count of the trial run, to the value that comes nearest 32,000 cells. The trial put the FFE at about 1,660 cells a tap and the whole block well above plan, so ``FFE_TAPS`` is 6, and the block places at 45,390 cells (runs/05_scan_placement.rst).
 
 We use three methods from the reference documents:
 

@@ -14,3 +14,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 13,2026-12-20,eb03d24,cts,,,,,,,CTS_BUF_DISTANCE 75; insertion 2.416 ns and skew 0.150 ns at slow (pass); fast 0.997 to 1.082 ns; 278 pads
 14,2026-12-20,eb03d24,cts,,,,,,,pads common to a second-level tap placed ahead of it and never given back; insertion 2.484 ns and skew 0.254 ns at slow (pass); 137 pads
 15,2026-12-20,eb03d24,cts,,,,,,,shared pads given back when all legs of a tap overshoot; insertion 2.381 ns and skew 0.151 ns at slow (pass); fast 0.986 to 1.070 ns; 153 pads; capture spread 0.033 ns slow and 0.015 ns fast; lanes pass at both corners
+16,2026-12-20,0d11c98,place,-1.366,-22.1,-0.682,,,628815,clean checkout; scan flops and chains; FFE_TAPS 6; 45390 placed cells; placed and repaired with ideal clocks (place_repair.tcl); resizer ended at -0.280 ns before legalization
+17,2026-12-20,0d11c98,place,-1.275,-12.1,-0.682,,,628815,second repair round by sizing and pin swaps after legalization; worst paths in the tracker divider and Goertzel state and in FFE accumulators behind rebuffer chains
+18,2026-12-20,0d11c98,cts,,,,,,,trunk of run 15 on the run 16 placement; clk_core insertion 2.385 to 2.553 ns and skew 0.168 ns at slow (pass); fast 1.052 to 1.158 ns; capture spread 0.033 ns slow and 0.014 ns fast; lanes pass at both corners
