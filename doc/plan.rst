@@ -280,7 +280,7 @@ SRAM budgets at the slow corner:
 Floorplan
 ---------
 
-The die is a rectangle of aspect 1.4 (wide), sized so that cells and macros fill 52% of the core at the start. The six macros take 4 x 96,267 + 2 x 70,850 = 526,768 um2. With about 450,000 um2 of cells after synthesis (an estimate until the trial run), the core is (526,768 + 450,000) / 0.52 = 1.88 mm2, about 1,620 x 1,160 um. The trial run fixes the figure, and it is frozen with the RTL.
+The die is a rectangle of aspect 1.4 (wide), sized so that cells and macros fill 52% of the core at the start. The six macros take 4 x 96,267 + 2 x 70,850 = 526,768 um2. The trial synthesis with scan flops gives 556,166 um2 of cells, so the core is (526,766 + 556,166) / 0.52 = 2.08 mm2. With margins of 20.16 um at the sides and 22.68 um at the top and bottom on the track and row grids, the die is 1,760.64 x 1,254.96 um (1.403:1) and the core 1,720.32 x 1,209.60 um. ``make die`` writes these figures to ``flow/die.mk`` from the synthesized netlist, and they are frozen with the RTL. The plan's first estimate of 450,000 um2 of cells is in the units' overruns (runs/05_scan_placement.rst).
 
 * Echo stack on the east side, 40 um in from the east and south core edges, which leaves the clock corridor. From the bottom: E0 (pins up), channel A (120 um), E1 (pins down), a 20 um gap, E2 (pins up), channel B (120 um), E3 (pins down). The stack is 40 + 4 x 137 + 2 x 120 + 20 = 848 um high. The RAMs' Metal2 obstructions reach their top edge, so no two macros abut.
 * Each channel holds its two RAMs' output registers, pair adder, entry update, write registers and hold delay cells, bit-aligned under the pins.

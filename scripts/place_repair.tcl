@@ -17,6 +17,12 @@ if {[info exists ::env(REPAIR_SEQUENCE)] && $::env(REPAIR_SEQUENCE) ne ""} {
 repair_timing -setup -repair_tns 100 -setup_margin 0.0 {*}$sequence
 
 detailed_placement
+estimate_parasitics -placement
+
+# Legalizing the inserted buffers moves them off their best places, so a second round repairs by sizing and
+# pin swaps alone, which the legalizer then barely disturbs.
+repair_timing -setup -repair_tns 100 -setup_margin 0.0 -sequence "sizeup,swap"
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
