@@ -153,6 +153,6 @@ These were found while the design was built, by the model, the testbench or reas
    * - Asserting ``rst_adc_n`` in mid-traffic reset the write pointer before the core saw the reset, so the read side saw a level above eight.
      - fixed: the sequencer restarts on a level above eight and reads no pair there
      - bench ``test=adc_reset``
-   * - Four mutants survive: the first flop of the ADC reset synchronizer without reset, the FFE clock-gate enable stuck at 1, read data loaded without a valid request in ``rxeq_regs``, and ``access_write`` in ``rxeq_ahb``.
-     - open (the bars are met: 28 of 30 and 18 of 20)
+   * - Three mutants survive: the first flop of the ADC reset synchronizer without reset, the FFE clock-gate enable stuck at 1, and the read data of ``rxeq_regs`` loaded without a valid request.
+     - open (the bars are met: 28 of 30 and 19 of 20)
      - ``signoff run --only mutants``
