@@ -95,6 +95,11 @@ Clock tree
 
 Every lane's data-to-clock difference lies between -0.189 and -0.011 ns at slow and between -0.082 and -0.007 ns at fast, against 0.4 ns. The worst lane slacks are 0.696 ns setup and 0.912 ns hold at slow, and 0.859 ns setup and 1.025 ns hold at fast. All of these rest on placement parasitics, so they are estimates until the routed design is extracted.
 
+Picture
+-------
+
+``runs/placed.png`` is the placement of run 16, written as DEF by OpenROAD and rendered by ``scripts/layout_png.py``.
+
 Not run
 -------
 
