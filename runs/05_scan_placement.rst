@@ -80,7 +80,36 @@ The worst endpoints after the second round::
      - above -0.33
      - above -0.33
 
-The aim before routing was -0.33 ns. It is not met: the divider step and the Goertzel state adder of the tracker, and the FFE accumulators behind the resizer's buffer chains, need another RTL round. This stays open in ``signoff/pending`` (``placed_setup_slack``).
+The worst paths were mostly buffers. From a path report of the repaired database (``find_timing_paths``, counting the pins of rebuffer and fanout cells)::
+
+    remainder[3]                 slack -1.275  points 116  buffer pins 98  buffer delay 5.84 ns
+    state_offset[2]              slack -0.972  points 106  buffer pins 92  buffer delay 5.78 ns
+    gen_tap[4].accumulator[3]    slack -0.768  points 100  buffer pins 76  buffer delay 4.66 ns
+
+Each runs through a chain of about 40 to 50 ``sg13g2_buf_1`` rebuffer cells in series, while its logic takes about 1.5 ns. The resizer builds these chains and then cannot repair the path it has lengthened. Run 19 removes every rebuffer cell that drives exactly one other rebuffer cell (643 cells) after the first repair and repairs again by sizing and pin swaps::
+
+    rebuffer chain cells removed: 643
+    final | 1 | 61 | 953 | 0 | 71 | +0.0% | -0.222 | -87.4 | -0.5 | 7 | u_tracker/u_engine/product\[30\]
+    worst slack max -0.222
+    tns max -0.5
+
+The worst path left is the tracker's Booth rows into ``product[30]``, which is logic (-0.22 ns), and seven endpoints fail in all. This is within the -0.33 ns aimed at before routing. The flow's own repair after the tree and after global routing does not remove the chains yet, so that step must be added there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair of the run 16 placement
+     - Worst setup slack, slow (ns)
+     - Total negative slack (ns)
+   * - one round (run 16)
+     - -1.366
+     - -22.1
+   * - second round by sizing (run 17)
+     - -1.275
+     - -12.1
+   * - rebuffer chains removed, then sizing (run 19)
+     - -0.222
+     - -0.5
 
 Clock tree
 ----------
@@ -103,4 +132,4 @@ Picture
 Not run
 -------
 
-Hold repair, routing, extraction and the full ``signoff`` run.
+Hold repair, routing, extraction and the full ``signoff`` run. The chain removal of run 19 lives in ``scripts/place_repair.tcl`` only, not yet in the flow's repair steps.

@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 16,2026-12-20,0d11c98,place,-1.366,-22.1,-0.682,,,628815,clean checkout; scan flops and chains; FFE_TAPS 6; 45390 placed cells; placed and repaired with ideal clocks (place_repair.tcl); resizer ended at -0.280 ns before legalization
 17,2026-12-20,0d11c98,place,-1.275,-12.1,-0.682,,,628815,second repair round by sizing and pin swaps after legalization; worst paths in the tracker divider and Goertzel state and in FFE accumulators behind rebuffer chains
 18,2026-12-20,0d11c98,cts,,,,,,,trunk of run 15 on the run 16 placement; clk_core insertion 2.385 to 2.553 ns and skew 0.168 ns at slow (pass); fast 1.052 to 1.158 ns; capture spread 0.033 ns slow and 0.014 ns fast; lanes pass at both corners
+19,2026-12-20,0d11c98,place,-0.222,-0.5,-0.682,,,,run 16 placement; 643 rebuffer cells in series chains removed after the first repair, then sizing and pin swaps; worst path the tracker Booth rows (logic)

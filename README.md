@@ -16,7 +16,7 @@ The block is **not signed off**. The RTL, its testbench and the flow through pla
 | Coverage, lines and branches | 90% | 98.6%, 97.6% | `signoff run --only coverage` on d6fe03a |
 | Placed cells | about 32,000 | 45,390 at FFE_TAPS 6 | runs/05_scan_placement.rst (run 16) |
 | Outline | 1.4:1, 52% at the start | 1,760.64 x 1,254.96 um, 1.403:1, 52.0% | flow/die.mk |
-| Setup, slow corner with OCV | slack at least 0 | -1.275 ns placed and repaired, ideal clocks | runs/05_scan_placement.rst (run 17) |
+| Setup, slow corner with OCV | slack at least 0 (-0.33 ns before routing) | -0.222 ns placed and repaired, ideal clocks | runs/05_scan_placement.rst (run 19) |
 | Hold, fast corner | slack at least 0 | -0.682 ns on SRAM inputs, not repaired yet | runs/05_scan_placement.rst (run 16) |
 | clk_core insertion delay | at most 2.7 ns | 2.385 to 2.553 ns (slow), 1.052 to 1.158 ns (fast) | runs/05_scan_placement.rst (run 18) |
 | clk_core skew | at most 0.6 ns | 0.168 ns (slow), 0.106 ns (fast) | runs/05_scan_placement.rst (run 18) |
@@ -33,7 +33,7 @@ The timing, clock and lane figures rest on placement parasitics, so they are est
 
 `signoff/pending` lists what is not met, each with its figure. In short:
 
-- Placed setup slack (-1.275 ns) is short of the -0.33 ns aimed at before routing, in the tracker's divider and Goertzel state and in FFE accumulators behind the resizer's buffer chains (runs/05_scan_placement.rst).
+- Placed setup slack is -0.222 ns after repair with the resizer's rebuffer chains removed (runs/05_scan_placement.rst); the flow's own repair after the tree and after global routing does not remove the chains yet.
 - The placed count (45,390) is above the planned 32,000 cells at the shortest accepted FFE (6 taps), because the FFE, predictor and tracker each exceed their plan (runs/05_scan_placement.rst).
 - The locked limits state the planned size as 64,000 cells, twice the specification's 32,000; the design is held to 32,000 here.
 - The core grid has no Metal5 straps outside the SRAMs (doc/plan.rst, "Power grid").
