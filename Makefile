@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts ci-flow check-floorplan check-floorplan-fails place-report \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff ci-flow check-floorplan check-floorplan-fails place-report \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE
 all: place
 
@@ -37,7 +37,7 @@ endef
 
 YOSYS_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
 SDC_INPUTS = flow/wharfe_rxeq.sdc constraints/wharfe_rxeq_func.sdc
-FLOORPLAN_INPUTS = $(DIE_FILE) flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(DIE_FILE) flow/tracks.tcl flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(SCAN_REPLACE_TCL)
 CTS_INPUTS = flow/plan.tcl flow/clock_trunk.tcl flow/capture_leaf.tcl
 
@@ -50,10 +50,23 @@ $(eval $(call stage,floorplan,synth,FLOORPLAN,$(FLOORPLAN_INPUTS),$(ORFS) do-flo
 $(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl, \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts))
+$(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts && \
+	cp $(RESULTS)/4_cts.sdc $(RESULTS)/4_1_cts.sdc))
+$(eval $(call stage,cts_repair,cts,TREE REPAIR,flow/cts_repair.tcl flow/repair.tcl $(SDC_INPUTS), \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair))
+$(eval $(call stage,grt,cts_repair,GLOBAL ROUTE,flow/global_route_layers.tcl flow/global_route_repair.tcl flow/repair.tcl, \
+	$(ORFS) do-5_1_grt))
+$(eval $(call stage,route,grt,DETAILED ROUTE,,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,eco,route,ECO,flow/eco.tcl flow/repair.tcl, \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call stage,final,eco,FINISH,,$(ORFS) do-finish do-gds))
 
 synth: $(STAMPS)/synth
-cts: $(STAMPS)/cts
+cts: $(STAMPS)/cts_repair
+grt: $(STAMPS)/grt
+route: $(STAMPS)/route
+eco: $(STAMPS)/eco
+final: $(STAMPS)/final
 floorplan: $(STAMPS)/floorplan
 gplace: $(STAMPS)/gplace
 place: $(STAMPS)/place
@@ -93,15 +106,22 @@ check-floorplan-fails: $(STAMPS)/place
 	done
 	@echo "check-floorplan-fails: every planted fault was detected"
 
-# Insertion delay and skew of clk_core: the fast corner is reported, the slow one judged.
-clock-insertion: $(STAMPS)/cts
+# The clock and lane checks read the tree's database with placement parasitics, and from make signoff the final
+# database with its extracted parasitics.
+CLOCK_STAGE ?= cts_repair
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+CLOCK_SPEF ?=
+
+# Insertion delay, skew and fanout of clk_core, judged at both corners.
+clock-insertion: $(STAMPS)/$(CLOCK_STAGE)
 	for corner in fast slow; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_$$corner \
-	    CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=$$corner || exit 1; \
+	    CHECK_ODB=$(CLOCK_ODB) CHECK_SDC=$(CLOCK_SDC) CHECK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner || exit 1; \
 	done
 
 # A trunk of delay cells must be rejected.
-clock-insertion-fails: $(STAMPS)/cts
+clock-insertion-fails: $(STAMPS)/cts_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_clock_trunk \
 		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_clock_trunk.odb SLOW_CLOCK=trunk
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_bad \
@@ -110,14 +130,14 @@ clock-insertion-fails: $(STAMPS)/cts
 	@echo "clock-insertion-fails: the slow trunk was rejected"
 
 # Clock spread, lane slack and data-to-clock offset of the adc_fclk capture flops, judged at both corners.
-capture-clock: $(STAMPS)/cts
+capture-clock: $(STAMPS)/$(CLOCK_STAGE)
 	for corner in fast slow; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/capture_clock.tcl RUN_LOG_NAME_STEM=capture_clock_$$corner \
-	    CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=$$corner || exit 1; \
+	    CHECK_ODB=$(CLOCK_ODB) CHECK_SDC=$(CLOCK_SDC) CHECK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner || exit 1; \
 	done
 
 # A capture leaf with one buffer swapped for a delay cell must be rejected.
-capture-clock-fails: $(STAMPS)/cts
+capture-clock-fails: $(STAMPS)/cts_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_capture_leaf \
 		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_capture_leaf.odb SLOW_CLOCK=capture
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/capture_clock.tcl RUN_LOG_NAME_STEM=capture_clock_bad \
@@ -129,13 +149,40 @@ capture-clock-fails: $(STAMPS)/cts
 # rejected.
 SCAN_SIM := $(WORK_HOME)/scan_sim
 SCAN_CHAINS := $(WORK_HOME)/reports/ihp-sg13g2/wharfe_rxeq/base/scan_chains.txt
-scan-sim: $(STAMPS)/place
-	bash tests/scan/run.sh $(RESULTS)/3_place.odb $(SCAN_CHAINS) $(SCAN_SIM)/placed
-	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(SCAN_SIM)/broken_chain.odb \
+SCAN_STAGE ?= place
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+scan-sim: $(STAMPS)/$(SCAN_STAGE)
+	bash tests/scan/run.sh $(SCAN_ODB) $(SCAN_CHAINS) $(SCAN_SIM)/$(SCAN_STAGE)
+	CHECK_ODB=$(SCAN_ODB) BAD_ODB=$(SCAN_SIM)/broken_chain.odb \
 		openroad -no_init -no_splash -exit tests/cases/broken_scan_chain.tcl
 	! bash tests/scan/run.sh $(SCAN_SIM)/broken_chain.odb $(SCAN_CHAINS) $(SCAN_SIM)/broken
 	grep -q "SCAN FAIL chain 3: expected length" $(SCAN_SIM)/broken/scan_shift.log
 	@echo "scan-sim: every chain shifts at its length, and the broken chain was rejected"
+
+# SIGN-OFF
+# The whole flow to GDS, the signoff command and the project's own checks on the final database.
+signoff: $(STAMPS)/final
+	bash scripts/signoff.sh
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, since with both corners loaded the fast view would
+# take the slow clock-to-output.
+HANDOFF := $(CURDIR)/build/handoff
+handoff: $(STAMPS)/final
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/wharfe_rxeq_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(RESULTS)/wharfe_rxeq.lef $(HANDOFF)/
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/wharfe_rxeq.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/wharfe_rxeq.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/wharfe_rxeq.spef
+	cp constraints/wharfe_rxeq_func.sdc constraints/wharfe_rxeq_shift.sdc $(HANDOFF)/
+	$(MAKE) --no-print-directory capture-clock CLOCK_STAGE=final CLOCK_ODB=$(RESULTS)/6_final.odb \
+		CLOCK_SDC=$(RESULTS)/6_final.sdc CLOCK_SPEF=$(RESULTS)/6_final.spef
+	for corner in slow fast; do cp $(LOGS)/capture_clock_$$corner.log $(HANDOFF)/lane_report_$$corner.txt; done
+	ls -l $(HANDOFF)
 
 # Landing check, as .ci/run calls it.
 ci:

@@ -46,6 +46,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -68,3 +69,33 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05
+
+# TREE REPAIR
+# The project's own repair stages read the constraints and the shared procedures from here.
+export PROJECT_FLOW = $(FLOW_DIR)
+export RXEQ_SDC = $(FLOW_DIR)/wharfe_rxeq.sdc
+# Global routing reads setup about 0.6 ns worse than the tree's placement estimate, so the tree's repair keeps margin.
+export TREE_SETUP_MARGIN = 0.15
+export TREE_HOLD_MARGIN = 0.05
+
+# GLOBAL ROUTE
+# Repair after global routing is the project's own, with rebuffer chains removed, and runs in the hook. Antennas are
+# repaired in the hook too, after the timing repair has moved its cells.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.05
+
+# DETAILED ROUTE
+# Decap cells break rule M1.b once placed after routing, and static drop needs none, so the gaps get fillers only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.02
+
+# FINISH
+export USE_FILL = 1

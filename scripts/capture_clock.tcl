@@ -28,7 +28,13 @@ if {[$block getMinLayerForClock] > 0} {
 # The clocks are propagated first, because with clock layers in the database the estimate gives an ideal clock's
 # nets no wire at all.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  puts "parasitics from [file tail $::env(CHECK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 worst_slack -max
 worst_slack -min
 

@@ -31,7 +31,13 @@ if {[$block getMinLayerForClock] > 0} {
 # The clocks are propagated first, because with clock layers in the database the estimate gives an ideal clock's
 # nets no wire at all.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  puts "parasitics from [file tail $::env(CHECK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 
 # ARRIVALS
 # The late arrival of the rising edge at every register and macro clock pin of clk_core, with the derates applied.
@@ -103,11 +109,6 @@ puts [format "clock nets over a fanout of %d: %d of %d%s" $limit_fanout [llength
   [expr {[llength $wide] ? ", largest [lindex $wide 0 0] on [lindex $wide 0 1]" : ""}]]
 
 # LIMITS
-# The limits bind at the slow corner. The fast corner is reported only.
-if {$corner ne "slow"} {
-  puts "clock_insertion: $corner corner reported"
-  exit 0
-}
 set failures 0
 if {$latest > $limit_insertion} {
   puts [format "FAIL insertion %.3f ns is over %.1f ns" $latest $limit_insertion]
@@ -123,4 +124,4 @@ if {[llength $wide]} {
   incr failures
 }
 if {$failures} { exit 1 }
-puts "clock_insertion: PASS"
+puts "clock_insertion: $corner PASS"

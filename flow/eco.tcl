@@ -1,0 +1,90 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_FLOW)/repair.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_eco.spef
+}
+
+# Instances as {master x y}, and nets as their sorted pin lists
+proc snapshot {} {
+  set insts [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return [list $insts $nets]
+}
+
+# EXTRACTED TIMING
+extract
+report_stage "routed"
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# ECO
+# Only when the routed database misses setup or hold. Cells are resized, and hold delay cells added, on the extracted
+# parasitics. Every net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again
+# by the global and the detailed router; all other wires stay.
+if {$setup < 0.0 || $hold < 0.0} {
+  lassign [snapshot] insts_before nets_before
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < 0.0} {
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  lassign [snapshot] insts_after nets_after
+
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend touched $name }
+  }
+  set changed_insts {}
+  dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} { lappend changed_insts $name }
+  }
+  foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $changed_insts] cells changed or added, [llength $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  extract
+  report_stage "after the ECO"
+} else {
+  puts "eco: the routed database meets setup and hold, nothing changed"
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_db $::env(RESULTS_DIR)/5_route.odb

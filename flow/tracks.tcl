@@ -1,0 +1,10 @@
+# SIGNAL TRACKS
+# The platform's tracks miss the cells' grid. Tracks at the site width across (0.48 um) and at a ninth of the row
+# height up (0.42 um) line up with every cell pin, which cuts detailed routing time.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# SUPPLY TRACKS
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

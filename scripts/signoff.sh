@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs the signoff command on the final database and then the project's own checks, each counted; a check that
+# cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+results=build/flow/results/ihp-sg13g2/wharfe_rxeq/base
+out=build/signoff
+mkdir -p $out
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($out/$name.log)"
+        tail -5 "$out/$name.log"
+    fi
+}
+
+for file in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds 6_final.v; do
+    [ -s $results/$file ] || { echo "FAIL no $results/$file"; exit 1; }
+done
+
+# SIGNOFF COMMAND
+# SIGNOFF OPEN (every miss listed in signoff/pending) exits 0, FAIL exits 1.
+step signoff signoff run signoff/wharfe_rxeq.toml --out $out/wharfe_rxeq
+grep -E "^SIGNOFF" $out/signoff.log || true
+
+# OWN CHECKS
+final="CLOCK_STAGE=final CLOCK_ODB=$results/6_final.odb CLOCK_SDC=$results/6_final.sdc CLOCK_SPEF=$results/6_final.spef"
+step clock_insertion make clock-insertion $final
+step capture_clock make capture-clock $final
+step scan_sim make scan-sim SCAN_STAGE=final SCAN_ODB=$results/6_final.odb
+step xprop bash tests/xprop/run.sh
+step floorplan make check-floorplan CHECK_ODB=$results/6_final.odb
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
