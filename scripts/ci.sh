@@ -31,7 +31,7 @@ signoff_step() {
 }
 
 # SPECIFICATION, RTL AND TESTBENCH
-signoff_step signoff_function --only lock,design,bench,mutants
+signoff_step signoff_function --only lock,design,bench,coverage,mutants
 step model python3 -m unittest discover -s tests/model
 step unit_echo bash tests/unit/echo/run.sh
 step unit_pred bash tests/unit/pred/run.sh

@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,mutants`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
+It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
 
 Flow stages run from the Makefile: `make synth`, `make die`, `make floorplan`, `make place`, `make cts`, each redone only when the content of its inputs changes. `make clock-insertion`, `make capture-clock`, `make check-floorplan` and `make scan-sim` are the project's own checks, each with a `-fails` target or a planted bad input that shows it can fail.
 
