@@ -126,6 +126,8 @@ Ports
 
 Scan chains 0 to 5 are clocked by ``clk_core``, chain 6 by ``hclk`` and chain 7 by ``adc_fclk``. The 18 capture flops are in no chain. In the RTL ``scan_out`` is tied low and ``scan_en`` is unread; the chains are stitched after placement.
 
+``test_mode`` must be held low in functional operation, because in test mode every clock gate is open and the predictor taps keep adapting with ``CTRL.pred_freeze`` set.
+
 ADC capture
 -----------
 
