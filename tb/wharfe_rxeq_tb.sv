@@ -6,7 +6,7 @@
 //   test=tones        O3, reseed held off by pred_freeze
 //   test=tone_change  O4, second review cases 3 and 4
 //   test=core_reset   L1, L2, L5, second review case 6, test mode
-//   test=adc_reset    L1, L4
+//   test=adc_reset    L1, L4, write-side reset release, STATUS read racing a restart
 //   test=ahb_reset    L2, L5, second review case 5
 //   test=adc_stop     L3
 //   test=restart      off-grid strobe, FIFO overflow, CTRL.restart
@@ -376,6 +376,13 @@ module wharfe_rxeq_tb;
     wait (adc_idle);
   endtask
 
+  task automatic adc_edges(input int count);
+    adc_enable = 1'b1;
+    repeat (count) @(posedge adc_fclk);
+    adc_enable = 1'b0;
+    wait (adc_idle);
+  endtask
+
   // BACK CHANNEL
   int     bc_mode = 0;                 // 0 idle, 1 grid of 8 cycles, 2 stimulus file
   longint next_strobe = 0;
@@ -432,6 +439,7 @@ module wharfe_rxeq_tb;
   longint valid_cycles = 0;
   longint last_rise_cycle = -1;
   longint last_fall_cycle = -1;
+  real    last_fall_ns = -1.0;         // clk_core edge at which dec_valid fell
   int     valid_rises = 0;
   int     valid_falls = 0;
 
@@ -538,6 +546,7 @@ module wharfe_rxeq_tb;
       if (!dec_valid && valid_previous) begin
         valid_falls++;
         last_fall_cycle = cycle;
+        last_fall_ns = $realtime - period_ns / 2.0;
         if (hold_valid)
           fail("dec_valid dropped while it must stay high");
       end

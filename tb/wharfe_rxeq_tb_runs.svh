@@ -304,6 +304,8 @@
   endtask
 
   // ADC RESET
+  localparam int STATUS_RACE_TRIALS = 24;
+
   task automatic run_adc_reset();
     logic [31:0] data;
     logic        error;
@@ -320,6 +322,11 @@
     logic [31:0] ffe_after [MAX_TAPS];
     logic [31:0] pred_after [8];
     logic [31:0] ctrl;
+    int          falls;
+    int          late;
+    int          early;
+    real         address_ns;
+    real         end_ns;
 
     load_coef_file();
     start_traffic();
@@ -384,6 +391,88 @@
     window_open();
     wait_cycles(3000);
     window_close("after rst_adc_n with adaptation", 0, 2900);
+    hold_valid = 1'b0;
+
+    // STATUS read racing rst_adc_n
+    // The core takes a read's value in the cycle it acts on the request, and its answer then
+    // crosses back through the two-flop acknowledge synchronizer before the data phase ends.
+    // A restart that drops dec_valid less than 28 ns (under three hclk cycles) before the end
+    // of the transfer is therefore too late for the read, and one before the address phase is not.
+    late = 0;
+    early = 0;
+    for (int trial = 0; trial < STATUS_RACE_TRIALS; trial++) begin
+      wait_cycles(100);
+      falls = valid_falls;
+      @(posedge hclk);
+      #1;
+      fork
+        begin
+          repeat (4) @(posedge hclk);
+          #1;
+          address_ns = $realtime + 9.0;
+          ahb_transfer(1'b0, ADDR_STATUS, '0, 3'b010, data, error, waits);
+          end_ns = $realtime - 1.0;
+        end
+        begin
+          #(real'(trial) * 4.3 + 2.0);
+          rst_adc_n = 1'b0;
+        end
+      join
+      wait_cycles(12);
+      check(!error && valid_falls == falls + 1 && !dec_valid,
+            $sformatf("STATUS read racing rst_adc_n: expected OKAY and one fall of dec_valid, seen error %b and %0d falls",
+                      error, valid_falls - falls));
+      state = int'(data[1:0]);
+      if (end_ns - last_fall_ns < 28.0) begin
+        late++;
+        check(state == STATE_VALID,
+              $sformatf("STATUS read ending %.1f ns after dec_valid fell: expected state valid, seen %0d",
+                        end_ns - last_fall_ns, state));
+      end else if (last_fall_ns < address_ns) begin
+        early++;
+        check(state == STATE_CLEAR,
+              $sformatf("STATUS read with dec_valid fallen %.1f ns before its address phase: expected state clear, seen %0d",
+                        address_ns - last_fall_ns, state));
+      end else begin
+        check(state == STATE_VALID || state == STATE_CLEAR,
+              $sformatf("STATUS read racing rst_adc_n: expected state valid or clear, seen %0d", state));
+      end
+      #2.3;
+      rst_adc_n = 1'b1;
+      wait_valid("after a STATUS read racing rst_adc_n", 1000);
+    end
+    check(late >= 3 && early >= 1,
+          $sformatf("STATUS read racing rst_adc_n: expected at least 3 late and 1 early fall of dec_valid, seen %0d and %0d",
+                    late, early));
+    $display("  STATUS read racing rst_adc_n: %0d trials, %0d falls too late for the read, %0d before it",
+             STATUS_RACE_TRIALS, late, early);
+
+    // The write side leaves reset two adc_fclk edges after rst_adc_n is released, so it cannot
+    // report itself held, and the core cannot leave clear, before a third edge.
+    adc_stop();
+    wait_cycles(100);
+    #1.9;
+    rst_adc_n = 1'b0;
+    wait_cycles(10);
+    #1.3;
+    rst_adc_n = 1'b1;
+    adc_edges(2);
+    wait_cycles(400);
+    read_status(state, restarts, reseeds, held);
+    check(state == STATE_CLEAR,
+          $sformatf("two adc_fclk edges after rst_adc_n: expected state clear, seen %0d", state));
+    adc_edges(1);
+    wait_cycles(400);
+    read_status(state, restarts, reseeds, held);
+    check(state == STATE_FILL,
+          $sformatf("three adc_fclk edges after rst_adc_n: expected state fill, seen %0d", state));
+    adc_start();
+    wait_valid("adc_fclk started in fill", 1000);
+    hold_valid = 1'b1;
+    wait_locked("adc_fclk started in fill", 1000);
+    window_open();
+    wait_cycles(2000);
+    window_close("adc_fclk started in fill", 0, 1900);
     hold_valid = 1'b0;
   endtask
 
