@@ -24,7 +24,7 @@ First review
      - Reseeds computed from snapshots older than the previous reseed reseeded a held tone again and again.
      - medium
      - A snapshot older than the latest reseed is discarded, and a reseed is made only when the held set changes.
-     - bench ``test=tone``: one reseed while the tone holds, and a reseed to the empty set once it has gone; tracker unit test ``steady`` (one reseed over seven analyses)
+     - bench ``test=tone``: one reseed while the tone holds, and a reseed to the empty set once it has gone; tracker unit test ``steady`` (one reseed over five analyses)
    * - O3
      - Seeds from a per-bin table on separate tap pairs do not add up. Two tones gave abs(1 - W) of 0.54 and 2.03.
      - medium
@@ -54,32 +54,32 @@ First review
      - After an ADC-side restart the echo alignment and the delay lines were stale while ``dec_valid`` was high.
      - medium
      - Tables cleared at every restart, ``dec_valid`` and adaptation from pair 16.
-     - bench ``test=adc_reset``
+     - bench ``test=adc_reset``, and ``test=exact`` (decisions bit for bit against the model from pair 16 after a restart, with every LMS on)
    * - L5
      - ERROR during a core reset could not be met at the reset's edges.
      - medium
      - Core-reset flag through a reset synchronizer with reset value "in reset"; an outstanding access ends with ERROR and withdraws its request.
-     - bench ``test=core_reset``: access in the cycle the reset asserts and in the first cycle after it ends
+     - bench ``test=core_reset``: a write outstanding when the reset asserts, and a write in the first hclk cycle after it ends
    * - B1
      - A trunk west and back east gave about 3.1 ns of clk_core insertion, over the 2.7 ns cap.
      - high
      - Tap point by the channel mouths, hand-built ``sg13g2_buf_16`` trunk and legs, CTS for the last three levels.
-     - ``scripts/clock_insertion.tcl`` on the trial tree (runs/) and at sign-off
+     - ``scripts/clock_insertion.tcl`` (``make clock-insertion``) on the trial tree of runs/05_scan_placement.rst (run 18); at sign-off, sign-off run (pending)
    * - B2
      - The capture leaf had 11 loads on one net, over the fanout limit of 8, and a 0.11 ns mismatch.
      - medium
      - The input buffer drives two buffers, two matched inverters and the tree root.
-     - signoff's electrical check, and the lane report
+     - ``scripts/clock_insertion.tcl`` (clock nets over a fanout of 8) and ``scripts/capture_clock.tcl`` (capture clock spread, ``make capture-clock``) on the trial tree of runs/05_scan_placement.rst (run 18); signoff's electrical check at sign-off, sign-off run (pending)
    * - B3
      - Abutted macros put Metal2 shapes 0.06 um apart (minimum 0.21 um).
      - medium
      - 20 um gaps between all macros.
-     - ``scripts/check_floorplan.tcl`` (minimum macro spacing) in CI, and DRC at sign-off
+     - ``scripts/check_floorplan.tcl`` (minimum macro spacing) in CI through ``make ci-flow``; DRC at sign-off, sign-off run (pending)
    * - B4
      - SRAM input hold understated, and the placed count would overshoot.
      - low
      - Hold figures corrected, ``FFE_TAPS`` set on the trial's placed count.
-     - cell count table in the trial run's record (runs/)
+     - cell count table in runs/01_trial_placement.rst, and hold at the fast corner in runs/05_scan_placement.rst (run 16)
    * - B5
      - Start-up gaps made the throughput figure 1.973 against 1.998.
      - low
@@ -107,7 +107,7 @@ Second review
      - Seeds on taps 0 and 1 alone amplify noise by 6.45 times and break decisions.
      - high
      - Minimum-norm solve over all eight taps with the same unity conditions.
-     - tracker unit test against the double-precision solve; bench ``test=tone`` error rate with noise after the reseed
+     - bench ``test=tones`` and ``test=tone_change`` (seeds on all eight taps against the model's); bench ``test=tone`` (no symbol error with noise after the reseed); tracker unit test (seeds bit for bit against the model)
    * - 3
      - Held tones are never released, so a fifth tone cannot be seeded.
      - medium
@@ -132,7 +132,7 @@ Second review
 Findings from our own runs
 --------------------------
 
-These were found while the design was built, by the model, the testbench or reasoning, and are not closed unless the last column says so.
+These were found while the design was built, by the model, the testbench or reasoning, and are not closed unless their status says so.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +146,16 @@ These were found while the design was built, by the model, the testbench or reas
      - model run (``tests/model/figures.py``)
    * - Four tones of 5 LSB with the tracker disabled make the link collapse over about 130,000 pairs, every decision one level off; the model shows the same. A slow drift of the predictor taps under the floor quantizers of e5 and r6 is the suspected cause.
      - open
-     - model run with the reference channel; bench ``test=tone_change`` uses tones of 3 and 5 LSB to stay clear of it
+     - model run with the reference channel; bench ``test=tone_change`` uses tones of 3 and 6 LSB to stay clear of it
    * - In ``test_mode`` the predictor keeps adapting with ``pred_freeze`` set, because its freeze rests on its clock gates, which ``test_mode`` opens.
-     - open; functional mode is not affected
-     - bench probe, not kept as a check
+     - closed as a property of test mode, not a functional fault: the interface note requires ``test_mode`` low in functional operation and states that ``pred_freeze`` does not hold in test mode; the RTL is unchanged
+     - Wharfe-RXEQ interface, section "Ports"; bench probe, not kept as a check
    * - Asserting ``rst_adc_n`` in mid-traffic reset the write pointer before the core saw the reset, so the read side saw a level above eight.
      - fixed: the sequencer restarts on a level above eight and reads no pair there
      - bench ``test=adc_reset``
-   * - Three mutants survive: the first flop of the ADC reset synchronizer without reset, the FFE clock-gate enable stuck at 1, and the read data of ``rxeq_regs`` loaded without a valid request.
-     - open (the bars are met: 28 of 30 and 19 of 20)
-     - ``signoff run --only mutants``
+   * - Two mutants survived the bench: the first flop of the ADC reset synchronizer without reset, and the read data of ``rxeq_regs`` loaded in every cycle but the one that acts on the request.
+     - fixed in the bench: ``test=adc_reset`` checks that the core stays in clear until the third ``adc_fclk`` edge after ``rst_adc_n`` is released, and that a STATUS read racing a restart returns the state from the cycle in which the core acted on it
+     - ``signoff run --only design,bench,coverage,mutants`` on 6706c00, both caught by ``test=adc_reset`` (29 of 30 and 20 of 20)
+   * - The mutant of the FFE clock-gate enable stuck at 1 survives. It cannot be caught at the ports, because the gradient register loads 0 in every cycle without ``adapt`` and the gate is open in the cycle after every adapting pair. A tap clocked through the open gate then adds a step of 0 and keeps its value, so only power changes.
+     - open: this rests on reasoning, since sign-off's equivalence proof did not finish within its time limit
+     - ``signoff run --only mutants`` on 6706c00; with the mutant the FFE freeze checks of ``test=adc_reset`` and ``test=ahb_reset`` and the LMS replay of ``test=exact`` still pass

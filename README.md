@@ -12,7 +12,7 @@ The block is **not signed off**. The RTL, its testbench and the flow through pla
 |---|---|---|---|
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | testbench `test=workload` on d68de41 |
 | Bench runs on the RTL | all pass | 11 of 11 | `signoff run --only design,bench` on d68de41 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants` on d68de41 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `signoff run --only design,bench,coverage,mutants` on 6706c00 |
 | Coverage, lines and branches | 90% | 98.6%, 97.6% | `signoff run --only coverage` on d6fe03a |
 | Placed cells | about 32,000 | 45,390 at FFE_TAPS 6 | runs/05_scan_placement.rst (run 16) |
 | Outline | 1.4:1, 52% at the start | 1,760.64 x 1,254.96 um, 1.403:1, 52.0% | flow/die.mk |
