@@ -327,11 +327,13 @@ class RxeqModel:
         if reseed:
             self.pred_acc = [wrap(seed, PRED_WIDTH) << 10 for seed in self.tracker.seeds]
         elif valid and not pred_freeze:
-            e5 = [e >> 5 for e in errors]
+            # The error operand is floor(e / 32) + 1/2, doubled. A bare floor has a mean of
+            # -1/2 and pushes every tap the same way, which drags the DC gain to 1.
+            e5 = [2 * (e >> 5) + 1 for e in errors]
             for k in range(PRED_TAPS):
                 h = (e5[0] * self._r6(2 * m - PRED_LAG - k)
                      + e5[1] * self._r6(2 * m + 1 - PRED_LAG - k))
-                self.pred_acc[k] = sat(self.pred_acc[k] + (h >> mu_pred), 23)
+                self.pred_acc[k] = sat(self.pred_acc[k] + (h >> (mu_pred + 1)), 23)
         for k in range(PRED_TAPS):
             written = self.coef_writes.pop(("pred", k, m), None)
             if written is not None:

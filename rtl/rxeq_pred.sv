@@ -84,7 +84,9 @@ module rxeq_pred (
 
   // ERROR
   // The error and the Booth digits of e5 are registered here from the slicer's subtractor, at the
-  // same edge as the slicer's error, so that r and the gradient start from local flops.
+  // same edge as the slicer's error, so that r and the gradient start from local flops. e5 is
+  // {e[9:5], 1}, twice floor(e / 32) plus one, because the bare floor has a mean of -1/2 and
+  // would push every tap the same way.
   logic [9:0] error_even;
   logic [9:0] error_odd;
   logic [8:0] error_digits_even;
@@ -99,8 +101,8 @@ module rxeq_pred (
     end else begin
       error_even <= e_even;
       error_odd <= e_odd;
-      error_digits_even <= booth_digits({e_even[9], e_even[9:5]});
-      error_digits_odd <= booth_digits({e_odd[9], e_odd[9:5]});
+      error_digits_even <= booth_digits({e_even[9:5], 1'b1});
+      error_digits_odd <= booth_digits({e_odd[9:5], 1'b1});
     end
   end
 
@@ -216,10 +218,13 @@ module rxeq_pred (
   logic [7:0][11:0] step;
   logic [7:0][11:0] gradient;
   logic             update;
+  logic [4:0]       shift;           // mu + 1, for the doubled e5
+
+  assign shift = {1'b0, mu} + 5'd1;
 
   for (genvar i = 0; i < 4; i++) begin : gen_step
-    assign step[2 * i] = $signed(sample_product(history_even[4 + i], error_digits_even) + sample_product(history_odd[4 + i], error_digits_odd)) >>> mu;
-    assign step[2 * i + 1] = $signed(sample_product(history_odd[5 + i], error_digits_even) + sample_product(history_even[4 + i], error_digits_odd)) >>> mu;
+    assign step[2 * i] = $signed(sample_product(history_even[4 + i], error_digits_even) + sample_product(history_odd[4 + i], error_digits_odd)) >>> shift;
+    assign step[2 * i + 1] = $signed(sample_product(history_odd[5 + i], error_digits_even) + sample_product(history_even[4 + i], error_digits_odd)) >>> shift;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -943,7 +943,7 @@ module wharfe_rxeq_tb;
         z = wrap_bits(y - wrap_bits(sum >>> 3, 12), 12);
         mismatches += int'(decision[2 * i +: 2] != 2'(z >>> 10));
         e = int'(z & 1023) - 512;
-        e5[i] = e >>> 5;
+        e5[i] = 2 * (e >>> 5) + 1;
         e6[i] = e >>> 4;
       end
 
@@ -952,7 +952,7 @@ module wharfe_rxeq_tb;
       for (int k = 0; k < 8; k++) begin
         h = longint'(e5[0]) * longint'(r6[(n - 10 - k) & (PROBE_RING - 1)])
           + longint'(e5[1]) * longint'(r6[(n - 9 - k) & (PROBE_RING - 1)]);
-        accumulator[k] = accumulator[k] + (h >>> mu_pred);
+        accumulator[k] = accumulator[k] + (h >>> (mu_pred + 1));
         if (accumulator[k] > (longint'(1) << 22) - 1)
           accumulator[k] = (longint'(1) << 22) - 1;
         if (accumulator[k] < -(longint'(1) << 22))
