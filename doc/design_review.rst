@@ -144,9 +144,9 @@ These were found while the design was built, by the model, the testbench or reas
    * - With the tracker enabled from reset it analyses the start-up transient, holds two spurious bins with seeds up to 9.5, and the link did not recover within 120,000 pairs.
      - fixed: ``CTRL`` resets with the tracker disabled, and software enables it after convergence
      - model run (``tests/model/figures.py``)
-   * - Four tones of 5 LSB with the tracker disabled make the link collapse over about 130,000 pairs, every decision one level off; the model shows the same. A slow drift of the predictor taps under the floor quantizers of e5 and r6 is the suspected cause.
-     - open
-     - model run with the reference channel; bench ``test=tone_change`` uses tones of 3 and 5 LSB to stay clear of it
+   * - Four tones with the tracker disabled make the link collapse over about 130,000 pairs, every decision one level low. In the model (four tones of 8 LSB, noise 2 LSB, channel seed 1, ``FFE_TAPS`` = 6, ``STEP`` = 0x243) the floor in the predictor's error operand e5 biased every tap the same way and pulled the predictor's DC gain (sum of taps / 128) to 1 by pair 95,000. After that the common level of the echo tables slipped by one level spacing, which the modulo slicer accepts, and 92% of the decisions were one level low over pairs 145,000 to 150,000.
+     - fixed: e5 is now the odd value {e[9:5], 1} with the update shifted by ``mu_pred`` + 1, in the model and the RTL. Over 150,000 pairs the DC gain stays at 0.50 to 0.59 and at most 0.44% of the decisions are one level low in any 5,000-pair window (0.08% after pair 5,000)
+     - ``tests/model/test_predictor_drift.py``, which fails on the old arithmetic (DC gain 1.11, 92% one level low). Bench ``test=tone_change`` still uses tones of 3 and 5 LSB
    * - In ``test_mode`` the predictor keeps adapting with ``pred_freeze`` set, because its freeze rests on its clock gates, which ``test_mode`` opens.
      - open; functional mode is not affected
      - bench probe, not kept as a check

@@ -157,10 +157,12 @@ Since the levels are odd multiples of 512, r[n] equals wrap10(y[n] - echo[n] - 5
 
     pred[n] = wrap12( floor( sum_{k=0..7} w_k * r6[n-10-k] / 8 ) )
 
-The taps w_k are 13-bit in Q6.7 (value w_k / 128, range -32 to +32). They are not trimmed by position, because a seed can put a large value (up to about 10) on any tap. Each is the top 13 bits of a 23-bit accumulator b_k (w_k = floor(b_k / 1024)). The LMS uses the final error, e5[n] = floor(e[n] / 32)::
+The taps w_k are 13-bit in Q6.7 (value w_k / 128, range -32 to +32). They are not trimmed by position, because a seed can put a large value (up to about 10) on any tap. Each is the top 13 bits of a 23-bit accumulator b_k (w_k = floor(b_k / 1024)). The LMS uses the final error as the 6-bit odd value e5[n] = 2 * floor(e[n] / 32) + 1, that is {e[9:5], 1}::
 
     h_k(m) = e5[2m] * r6[2m-10-k] + e5[2m+1] * r6[2m-9-k]
-    b_k    = sat23( b_k + floor( h_k(m) / 2^mu_pred ) )
+    b_k    = sat23( b_k + floor( h_k(m) / 2^(mu_pred+1) ) )
+
+A bare floor(e / 32) has a mean of about -1/2 when e has none, and together with the floor of r6 it pushes every tap the same way, which pulls the predictor's DC gain (sum of w_k / 128) towards 1. The odd operand has a mean of zero, and the extra shift keeps the step size.
 
 The update of pair m is applied only when pair m is valid and ``pred_freeze`` is 0. A reseed from the tracker replaces the update of that cycle: b_k takes seed_k * 1024.
 
