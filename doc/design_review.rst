@@ -145,7 +145,7 @@ These were found while the design was built, by the model, the testbench or reas
      - fixed: ``CTRL`` resets with the tracker disabled, and software enables it after convergence
      - model run (``tests/model/figures.py``)
    * - Four tones with the tracker disabled make the link collapse over about 130,000 pairs, every decision one level low. In the model (four tones of 8 LSB, noise 2 LSB, channel seed 1, ``FFE_TAPS`` = 6, ``STEP`` = 0x243) the floor in the predictor's error operand e5 biased every tap the same way and pulled the predictor's DC gain (sum of taps / 128) to 1 by pair 95,000. After that the common level of the echo tables slipped by one level spacing, which the modulo slicer accepts, and 92% of the decisions were one level low over pairs 145,000 to 150,000.
-     - fixed: e5 is now the odd value {e[9:5], 1} with the update shifted by ``mu_pred`` + 1, in the model and the RTL. Over 150,000 pairs the DC gain stays at 0.50 to 0.59 and at most 0.44% of the decisions are one level low in any 5,000-pair window (0.08% after pair 5,000)
+     - fixed: e5 is now the odd value {e[9:5], 1} with the update shifted by ``mu_pred`` + 1, in the model and the RTL. Over 150,000 pairs the DC gain stays at 0.50 to 0.59 and at most 0.44% of the decisions are one level low in any 5,000-pair window (0.08% after pair 5,000). About 3% of the decisions are still one level high (modulo four levels) in every window, as with the old arithmetic before the drift, and this was not traced
      - ``tests/model/test_predictor_drift.py``, which fails on the old arithmetic (DC gain 1.11, 92% one level low). Bench ``test=tone_change`` still uses tones of 3 and 5 LSB
    * - In ``test_mode`` the predictor keeps adapting with ``pred_freeze`` set, because its freeze rests on its clock gates, which ``test_mode`` opens.
      - open; functional mode is not affected
