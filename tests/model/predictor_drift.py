@@ -63,9 +63,10 @@ def main():
         shift = (decided - sent) % 4
 
         # floor bias of the tap update common to all taps
-        e5 = e[n] >> 5
+        e5 = 2 * (e[n] >> 5) + 1
         r6 = r[n - PRED_LAG - PRED_TAPS // 2] >> 4
-        bias = 2 * e5.mean() * r6.mean() / 2 ** mu_pred - (2 ** mu_pred - 1) / 2 ** (mu_pred + 1)
+        update_shift = mu_pred + 1
+        bias = 2 * e5.mean() * r6.mean() / 2 ** update_shift - (2 ** update_shift - 1) / 2 ** (update_shift + 1)
 
         taps = model.pred_taps()
         print("%10d  %5.3f  %9.3f  %10.3f  %9.3f  %6.1f  %6.1f  %9.1f  %5.2f  %5.2f  %13.3f  %s"
