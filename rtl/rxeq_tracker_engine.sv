@@ -111,6 +111,9 @@ module rxeq_tracker_engine (
   logic signed [25:0] booth_row [4];
   logic [7:0]         booth_carry;
   logic signed [31:0] booth_sum;
+  logic [31:0]        booth_term [5];
+  logic [31:0]        save_sum [3];
+  logic [31:0]        save_carry [3];
   logic               product_first_low;
   logic               product_first_high;
   logic signed [31:0] product;
@@ -615,7 +618,21 @@ module rxeq_tracker_engine (
     end
   end
 
-  assign booth_sum = 32'(booth_row[0]) + (32'(booth_row[1]) <<< 2) + (32'(booth_row[2]) <<< 4) + (32'(booth_row[3]) <<< 6) + 32'(booth_carry);
+  // The five terms are reduced by three rows of carry-save adders, so that only the last addition carries along the
+  // word. A chain of four word adders missed the cycle by 0.67 ns after the tree.
+  assign booth_term[0] = 32'(booth_row[0]);
+  assign booth_term[1] = 32'(booth_row[1]) <<< 2;
+  assign booth_term[2] = 32'(booth_row[2]) <<< 4;
+  assign booth_term[3] = 32'(booth_row[3]) <<< 6;
+  assign booth_term[4] = 32'(booth_carry);
+
+  assign save_sum[0] = booth_term[0] ^ booth_term[1] ^ booth_term[2];
+  assign save_carry[0] = ((booth_term[0] & booth_term[1]) | (booth_term[0] & booth_term[2]) | (booth_term[1] & booth_term[2])) << 1;
+  assign save_sum[1] = save_sum[0] ^ save_carry[0] ^ booth_term[3];
+  assign save_carry[1] = ((save_sum[0] & save_carry[0]) | (save_sum[0] & booth_term[3]) | (save_carry[0] & booth_term[3])) << 1;
+  assign save_sum[2] = save_sum[1] ^ save_carry[1] ^ booth_term[4];
+  assign save_carry[2] = ((save_sum[1] & save_carry[1]) | (save_sum[1] & booth_term[4]) | (save_carry[1] & booth_term[4])) << 1;
+  assign booth_sum = save_sum[2] + save_carry[2];
 
   // The accumulator adds its halves apart and keeps the carry out of bit 16
   // in a flip-flop, so that no carry chain is longer than 17 bits. Its value
