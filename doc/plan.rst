@@ -329,8 +329,30 @@ Metal1 rails follow the rows, and TopMetal1 vertical straps (2.2 um at a 75.6 um
 
 We first planned Metal5 horizontal straps over the whole core. The power-grid generator could not join the rails to TopMetal1 beside them (PDN-0179), so Metal5 carries supply only over the SRAMs (runs/01_trial_placement.rst). Whether the rails alone hold the drop within 3% is judged at sign-off. Row pieces too short for a TopMetal1 strap to cross (in the gaps beside the macros) are removed for the same reason.
 
+Implementation flow
+-------------------
+
+The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a database and redone only when the content of its inputs changes (``Makefile``). In order:
+
+* synthesis (hierarchical, ``ABC_AREA``), floorplan with pins, macros, rows, the power grid and scan flops;
+* placement, chain stitching by placement, and the placer's fanout repair;
+* the clock trunk, the capture leaf and the tree builder's last levels, then leg balancing;
+* repair after the tree (``flow/cts_repair.tcl``), with the constraints read again so that port budgets count from the built tree, setup repaired with the resizer's rebuffer chains removed, and hold repaired at both corners;
+* global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
+* detailed routing with antenna repair, filler cells;
+* the ECO stage (``flow/eco.tcl``) on the routed database with extracted parasitics;
+* metal fill, the final report and GDS.
+
+The flow's constraints (``flow/wharfe_rxeq.sdc``) are the functional ones with ``scan_en`` and ``test_mode`` left free, so that shift paths get hold repair. Because these two inputs and the reset ports (through the synchronizers' bypass) reach every register in test mode, where the clocks run at 40 ns, their paths are bounded at 30 ns there. Without that bound they read -7.6 ns after the tree and drew repair away from functional paths. Sign-off reads each mode's own constraints in ``constraints/``.
+
+Margins:
+
+* Setup is repaired after the tree with 0.15 ns of margin, because slack read about 0.8 ns worse at global routing than after the tree in the first routed run, and a third of that is won back by repair there.
+* Hold is repaired with 0.05 ns of margin after the tree and again after global routing, against the difference between the flow's extraction and sign-off's.
+* The ECO stage repairs hold to 0.02 ns and setup to 0 on extracted parasitics.
+
 Verification
 ------------
 
-The bit-true reference model (``model/``) is written from this plan and comes before the RTL. The self-checking testbench (``tb/``) is written from this plan and :doc:`interface` by an engineer who did not write the RTL. Its runs, and which review finding each covers, are listed in :doc:`design_review`.
+The bit-true reference model (``model/``) is written from this plan and comes before the RTL. The self-checking testbench (``tb/``) is written from this plan and :doc:`interface` alone, not from the RTL. Its runs, and which review finding each covers, are listed in :doc:`design_review`.
 

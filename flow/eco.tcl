@@ -5,8 +5,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+define_process_corner -ext_model_index 0 X
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
   read_spef $::env(RESULTS_DIR)/5_eco.spef
@@ -36,40 +36,35 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # ECO
 # Only when the routed database misses setup or hold. Cells are resized, and hold delay cells added, on the extracted
-# parasitics. Every net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again
-# by the global and the detailed router; all other wires stay.
+# parasitics, and the changed nets get new global routes. The detailed router cannot work on its own wires here: it
+# reads them back at off-grid pins (the SRAMs' pins and some ports) as non-orthogonal (DRT-1010), and with those nets
+# cleared it still read 300,000 spacing, area and short violations into the untouched wires. So every signal wire is
+# cleared and the design is routed again in detail along its global routes.
 if {$setup < 0.0 || $hold < 0.0} {
   lassign [snapshot] insts_before nets_before
   remove_fillers
   global_route -start_incremental
   if {$setup < 0.0} {
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
   lassign [snapshot] insts_after nets_after
-
-  set touched {}
-  dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend touched $name }
-  }
   set changed_insts {}
   dict for {name state} $insts_after {
     if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} { lappend changed_insts $name }
   }
-  foreach name $changed_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
-    }
+  set changed_nets 0
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { incr changed_nets }
   }
-  set touched [lsort -unique $touched]
-  foreach name $touched {
-    set wire [[$block findNet $name] getWire]
+  puts "eco: [llength $changed_insts] cells changed or added, $changed_nets nets changed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength $changed_insts] cells changed or added, [llength $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
   if {[repair_antennas]} {
