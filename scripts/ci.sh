@@ -3,24 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name (build/ci/$name.log)"
-        tail -20 "build/ci/$name.log"
-    fi
-}
+steps_out=build/ci
+source scripts/steps.sh
 
 # A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL are listed misses.
 signoff_step() {
@@ -44,6 +28,4 @@ step xprop bash tests/xprop/run.sh
 step flow make ci-flow NUM_CORES=8
 signoff_step signoff_early --early build/flow/results/ihp-sg13g2/wharfe_rxeq/base/3_3_place_gp.odb
 
-echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow repair.tcl]
 read_db $::env(CHECK_ODB)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -17,26 +18,7 @@ if {[info exists ::env(REPAIR_SEQUENCE)] && $::env(REPAIR_SEQUENCE) ne ""} {
 repair_timing -setup -repair_tns 100 -setup_margin 0.0 {*}$sequence
 
 # REBUFFER CHAINS
-# repair_timing strings dozens of rebuffer cells in series along some paths and leaves them failing there (run 17:
-# 49 buffers and 5.8 ns on the worst path). Every rebuffer cell that drives exactly one other rebuffer cell is
-# removed, and the design is repaired again by sizing and pin swaps. remove_buffers with no argument would strip
-# every buffer, so it is called only with a list.
-set chain {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} continue
-  set loads [[[$inst findITerm X] getNet] getITerms]
-  set next {}
-  foreach iterm $loads {
-    if {[$iterm isInputSignal]} { lappend next [[$iterm getInst] getName] }
-  }
-  if {[llength $next] == 1 && [string match *rebuffer* [lindex $next 0]]} {
-    lappend chain [$inst getName]
-  }
-}
-puts "rebuffer chain cells removed: [llength $chain]"
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-}
+remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.0 -sequence "unbuffer,sizeup,swap"
 

@@ -6,24 +6,8 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/ihp-sg13g2/wharfe_rxeq/base
 out=build/signoff
 mkdir -p $out
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($out/$name.log)"
-        tail -5 "$out/$name.log"
-    fi
-}
+steps_out=$out
+source scripts/steps.sh
 
 for file in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds 6_final.v; do
     [ -s $results/$file ] || { echo "FAIL no $results/$file"; exit 1; }
@@ -42,6 +26,4 @@ step scan_sim make scan-sim SCAN_STAGE=final SCAN_ODB=$results/6_final.odb
 step xprop bash tests/xprop/run.sh
 step floorplan make check-floorplan CHECK_ODB=$results/6_final.odb
 
-echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary
