@@ -45,7 +45,9 @@ if {$setup < 0.0 || $hold < 0.0} {
   remove_fillers
   global_route -start_incremental
   if {$setup < 0.0} {
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+    # Moves that rebuffer need trees from the global routes, which the routed database no longer holds in full
+    # (RSZ-0074), so setup is repaired by sizing and pin swaps.
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
