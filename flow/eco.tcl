@@ -29,6 +29,8 @@ proc snapshot {} {
 }
 
 # EXTRACTED TIMING
+# Extraction drops the detailed router's patches from the database, so an unchanged database is copied rather than
+# written, and a changed one is written before it is extracted.
 extract
 report_stage "routed"
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -76,12 +78,12 @@ if {$setup < 0.0 || $hold < 0.0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  write_db $::env(RESULTS_DIR)/5_route.odb
   extract
   report_stage "after the ECO"
 } else {
   puts "eco: the routed database meets setup and hold, nothing changed"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-
-write_db $::env(RESULTS_DIR)/5_route.odb
