@@ -180,5 +180,6 @@ puts [format "capture leaf: inverters %s, spread %.3f ns" {*}$best]
 
 # KEEP
 # The flow's clock inverter repair would otherwise clone each leaf inverter once for every flop, and timing repair
-# would resize the matched cells.
+# would resize the matched cells. The supplies are joined first, since global_connect skips dont_touch cells.
+global_connect
 set_dont_touch [get_cells {adc_fclk_input adc_fclk_rise_0 adc_fclk_rise_1 adc_fclk_fall_0 adc_fclk_fall_1}]
