@@ -42,6 +42,10 @@ foreach {clock inputs outputs} [list clk_core $core_inputs $core_outputs hclk $a
 
 # CROSSINGS
 # The reset synchronizers are bypassed here, so the core's views of rst_adc_n and hresetn start at the ports, which are timed above.
+# Those views are two-flop synchronizers on clk_core, which rst_adc_n and hresetn reach from their own domains' budgets, so each is bounded by one period.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_adc_n hresetn}] -to [get_clocks clk_core]
+# The tester holds each reset steady while it shifts and the views are resynchronized, so no hold check applies.
+set_false_path -hold -from [get_ports {rst_adc_n hresetn}] -to [get_clocks clk_core]
 proc unit_registers {unit clock} {
   set found {}
   foreach cell [all_registers -cells -clock $clock] {

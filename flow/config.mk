@@ -77,6 +77,11 @@ export RXEQ_SDC = $(FLOW_DIR)/wharfe_rxeq.sdc
 # Global routing reads setup about 0.6 ns worse than the tree's placement estimate, so the tree's repair keeps margin.
 export TREE_SETUP_MARGIN = 0.15
 export TREE_HOLD_MARGIN = 0.05
+# After routing, a long net from the slicer's error to both channels' delta registers read 4.2 ns of slew against
+# Liberty's 2.51 ns, where the global-route estimate had kept it under the limit. repair_design keeps margin below the
+# limits in every repair stage.
+export REPAIR_SLEW_MARGIN = 30
+export REPAIR_CAP_MARGIN = 20
 
 # GLOBAL ROUTE
 # Repair after global routing is the project's own, with rebuffer chains removed, and runs in the hook. Antennas are

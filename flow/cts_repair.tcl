@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_stage "after the tree"
 
 # SETUP
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_setup -placement $::env(TREE_SETUP_MARGIN)
 detailed_placement
 estimate_parasitics -placement

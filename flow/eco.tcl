@@ -35,17 +35,19 @@ extract
 report_stage "routed"
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # ECO
-# Only when the routed database misses setup or hold. Cells are resized, and hold delay cells added, on the extracted
+# Only when the routed database misses setup, hold, slew or capacitance. Cells are resized, and hold delay cells added, on the extracted
 # parasitics, and the changed nets get new global routes. The detailed router cannot work on its own wires here: it
 # reads them back at off-grid pins (the SRAMs' pins and some ports) as non-orthogonal (DRT-1010), and with those nets
 # cleared it still read 300,000 spacing, area and short violations into the untouched wires. So every signal wire is
 # cleared and the design is routed again in detail along its global routes.
-if {$setup < 0.0 || $hold < 0.0} {
+if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   lassign [snapshot] insts_before nets_before
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   if {$setup < 0.0} {
     # Moves that rebuffer need trees from the global routes, which the routed database no longer holds in full
     # (RSZ-0074), so setup is repaired by sizing and pin swaps.
@@ -82,7 +84,7 @@ if {$setup < 0.0 || $hold < 0.0} {
   extract
   report_stage "after the ECO"
 } else {
-  puts "eco: the routed database meets setup and hold, nothing changed"
+  puts "eco: the routed database meets setup, hold, slew and capacitance, nothing changed"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
