@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff ci-flow check-floorplan check-floorplan-fails place-report \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails ci-flow check-floorplan check-floorplan-fails place-report \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE
 all: place
 
@@ -158,6 +158,15 @@ scan-sim: $(STAMPS)/$(SCAN_STAGE)
 	! bash tests/scan/run.sh $(SCAN_SIM)/broken_chain.odb $(SCAN_CHAINS) $(SCAN_SIM)/broken
 	grep -q "SCAN FAIL chain 3: expected length" $(SCAN_SIM)/broken/scan_shift.log
 	@echo "scan-sim: every chain shifts at its length, and the broken chain was rejected"
+
+# A top with dec_valid left undriven must be rejected by the four-state simulation.
+xprop-fails:
+	mkdir -p build/xprop_bad
+	sed 's/\.dec_valid (dec_valid)/.dec_valid ()/' rtl/wharfe_rxeq.sv > build/xprop_bad/wharfe_rxeq.sv
+	grep -q '\.dec_valid ()' build/xprop_bad/wharfe_rxeq.sv
+	! bash tests/xprop/run.sh $(CURDIR)/build/xprop_bad/wharfe_rxeq.sv
+	grep -q "XPROP FAIL" build/xprop/sim.log
+	@echo "xprop-fails: the undriven dec_valid was rejected"
 
 # SIGN-OFF
 # The whole flow to GDS, the signoff command and the project's own checks on the final database.

@@ -23,6 +23,7 @@ step unit_ffe bash tests/unit/ffe/run.sh
 step unit_infra bash tests/unit/infra/run.sh
 step unit_tracker bash tests/tracker/run.sh
 step xprop bash tests/xprop/run.sh
+step xprop_fails make xprop-fails
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8
