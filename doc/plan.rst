@@ -349,7 +349,7 @@ Margins:
 
 * Setup is repaired after the tree with 0.15 ns of margin, because slack read about 0.8 ns worse at global routing than after the tree in the first routed run, and a third of that is won back by repair there.
 * Hold is repaired with 0.05 ns of margin after the tree and again after global routing, against the difference between the flow's extraction and sign-off's.
-* The ECO stage repairs hold to 0.02 ns and setup to 0 on extracted parasitics.
+* The ECO stage extracts at nominal RC, and sign-off reads the slow corner at 1.12 times the capacitance, which cost 0.27 ns of setup in the first clean run. It therefore repairs setup to 0.3 ns and hold to 0.05 ns.
 
 Verification
 ------------

@@ -99,8 +99,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
-export ECO_SETUP_MARGIN = 0.0
-export ECO_HOLD_MARGIN = 0.02
+# The stage extracts at nominal RC, while sign-off times the slow corner at 1.12 times the capacitance and the fast
+# one at 0.88. In run 29 sign-off read setup 0.27 ns worse than the stage, so the stage repairs with that margin.
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.05
 
 # FINISH
 export USE_FILL = 1

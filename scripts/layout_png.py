@@ -26,6 +26,8 @@ def main():
     config.lef_files = LEFS
     config.read_lef_with_def = False
     config.produce_cell_outlines = True
+    # Metal fill would cover the routing in a picture of this size.
+    config.produce_fills = False
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

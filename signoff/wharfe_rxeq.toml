@@ -34,8 +34,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds each 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "Gray pointers of the sample FIFO, which change one bit a step"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_binary[3]", "u_fifo.wr_binary[3]"]
+reason = "Gray pointers of the sample FIFO, which change one bit a step; a Gray pointer's top bit equals its binary pointer's, so synthesis keeps one register for both and the crossing starts at the binary one"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,3 +68,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow puts in scan flops at the floorplan and stitches the chains after global placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] is read, and no register field is wider than 16 bits, so write data above bit 15 is ignored (interface note, registers)"
