@@ -18,3 +18,13 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 17,2026-12-20,0d11c98,place,-1.275,-12.1,-0.682,,,628815,second repair round by sizing and pin swaps after legalization; worst paths in the tracker divider and Goertzel state and in FFE accumulators behind rebuffer chains
 18,2026-12-20,0d11c98,cts,,,,,,,trunk of run 15 on the run 16 placement; clk_core insertion 2.385 to 2.553 ns and skew 0.168 ns at slow (pass); fast 1.052 to 1.158 ns; capture spread 0.033 ns slow and 0.014 ns fast; lanes pass at both corners
 19,2026-12-20,0d11c98,place,-0.222,-0.5,-0.682,,,,run 16 placement; 643 rebuffer cells in series chains removed after the first repair, then sizing and pin swaps; worst path the tracker Booth rows (logic)
+20,2026-12-20,e016dae,cts,-7.624,-11589.0,-0.679,,,,working build on the RTL of 7dc4eb8; tree repair with the constraints read again; scan_en timed at the functional period on every scan flop; stopped
+21,2026-12-20,e016dae,cts,-5.439,-2963.1,,,,,same database with scan_en and test_mode bounded at 30 ns; reset ports through the synchronizers' bypass then worst (-1.75 ns); analysis only
+22,2026-12-20,e016dae,cts,-0.666,-12.2,0.049,,,,tree repair with the reset ports bounded too; 298 rebuffer chain cells removed; worst tracker product (four word adders)
+23,2026-12-20,e016dae,grt,-1.200,-125.1,,0,,,global-route repair with chain removal; remove_buffers crashed the global router (signal 11)
+24,2026-12-20,95d0cc0,grt,-1.453,-93.3,0.051,0,,,global-route repair without new buffers; 9.7 minutes; antennas 25 to 0
+25,2026-12-20,95d0cc0,route,,,,0,0,,detailed route in 22.7 minutes on 8 threads; no antenna violation
+26,2026-12-20,6b5cdbd,eco,-1.920,-14.5,0.020,,,,routed and extracted; ECO detailed route stopped on DRT-1010 (off-grid SRAM pins)
+27,2026-12-20,6b5cdbd,eco,,,,,299199,,ECO with every macro and port net cleared; 300000 violations read into kept wires; stopped after three passes
+28,2026-12-20,95d0cc0,signoff,-2.532,,-0.998,,,,signoff --only layout and timing groups on the working build; capture leaf without supplies (grid, ir); slicer error net 4.68 ns slew; shift-mode reset hold; lvs passed
+29,2026-12-20,95d0cc0,eco,-0.165,-2.7,0.027,0,0,,first clean checkout (6 threads) with the ECO script of 5a7836e checked out before its ECO stage; after tree -0.162; after global-route repair -0.483; routed -0.576; flow extraction at nominal RC
