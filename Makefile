@@ -101,7 +101,7 @@ check-floorplan-fails: $(STAMPS)/place
 		CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(WORK_HOME)/bad_floorplan.odb
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_floorplan \
 		CHECK_ODB=$(WORK_HOME)/bad_floorplan.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_LEGAL=1
-	for fault in "macro spacing" "orientation" "pin side" "keep-out"; do \
+	for fault in "macro spacing" "orientation" "pin side" "keep-out" "routing layers"; do \
 	  grep -q "FAIL.*$$fault" $(LOGS)/check_bad_floorplan.log || { echo "not detected: $$fault"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: every planted fault was detected"

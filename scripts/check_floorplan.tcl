@@ -212,13 +212,16 @@ set minimum [env_var_or_empty MIN_ROUTING_LAYER]
 set maximum [env_var_or_empty MAX_ROUTING_LAYER]
 set above 0
 set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set segments {POINT POINT_EXT}
+set segments [lmap name $segments { set ::odb::dbWireDecoder_$name }]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_level} { incr above; break }
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$step in $segments && [[$decoder getLayer] getRoutingLevel] > $top_level} { incr above; break }
   }
 }
 result "routing layers" [expr {$minimum eq "Metal2" && $maximum eq "Metal5" && !$above}] \

@@ -33,4 +33,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A signal wire on TopMetal1, the supply layer
+set net [[$block findBTerm dec_valid] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[$block getTech] findLayer TopMetal1] ROUTED
+$encoder addPoint [expr {[$die xMin] + [plan::dbu 100.0]}] [expr {[$die yMin] + [plan::dbu 100.0]}]
+$encoder addPoint [expr {[$die xMin] + [plan::dbu 200.0]}] [expr {[$die yMin] + [plan::dbu 100.0]}]
+$encoder end
+
 write_db $::env(BAD_ODB)
