@@ -64,17 +64,17 @@ First review
      - A trunk west and back east gave about 3.1 ns of clk_core insertion, over the 2.7 ns cap.
      - high
      - Tap point by the channel mouths, hand-built ``sg13g2_buf_16`` trunk and legs, CTS for the last three levels.
-     - ``scripts/clock_insertion.tcl`` (``make clock-insertion``) on the trial tree of runs/05_scan_placement.rst (run 18); at sign-off, sign-off run (pending)
+     - ``scripts/clock_insertion.tcl`` (``make clock-insertion``) on the routed design of run 30 with its extracted parasitics: 2.342 to 2.537 ns and 0.196 ns of skew at slow (runs/07_clean_signoff.rst)
    * - B2
      - The capture leaf had 11 loads on one net, over the fanout limit of 8, and a 0.11 ns mismatch.
      - medium
      - The input buffer drives two buffers, two matched inverters and the tree root.
-     - ``scripts/clock_insertion.tcl`` (clock nets over a fanout of 8) and ``scripts/capture_clock.tcl`` (capture clock spread, ``make capture-clock``) on the trial tree of runs/05_scan_placement.rst (run 18); signoff's electrical check at sign-off, sign-off run (pending)
+     - ``scripts/clock_insertion.tcl`` (no clock net over a fanout of 8) and ``scripts/capture_clock.tcl`` (spread 0.026 ns, every lane within 0.19 ns) on run 30's routed design; sign-off's electrical check in run 30 found no fanout miss (runs/07_clean_signoff.rst)
    * - B3
      - Abutted macros put Metal2 shapes 0.06 um apart (minimum 0.21 um).
      - medium
      - 20 um gaps between all macros.
-     - ``scripts/check_floorplan.tcl`` (minimum macro spacing) in CI through ``make ci-flow``; DRC at sign-off, sign-off run (pending)
+     - ``scripts/check_floorplan.tcl`` (minimum macro spacing) in CI through ``make ci-flow``; sign-off's DRC passed on the GDS of run 30
    * - B4
      - SRAM input hold understated, and the placed count would overshoot.
      - low
@@ -159,3 +159,10 @@ These were found while the design was built, by the model, the testbench or reas
    * - The mutant of the FFE clock-gate enable stuck at 1 survives. It cannot be caught at the ports, because the gradient register loads 0 in every cycle without ``adapt`` and the gate is open in the cycle after every adapting pair. A tap clocked through the open gate then adds a step of 0 and keeps its value, so only power changes.
      - open: this rests on reasoning, since sign-off's equivalence proof did not finish within its time limit
      - ``signoff run --only mutants`` on 6706c00; with the mutant the FFE freeze checks of ``test=adc_reset`` and ``test=ahb_reset`` and the LMS replay of ``test=exact`` still pass
+   * - In the first routed runs the flow's repair left a long net from the slicer's error to both channels' delta registers at 4.2 ns of slew (limit 2.51 ns), because the global-route estimate had kept it under the limit.
+     - fixed in the flow: every repair stage keeps 30% slew and 20% capacitance margin; run 30 has no slew miss on that net
+     - runs/06_first_route.rst (run 28) and runs/07_clean_signoff.rst (run 30)
+   * - The tracker's accumulator is read through a 16-stage ripple incrementer into the history RAM's write data, which misses setup by 0.790 ns at slow after routing.
+     - open
+     - sign-off run 30 (runs/07_clean_signoff.rst), listed in ``signoff/pending``
+
