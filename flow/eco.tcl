@@ -83,6 +83,16 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   write_db $::env(RESULTS_DIR)/5_route.odb
   extract
   report_stage "after the ECO"
+
+  # KEEP THE BETTER DATABASE
+  # The second detailed route does not reproduce the first, and in runs 30 and 31 it lost more setup than the
+  # repair had won (-0.332 ns routed, -0.479 and -0.533 ns after). Where the ECO leaves setup worse and did not
+  # have hold to mend, the routed database is kept as it was.
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup_after < $setup && $hold >= 0.0} {
+    puts [format "eco: setup %.3f ns after the ECO against %.3f ns before, the routed database is kept" $setup_after $setup]
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  }
 } else {
   puts "eco: the routed database meets setup, hold, slew and capacitance, nothing changed"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
