@@ -340,7 +340,7 @@ The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a
 * repair after the tree (``flow/cts_repair.tcl``), with the constraints read again so that port budgets count from the built tree, setup repaired with the resizer's rebuffer chains removed, and hold repaired at both corners;
 * global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
 * detailed routing with antenna repair, filler cells;
-* the ECO stage (``flow/eco.tcl``) on the routed database with extracted parasitics;
+* the ECO stage (``flow/eco.tcl``) on the routed database with extracted parasitics. The detailed router misreads its own wires at the SRAMs' off-grid pins, so the stage routes the whole design again in detail after its repair, and keeps the routed database instead where that leaves setup worse;
 * metal fill, the final report and GDS.
 
 The flow's constraints (``flow/wharfe_rxeq.sdc``) are the functional ones with ``scan_en`` and ``test_mode`` left free, so that shift paths get hold repair. Because these two inputs and the reset ports (through the synchronizers' bypass) reach every register in test mode, where the clocks run at 40 ns, their paths are bounded at 30 ns there. Without that bound they read -7.6 ns after the tree and drew repair away from functional paths. Sign-off reads each mode's own constraints in ``constraints/``.

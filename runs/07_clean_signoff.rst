@@ -179,3 +179,58 @@ The lane report at slow (``scripts/capture_clock.tcl``)::
 The scan shift simulation shifted every chain at its stitched length on the final netlist (chains of 618, 619, 619, 618, 619, 619, 93 and 166 flops). The four-state simulation passed (656 cycles with ``dec_valid``, no unknown control output). The floorplan check passed every rule, the routing layers included.
 
 Inside the run, ``scripts/signoff.sh`` of commit 438b24d reported the floorplan check as failed: its routing-layer rule had never run on a routed database and stopped on a method that does not exist. That script was fixed in commit e3addce, and the table above is from the fixed script on the same database, run by hand; the other own checks above were also run by hand on that database, with the scripts of commit 0a3a068, which do the same as those of 438b24d.
+
+The ECO stage on run 30's database (runs 31 and 32)
+---------------------------------------------------
+
+Run 30's ECO stage made setup worse. To see whether more repair margin would pay, run 31 repeated only the ECO and finish stages on a copy of run 30's build, with the ECO's setup margin raised from 0 to 0.3 ns (the gap between the stage's nominal extraction and sign-off's slow corner in run 29) and its hold margin from 0.02 to 0.05 ns. All figures are from the stage's own extraction at nominal RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO setup margin (ns)
+     - Cells resized or added
+     - Setup WNS before (ns)
+     - Setup WNS after (ns)
+     - TNS after (ns)
+   * - 30
+     - 0.0
+     - 31
+     - -0.332
+     - -0.479
+     - -9.4
+   * - 31
+     - 0.3
+     - 142
+     - -0.332
+     - -0.533
+     - -11.2
+
+More repair made it worse still. The stage routes the whole design again in detail because the router cannot work on its own wires in this database (runs/06_first_route.rst), and that second route does not reproduce the first, so it loses more than sizing wins. The stage now keeps the routed database when its result is worse in setup and there was no hold miss to mend (commit 32ccad1). Run 32 repeated the ECO and finish stages on the same copy with that rule.
+The stage then kept the routed database::
+
+    eco: setup -0.533 ns after the ECO against -0.332 ns before, the routed database is kept
+
+and sign-off's timing groups on run 32's final database (``signoff run --only slack,electrical``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at slow
+     - Run 30 (after the ECO)
+     - Run 32 (routed database kept)
+   * - setup
+     - -0.790 ns, 102 endpoints, 26.6 ns in all
+     - -0.724 ns, 108 endpoints, 26.3 ns in all
+   * - recovery
+     - -0.105 ns, 16 endpoints
+     - -0.121 ns, 16 endpoints
+   * - slew
+     - 8 pins, at most 2.658 ns
+     - 6 pins, at most 2.647 ns
+   * - capacitance
+     - H1 ``A_DOUT[45]``, 66.49 fF
+     - H0 ``A_DOUT[19]``, 67.17 fF
+
+Neither run meets setup. The sign-off slow corner reads 0.39 ns worse than the stage's nominal extraction on the same wires, and the worst path is the tracker's incrementer in both, so what remains is a logic depth to be cut, not a repair the ECO can make. DRC, LVS and the other checks were not repeated on run 32.

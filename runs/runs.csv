@@ -28,3 +28,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27,2026-12-20,6b5cdbd,eco,,,,,299199,,ECO with every macro and port net cleared; 300000 violations read into kept wires; stopped after three passes
 28,2026-12-20,95d0cc0,signoff,-2.532,,-0.998,,,,signoff --only layout and timing groups on the working build; capture leaf without supplies (grid, ir); slicer error net 4.68 ns slew; shift-mode reset hold; lvs passed
 29,2026-12-20,95d0cc0,eco,-0.165,-2.7,0.027,0,0,,first clean checkout (6 threads) with the ECO script of 5a7836e checked out before its ECO stage; after tree -0.162; after global-route repair -0.483; routed -0.576; flow extraction at nominal RC
+30,2026-12-20,438b24d,signoff,-0.790,-26.6,0.041,0,0,705250,make signoff from a clean checkout (8 threads); routed -0.332 at nominal RC; ECO made it -0.479; sign-off slow setup -0.790 and recovery -0.105; 8 slew pins; DRC and LVS clean; own checks pass
+31,2026-12-20,e3addce,eco,-0.533,-11.2,0.048,0,0,,ECO and finish only on a copy of run 30's build with ECO setup margin 0.3 ns; 142 cells changed; worse than run 30
+32,2026-12-20,32ccad1,signoff,-0.724,-26.3,,0,,,ECO keeps the routed database when setup gets worse; sign-off --only slack and electrical: setup -0.724 and recovery -0.121 at slow; 6 slew pins

@@ -23,12 +23,13 @@ RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. A later RTL change 
 | Hold, every corner | slack at least 0 | +0.041 ns (fast), +0.077 ns (slow) | run 30 sign-off |
 | Shift mode, setup and hold | slack at least 0 | +8.911 ns, +0.041 ns | run 30 sign-off |
 | clk_core insertion delay | at most 2.7 ns | 2.342 to 2.537 ns (slow), 1.070 to 1.169 ns (fast) | run 30, `scripts/clock_insertion.tcl` |
-| clk_core skew | at most 0.6 ns | 0.196 ns (slow), 0.100 ns (fast) | run 30, `scripts/clock_insertion.tcl` |
+| clk_core skew | at most 0.6 ns | 0.196 ns (slow), 0.100 ns (fast) between register arrivals; sign-off's figure 0.451 ns | run 30, `scripts/clock_insertion.tcl`; run 30 sign-off |
 | Capture clock spread, 18 flops | at most 0.15 ns | 0.026 ns (slow), 0.011 ns (fast) | run 30, `scripts/capture_clock.tcl` |
 | Lane data-to-clock difference | within 0.4 ns | -0.183 to -0.106 ns (slow), -0.078 to -0.047 ns (fast) | run 30, `scripts/capture_clock.tcl` |
 | Lane setup and hold slack | at least 0 | 0.821 and 0.925 ns (slow), 0.907 and 1.029 ns (fast) | run 30, `scripts/capture_clock.tcl` |
 | Slew, capacitance, fanout | Liberty's and the SDC's | 8 slew pins up to 2.658 ns (limit 2.507), one SRAM output at 66.49 fF (limit 64) (open) | run 30 sign-off |
-| Static IR drop per rail | at most 3% | IR_FIGURE, fed over every TopMetal1 pin | run 30 sign-off |
+| Static IR drop per rail | at most 3% | 0.30% (VSS, 3.65 mV) and 0.22% (VDD), fed over every TopMetal1 pin | run 30 sign-off |
+| Power, workload at typical | none | 109.8 mW, of which the SRAMs 36.1 mW and the clock 28.8 mW | run 30 sign-off |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal1 to Metal5; Metal5 supply straps only over the SRAMs (open) | run 30, `scripts/check_floorplan.tcl`; doc/plan.rst, "Power grid" |
 | DRC, LVS, antennas, routing | clean | clean | run 30 sign-off |
 | Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | run 30 final netlist; `tests/xprop` |
@@ -59,7 +60,7 @@ Flow stages run from the Makefile, each redone only when the content of its inpu
 
 The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain) and `tests/xprop/run.sh` (four-state simulation). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`.
 
-`make handoff` has not been run yet, so its LEF and Liberty views are untested.
+`make handoff` was run on the build of run 30: the slow and fast Liberty views come from sessions of their own (1.08 V at 125 C and 1.32 V at -40 C), and the lane reports are those of the run 30 record.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy. The process kit is IHP SG13G2 in `$PDK_ROOT`.
 
