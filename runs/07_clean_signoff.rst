@@ -3,6 +3,36 @@ Run 30: make signoff from a clean checkout
 
 ``make signoff NUM_CORES=8`` from a clean clone of commit 438b24d, with nothing changed in its work tree. It rebuilt every stage from synthesis to GDS, ran ``signoff run`` and the project's own checks, and took about 2 hours 40 minutes, of which sign-off's DRC was about 70 minutes. The RTL is the frozen RTL (commit 1bf4f81).
 
+Verdict
+-------
+
+Inside the run, ``signoff run`` with the configuration of 438b24d ended::
+
+    SIGNOFF FAIL wharfe_rxeq (not signed off): 25 passed; failed: structure, crossings, slack, electrical, record
+
+Two of those were gaps of the configuration, not of the design, and were closed in commit 2ec2b69: 17 AHB inputs that the slave does not read (``htrans[0]`` and ``hwdata[31:16]``) were not listed under ``[[allow]]``, and the FIFO pointers' top bits, where synthesis keeps one register for the Gray and the binary pointer, were not listed as synchronizer crossings. ``record`` had no ``runs/signoff.csv`` yet. The misses of ``slack`` and ``electrical`` were put in ``signoff/pending`` (commit 0a3a068). ``signoff run --record`` with that commit's configuration, on run 30's unchanged database, then gave::
+
+    SIGNOFF OPEN wharfe_rxeq (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=7.0587e+05 wire_length_um=2.0083e+06 power_mw=109.82 period_ns=6.667 setup_slack_ns=-0.78984 hold_slack_ns=0.040534 ...
+
+That run wrote ``runs/signoff.csv``. Its open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``slack:setup/func/slow_1p08V_125C``
+     - -0.790 ns, 102 of 8,285 endpoints, 26.6 ns in all
+   * - ``slack:recovery/func/slow_1p08V_125C``
+     - -0.105 ns, 16 of 3,771 endpoints
+   * - ``electrical:slew/func`` and ``/shift``, slow
+     - 8 pins, at most 2.658 ns against 2.507 ns
+   * - ``electrical:capacitance/func`` and ``/shift``, slow
+     - H1 ``A_DOUT[45]``, 66.49 fF against 64 fF
+
+DRC (4,132 s in the run, 3,993 s in the verdict run), LVS, antennas, routing, the grid and IR drop (0.30% on VSS, 3.65 mV, fed over every TopMetal1 pin), power (109.8 mW at typical on the workload), clocks, gate-level simulation, equivalence and the RTL comparison passed. Sign-off notes that its DRC did not check metal density, and that the SRAMs are black boxes to DRC and LVS.
+
 Stages
 ------
 

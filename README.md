@@ -4,7 +4,7 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 ![Routed block, run 30](runs/routed.png)
 
-The block is **not signed off**. One `make signoff` from a clean checkout (run 30, runs/07_clean_signoff.rst) built it to GDS and ran the sign-off command and the project's own checks. The command's verdict on that database, with the configuration and pending list of this commit, is given below: setup and recovery at the slow corner, eight slew pins and one SRAM output load are open and listed in `signoff/pending`. Every other check passed, DRC and LVS included.
+The block is **not signed off**. One `make signoff` from a clean checkout (run 30, runs/07_clean_signoff.rst) built it to GDS and ran the sign-off command and the project's own checks. Inside that run the command said SIGNOFF FAIL, on two gaps of the configuration (unread AHB inputs and the FIFO pointers' merged top bits) and a missing `runs/signoff.csv`. With those closed, `signoff run --record` on the same database gave SIGNOFF OPEN: 27 checks passed, DRC and LVS included, and setup and recovery at the slow corner, eight slew pins and one SRAM output load are open and listed in `signoff/pending`.
 
 RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. A later RTL change names the report, review finding or failing test that requires it.
 
