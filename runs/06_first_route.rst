@@ -96,7 +96,7 @@ Sign-off on the working build (run 28)
 * ``slack`` at slow, functional mode: -2.532 ns from ``u_echo/echo_odd[1]`` to ``u_echo/delta_b_odd[4]``. The slicer's error drives both channels' delta registers from an ``o21ai_1`` over 318 fF, with 4.68 ns of slew, where the global-route estimate had kept the net under the 2.51 ns limit. Every repair stage now keeps 30% slew and 20% capacitance margin, and the ECO stage also runs on slew and capacitance misses.
 * ``slack`` in shift mode: ``hresetn`` and ``rst_adc_n`` into the core's clk_core synchronizers missed hold by 0.998 and 0.415 ns at slow. The shift-mode constraints now treat these two as crossings (bounded at 40 ns, no hold check), as the functional ones do.
 
-What was not run here: ``drc`` and ``lvs`` on this GDS were still running when the fixes above went into the second clean run (run 30).
+``drc`` (4,216 s) and ``lvs`` on this GDS passed; they finished after the fixes above had gone into the second clean run (run 30).
 
 First clean run (run 29)
 ------------------------
@@ -132,3 +132,5 @@ First clean run (run 29)
      - 
 
 The carry-save multiplier took the tracker off the worst paths; the worst endpoints after the tree were the predictor's tap accumulators (-0.162 ns), and after routing ``u_echo/write_address[15]``. Detailed routing converged in 29 minutes on 6 threads (8,705 violations after the first pass, none at the end) with no antenna violation. The run reached the stage after the tree in 15 minutes and the ECO stage in 62.
+
+Its sign-off inside ``make signoff`` ended ``SIGNOFF FAIL`` (23 passed; failed: structure, crossings, grid, ir, slack, electrical, record): setup -0.437 ns and recovery -0.069 ns at slow, hold in shift mode on the reset ports (-1.066 ns), the capture leaf's missing supplies, 4 slew pins, and the configuration gaps closed in commit 2ec2b69. DRC (3,946 s) and LVS passed. Of the own checks, clock insertion, capture clock, scan shift and the four-state simulation passed, and the floorplan check stopped in its routing-layer rule (fixed in e3addce). The fixes all went into run 30.
