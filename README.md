@@ -40,7 +40,7 @@ Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's no
 
 `signoff/pending` lists what is not met, each with its figure and cause:
 
-- Setup at slow: the tracker's accumulator incrementer into the history RAM's write data (-0.790 ns). The ECO stage clears every signal wire and routes the design again, because the detailed router misreads its own wires at the SRAMs' off-grid pins; in run 30 that second route lost 0.147 ns against the first.
+- Setup at slow: the tracker's accumulator incrementer into the history RAM's write data (-0.790 ns). The ECO stage clears every signal wire and routes the design again, because the detailed router misreads its own wires at the SRAMs' off-grid pins; in run 30 that second route lost 0.147 ns against the first, and the stage now keeps the routed database in that case (run 32: -0.724 ns at sign-off).
 - Recovery at slow: the core reset's distribution to the echo canceller (-0.105 ns).
 - Slew on eight pins of the echo canceller's pair sums, and one history-RAM output over its load limit.
 - The core grid has Metal5 straps only over the SRAMs (doc/plan.rst, "Power grid").
