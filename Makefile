@@ -353,3 +353,29 @@ ir-tm2-fails:
 	! $(MAKE) --no-print-directory ir-tm2 IR_POWER=$(IR_OUT)/bad/instances.tsv IR_OUT=$(IR_OUT)/bad
 	grep -q "IR FAIL instance u_missing/cell" $(IR_OUT)/bad/ir_tm2.log
 	@echo "ir-tm2-fails: the unknown instance was rejected"
+
+# EQUIVALENCE OF THE TIMING CHANGES
+# The units changed after run 38 (registers copied beside their loads, the tracker's product kept in carry-save
+# form) equal the units of release 1.0 at every port and shared register (tests/equiv/equiv.sh).
+EQUIV_BASE ?= v1.0
+equiv-units:
+	bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
+	EQUIV_RENAME=tests/equiv/pred_rename.txt \
+	  bash tests/equiv/equiv.sh rxeq_pred $(EQUIV_BASE) rxeq_pred.sv rxeq_clock_gate.sv
+	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt \
+	  bash tests/equiv/equiv.sh rxeq_tracker $(EQUIV_BASE) rxeq_tracker.sv rxeq_tracker_engine.sv \
+	  rxeq_tracker_table.sv rxeq_clock_gate.sv
+
+# An FFE whose tap copies of mu are one larger must be rejected.
+equiv-fails:
+	rm -rf build/equiv_bad && mkdir -p build/equiv_bad
+	cp rtl/*.sv build/equiv_bad/
+	sed -i 's/step_size <= mu;/step_size <= mu + 4'"'"'d1;/' build/equiv_bad/rxeq_ffe.sv
+	grep -q "step_size <= mu + 4'd1;" build/equiv_bad/rxeq_ffe.sv
+	! EQUIV_GATE=build/equiv_bad EQUIV_BUILD=build/equiv_bad/proof \
+	  bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv \
+	  > build/equiv_bad/proof.log
+	grep -q "FAIL rxeq_ffe differs" build/equiv_bad/proof.log
+	@echo "equiv-fails: the changed FFE was rejected"
+
+.PHONY: equiv-units equiv-fails

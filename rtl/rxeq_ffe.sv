@@ -117,16 +117,8 @@ module rxeq_ffe #(
 
   // STEP SIZE
   // mu is registered beside the taps, because the register file is far away and the shift by mu
-  // starts the accumulator cycle.
-  logic [3:0] step_size;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_size <= '0;
-    end else begin
-      step_size <= mu;
-    end
-  end
+  // starts the accumulator cycle. Each tap has its own copy (in gen_tap): one register for all taps
+  // drove a buffer tree that took 0.9 ns of that cycle in run 38.
 
   // TAPS
   logic [coef_offset(TAPS)-1:0] coefficients;   // c_k at bit coef_offset(k)
@@ -152,6 +144,17 @@ module rxeq_ffe #(
     logic                             lower;
     logic [ACCUMULATOR-1:0]           limited;
     logic                             write;
+    logic [3:0]                       step_size;
+
+    // The keep attribute stops synthesis from merging the taps' copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_size <= '0;
+      end else begin
+        step_size <= mu;
+      end
+    end
 
     assign coef = accumulator[ACCUMULATOR-1:FRACTION];
     assign coefficients[coef_offset(tap) +: WIDTH] = coef;

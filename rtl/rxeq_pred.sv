@@ -86,23 +86,19 @@ module rxeq_pred (
   // The error and the Booth digits of e5 are registered here from the slicer's subtractor, at the
   // same edge as the slicer's error, so that r and the gradient start from local flops. e5 is
   // {e[9:5], 1}, twice floor(e / 32) plus one, because the bare floor has a mean of -1/2 and
-  // would push every tap the same way.
+  // would push every tap the same way. The digits are registered once for each pair of gradients
+  // (in gen_step): one register for all sixteen products drove a buffer tree that took 0.7 ns of
+  // the gradient's cycle in run 38.
   logic [9:0] error_even;
   logic [9:0] error_odd;
-  logic [8:0] error_digits_even;
-  logic [8:0] error_digits_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_even <= '0;
       error_odd <= '0;
-      error_digits_even <= '0;
-      error_digits_odd <= '0;
     end else begin
       error_even <= e_even;
       error_odd <= e_odd;
-      error_digits_even <= booth_digits({e_even[9:5], 1'b1});
-      error_digits_odd <= booth_digits({e_odd[9:5], 1'b1});
     end
   end
 
@@ -223,6 +219,21 @@ module rxeq_pred (
   assign shift = {1'b0, mu} + 5'd1;
 
   for (genvar i = 0; i < 4; i++) begin : gen_step
+    logic [8:0] error_digits_even;
+    logic [8:0] error_digits_odd;
+
+    // The keep attribute stops synthesis from merging the pairs' copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_digits_even <= '0;
+        error_digits_odd <= '0;
+      end else begin
+        error_digits_even <= booth_digits({e_even[9:5], 1'b1});
+        error_digits_odd <= booth_digits({e_odd[9:5], 1'b1});
+      end
+    end
+
     assign step[2 * i] = $signed(sample_product(history_even[4 + i], error_digits_even) + sample_product(history_odd[4 + i], error_digits_odd)) >>> shift;
     assign step[2 * i + 1] = $signed(sample_product(history_odd[5 + i], error_digits_even) + sample_product(history_even[4 + i], error_digits_odd)) >>> shift;
   end

@@ -35,8 +35,6 @@ module rxeq_tracker (
   logic [23:0] fill_hold;
   logic        full [2];
   logic        analysed;
-  logic        read_select_low;     // copies of analysed for the read data
-  logic        read_select_high;
   logic        target_free;
   logic        target;
   logic        fill_write;
@@ -143,28 +141,24 @@ module rxeq_tracker (
   end
 
   // READ DATA SELECT
-  // Two copies of analysed drive the read data multiplexer, each for half of
-  // the word. The keep attribute stops synthesis from merging them.
-  (* keep *)
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select_low <= 1'b0;
-    end else if (!init && !fire && start) begin
-      read_select_low <= full[1] && !full[0];
-    end
-  end
+  // Four copies of analysed drive the read data multiplexer, each for a
+  // quarter of the word, so that each drives twelve multiplexers without a
+  // buffer tree (two copies, each for half, took 0.75 ns of buffers in run
+  // 38). The keep attribute stops synthesis from merging them.
+  for (genvar part = 0; part < 4; part++) begin : g_read_select
+    logic read_select;
 
-  (* keep *)
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select_high <= 1'b0;
-    end else if (!init && !fire && start) begin
-      read_select_high <= full[1] && !full[0];
+    (* keep *)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select <= 1'b0;
+      end else if (!init && !fire && start) begin
+        read_select <= full[1] && !full[0];
+      end
     end
-  end
 
-  assign read_data = {read_select_high ? read_data_q[1][47:24] : read_data_q[0][47:24],
-                      read_select_low ? read_data_q[1][23:0] : read_data_q[0][23:0]};
+    assign read_data[12 * part +: 12] = read_select ? read_data_q[1][12 * part +: 12] : read_data_q[0][12 * part +: 12];
+  end
 
   // RAM INPUT REGISTERS
   for (genvar index = 0; index < 2; index++) begin : g_port

@@ -110,20 +110,21 @@ module rxeq_tracker_engine (
   logic [3:0]         booth_double;
   logic signed [25:0] booth_row [4];
   logic [7:0]         booth_carry;
-  logic signed [31:0] booth_sum;
-  logic [31:0]        booth_term [5];
-  logic [31:0]        save_sum [3];
-  logic [31:0]        save_carry [3];
+  logic [32:0]        booth_term [5];
+  logic [32:0]        save_sum [3];
+  logic [32:0]        save_carry [3];
   logic               product_first_low;
   logic               product_first_high;
-  logic signed [31:0] product;
+  logic [32:0]        product_sum;          // the product in carry-save form, modulo 2^33
+  logic [32:0]        product_carry;
+  logic [32:0]        merge_sum;            // accumulator base, product_sum and product_carry reduced to two
+  logic [32:0]        merge_carry;
   logic [16:0]        accumulator_low;
   logic               accumulator_carry;    // carry into bit 17, not yet added
   logic [15:0]        accumulator_high;
   logic [15:0]        accumulator_high_next;  // accumulator_high + 1
   logic signed [32:0] accumulator;          // carry resolved
   logic signed [32:0] accumulate_base;
-  logic signed [32:0] accumulate_product;
   logic [17:0]        accumulate_low;
 
   // ADDERS
@@ -134,6 +135,7 @@ module rxeq_tracker_engine (
   logic signed [32:0] sum;                  // carry resolved
   logic signed [32:0] sum_stored;           // carry left out
   logic               sum_restart;          // decoded a cycle ahead like phase_hot
+  logic               increment_accumulator;  // the state adder takes the accumulator, decoded like phase_hot
   logic [17:0]        add_low;
   logic [15:0]        add_high;
   logic [15:0]        add_high_next;
@@ -397,6 +399,17 @@ module rxeq_tracker_engine (
     end
   end
 
+  // The state adder's select has a register of its own, equal to phase_hot[LOOP] || (phase_hot[EPILOGUE] &&
+  // step_hot[2]), because phase_hot[LOOP] drives most of the engine's selects and its buffer tree took 0.5 ns
+  // of the state registers' cycle (run 38).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_accumulator <= 1'b0;
+    end else begin
+      increment_accumulator <= phase_next == LOOP || (phase_next == EPILOGUE && step_next == 5'd2);
+    end
+  end
+
   // The power adder and the key tests each take their own copy of the slot,
   // to keep the select fanout off the adders. The keep attribute stops
   // synthesis from merging the copies back into one flip-flop.
@@ -626,13 +639,17 @@ module rxeq_tracker_engine (
     end
   end
 
-  // The five terms are reduced by three rows of carry-save adders, so that only the last addition carries along the
-  // word. A chain of four word adders missed the cycle by 0.67 ns after the tree.
-  assign booth_term[0] = 32'(booth_row[0]);
-  assign booth_term[1] = 32'(booth_row[1]) <<< 2;
-  assign booth_term[2] = 32'(booth_row[2]) <<< 4;
-  assign booth_term[3] = 32'(booth_row[3]) <<< 6;
-  assign booth_term[4] = 32'(booth_carry);
+  // The five terms are reduced by three rows of carry-save adders, and the product is registered in that form, as a
+  // sum and a carry word. Its carry-propagate addition is left to the accumulator's adder, which takes the two words
+  // and the accumulator through one more row of carry-save adders. A chain of four word adders missed the cycle by
+  // 0.67 ns after the tree, and the single word adder behind the carry-save rows by 0.278 ns after routing (run 38).
+  // The words are 33 bits wide, the accumulator's width: the product fits in 32 bits, so the sum of the two words
+  // modulo 2^33 is the product sign-extended, as the accumulator adds it.
+  assign booth_term[0] = 33'(booth_row[0]);
+  assign booth_term[1] = 33'(booth_row[1]) <<< 2;
+  assign booth_term[2] = 33'(booth_row[2]) <<< 4;
+  assign booth_term[3] = 33'(booth_row[3]) <<< 6;
+  assign booth_term[4] = 33'(booth_carry);
 
   assign save_sum[0] = booth_term[0] ^ booth_term[1] ^ booth_term[2];
   assign save_carry[0] = ((booth_term[0] & booth_term[1]) | (booth_term[0] & booth_term[2]) | (booth_term[1] & booth_term[2])) << 1;
@@ -640,7 +657,6 @@ module rxeq_tracker_engine (
   assign save_carry[1] = ((save_sum[0] & save_carry[0]) | (save_sum[0] & booth_term[3]) | (save_carry[0] & booth_term[3])) << 1;
   assign save_sum[2] = save_sum[1] ^ save_carry[1] ^ booth_term[4];
   assign save_carry[2] = ((save_sum[1] & save_carry[1]) | (save_sum[1] & booth_term[4]) | (save_carry[1] & booth_term[4])) << 1;
-  assign booth_sum = save_sum[2] + save_carry[2];
 
   // The accumulator adds its halves apart and keeps the carry out of bit 16
   // in a flip-flop, so that no carry chain is longer than 17 bits. The upper
@@ -650,8 +666,9 @@ module rxeq_tracker_engine (
   // build it as an incrementer behind that sum.
   assign accumulator = $signed({accumulator_carry ? accumulator_high_next : accumulator_high, accumulator_low});
   assign accumulate_base = {{16{!product_first_high}} & 16'(accumulator >>> 23), {17{!product_first_low}} & 17'(accumulator >>> 6)};
-  assign accumulate_product = 33'(product);
-  assign accumulate_low = {1'b0, accumulate_base[16:0]} + {1'b0, accumulate_product[16:0]};
+  assign merge_sum = accumulate_base ^ product_sum ^ product_carry;
+  assign merge_carry = ((accumulate_base & product_sum) | (accumulate_base & product_carry) | (product_sum & product_carry)) << 1;
+  assign accumulate_low = {1'b0, merge_sum[16:0]} + {1'b0, merge_carry[16:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -662,7 +679,8 @@ module rxeq_tracker_engine (
       booth_negative <= '0;
       booth_single <= '0;
       booth_double <= '0;
-      product <= '0;
+      product_sum <= '0;
+      product_carry <= '0;
       accumulator_low <= '0;
       accumulator_carry <= 1'b0;
       accumulator_high <= '0;
@@ -684,11 +702,12 @@ module rxeq_tracker_engine (
         booth_double[index] <= digit == 3'b011 || digit == 3'b100;
       end
 
-      product <= booth_sum;
+      product_sum <= save_sum[2];
+      product_carry <= save_carry[2];
       accumulator_low <= accumulate_low[16:0];
       accumulator_carry <= accumulate_low[17];
-      accumulator_high <= accumulate_base[32:17] + accumulate_product[32:17];
-      accumulator_high_next <= 16'(({accumulate_base[32:17], 1'b1} + {accumulate_product[32:17], 1'b1}) >> 1);
+      accumulator_high <= merge_sum[32:17] + merge_carry[32:17];
+      accumulator_high_next <= 16'(({merge_sum[32:17], 1'b1} + {merge_carry[32:17], 1'b1}) >> 1);
     end
   end
 
@@ -768,7 +787,7 @@ module rxeq_tracker_engine (
     end
   end
 
-  assign state_increment = (phase_hot[LOOP] || (phase_hot[EPILOGUE] && step_hot[2])) ? 25'(accumulator >>> 3) : half_result;
+  assign state_increment = increment_accumulator ? 25'(accumulator >>> 3) : half_result;
   assign state_result = state_offset + state_increment;
 
   // SLOT REGISTERS

@@ -1,0 +1,16 @@
+// Blackbox declarations of the kit's cells that the units instantiate, for the equivalence proofs only.
+// Ports as the units connect them; the proofs pair each instance in the two designs by its name.
+(* blackbox *)
+module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);
+endmodule
+
+(* blackbox *)
+module rxeq_ram_1p256x48 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [47:0] write_data,
+    output logic [47:0] read_data
+);
+endmodule

@@ -1,0 +1,121 @@
+#!/bin/sh
+# Proof that a unit of the RTL equals the same unit at an earlier revision, at its ports and at every register and
+# wire whose name both revisions share (Yosys equiv_make, equiv_simple and equiv_induct). The SRAM wrappers and the
+# clock gate cell are blackboxes (tests/equiv/blackbox.sv), cut out into ports named by instance and pin, so that
+# both designs see the same values at them and must drive them alike. EQUIV_BLACKLIST names a file of registers
+# and wires that are not paired (equiv_make -blacklist), for names whose meaning the change moved; every other
+# shared name must still be equal. Copies of a register that the RTL keeps apart with the keep attribute are merged
+# in both designs (identical cells, opt_merge), and EQUIV_RENAME names a file of lines 'gate-name gold-name' that
+# give such a merged copy its old name, so that it is paired. EQUIV_SEQ is the number of steps unrolled (5).
+# Yosys's SAT model takes every
+# register to load at every step, in both designs alike, so the proof covers the next-state and output functions
+# and not which clock loads a register; a change of a register's clock is outside what it shows.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+top=${1:?usage: tests/equiv/equiv.sh TOP REVISION FILE...}
+base=${2:?usage: tests/equiv/equiv.sh TOP REVISION FILE...}
+shift 2
+if [ $# -eq 0 ]; then
+  echo "FAIL no files given"
+  exit 2
+fi
+gate=$(cd "${EQUIV_GATE:-$root/rtl}" && pwd)
+build=${EQUIV_BUILD:-$root/build/equiv}/$top
+seq=${EQUIV_SEQ:-5}
+renames=""
+keeps=""
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  if [ ! -f "$EQUIV_RENAME" ]; then
+    echo "FAIL missing $EQUIV_RENAME"
+    exit 2
+  fi
+  renames=$(awk 'NF == 2 { printf "rename \\%s \\%s\nsetattr -set keep 1 w:%s\n", $1, $2, $2; next } NF { print "FAIL"; exit }' "$EQUIV_RENAME")
+  keeps=$(awk 'NF == 2 { printf "setattr -set keep 1 w:%s\n", $2 }' "$EQUIV_RENAME")
+  if echo "$renames" | grep -q FAIL; then
+    echo "FAIL $EQUIV_RENAME: a line is not 'gate-name gold-name'"
+    exit 2
+  fi
+fi
+blacklist=""
+if [ -n "${EQUIV_BLACKLIST:-}" ]; then
+  if [ ! -f "$EQUIV_BLACKLIST" ]; then
+    echo "FAIL missing $EQUIV_BLACKLIST"
+    exit 2
+  fi
+  blacklist="-blacklist $(cd "$(dirname "$EQUIV_BLACKLIST")" && pwd)/$(basename "$EQUIV_BLACKLIST")"
+fi
+rm -rf "$build"
+mkdir -p "$build/gold"
+
+# OLD UNIT
+gold_files=""
+gate_files=""
+for file in "$@"; do
+  if ! git -C "$root" show "$base:rtl/$file" > "$build/gold/$file" 2> "$build/git.log"; then
+    cat "$build/git.log"
+    echo "FAIL no $file at $base"
+    exit 2
+  fi
+  if [ ! -f "$gate/$file" ]; then
+    echo "FAIL missing $gate/$file"
+    exit 2
+  fi
+  gold_files="$gold_files $build/gold/$file"
+  gate_files="$gate_files $gate/$file"
+done
+
+# PROOF
+# Async resets become synchronous muxes, so that the SAT passes can unroll the reset like any other input.
+cat > "$build/equiv.ys" <<SCRIPT
+read_slang $root/tests/equiv/blackbox.sv $gold_files --top $top
+hierarchy -top $top
+proc
+memory
+flatten
+expose -evert t:rxeq_ram_1p256x48 t:sg13g2_slgcp_1
+setattr -unset keep
+$keeps
+opt_merge
+opt_clean
+rename $top gold
+design -stash gold
+
+read_slang $root/tests/equiv/blackbox.sv $gate_files --top $top
+hierarchy -top $top
+proc
+memory
+flatten
+expose -evert t:rxeq_ram_1p256x48 t:sg13g2_slgcp_1
+setattr -unset keep
+cd $top
+$renames
+cd ..
+opt_merge
+opt_clean
+rename $top gate
+design -stash gate
+
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+async2sync
+opt_clean
+equiv_make $blacklist gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq $seq
+equiv_induct -seq $seq
+equiv_status -assert
+SCRIPT
+
+if ! TMPDIR=/tmp timeout 1800 yosys -q -l "$build/equiv.log" "$build/equiv.ys" > /dev/null 2>&1; then
+  sed -n '/Executing EQUIV_STATUS/,$p' "$build/equiv.log" | head -n 20
+  grep -i "error" "$build/equiv.log" | head -n 5
+  echo "FAIL $top differs from $base"
+  exit 1
+fi
+if ! grep -q "Equivalence successfully proven" "$build/equiv.log"; then
+  echo "FAIL no proof in $build/equiv.log"
+  exit 1
+fi
+grep "Found .* \$equiv cells" "$build/equiv.log" | tail -n 1
+echo "PASS $top equal to $base"
