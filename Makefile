@@ -331,20 +331,21 @@ buffer-report-fails:
 # 100 um, VDD and VSS alternating.
 IR_ODB ?= $(RESULTS)/6_final.odb
 IR_POWER ?= build/signoff/wharfe_rxeq/power/instances.tsv
+IR_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_OUT ?= $(WORK_HOME)/ir_tm2
 IR_SUPPLY ?= 1.2
 IR_LIMIT_PCT ?= 3
 TM2_PITCH ?= 100
 TM2_WIDTH ?= 10
 TM2_VDD_OFFSET ?= 50
-IR_ENV = IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+IR_ENV = IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_TECH_LEF=$(IR_TECH_LEF) IR_OUT=$(IR_OUT) IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
 	TM2_PITCH=$(TM2_PITCH) TM2_WIDTH=$(TM2_WIDTH) TM2_VDD_OFFSET=$(TM2_VDD_OFFSET)
 
 .PHONY: ir-tm2 ir-tm2-fails
 ir-tm2:
 	mkdir -p $(IR_OUT)
 	$(IR_ENV) openroad -no_init -no_splash -threads 1 -exit scripts/ir_tm2.tcl > $(IR_OUT)/ir_tm2.log 2>&1; \
-	  status=$$?; grep -E "^(load|VDD|VSS|TopMetal2|ir_drop|IR )" $(IR_OUT)/ir_tm2.log; exit $$status
+	  status=$$?; grep -E "^(resistance|load|VDD|VSS|TopMetal2|ir_drop|IR )" $(IR_OUT)/ir_tm2.log; exit $$status
 
 # A power report that names an instance missing from the database must be rejected.
 ir-tm2-fails:
@@ -352,7 +353,12 @@ ir-tm2-fails:
 	{ head -2 $(IR_POWER); printf 'u_missing/cell\tsg13g2_inv_1\t0\t0\t0\t1e-6\n'; } > $(IR_OUT)/bad/instances.tsv
 	! $(MAKE) --no-print-directory ir-tm2 IR_POWER=$(IR_OUT)/bad/instances.tsv IR_OUT=$(IR_OUT)/bad
 	grep -q "IR FAIL instance u_missing/cell" $(IR_OUT)/bad/ir_tm2.log
-	@echo "ir-tm2-fails: the unknown instance was rejected"
+	awk '/^LAYER Metal1$$/ { layer = 1 } layer && /RESISTANCE/ { layer = 0; next } { print }' $(IR_TECH_LEF) \
+	  > $(IR_OUT)/bad/no_metal1.lef
+	! grep -A30 "^LAYER Metal1$$" $(IR_OUT)/bad/no_metal1.lef | grep -m1 -B30 "^END Metal1" | grep -q RESISTANCE
+	! $(MAKE) --no-print-directory ir-tm2 IR_TECH_LEF=$(IR_OUT)/bad/no_metal1.lef IR_OUT=$(IR_OUT)/bad
+	grep -q "IR FAIL no resistance for Metal1" $(IR_OUT)/bad/ir_tm2.log
+	@echo "ir-tm2-fails: the unknown instance and the technology LEF without Metal1's resistance were rejected"
 
 # EQUIVALENCE OF THE TIMING CHANGES
 # The units changed after run 38 (registers copied beside their loads, the tracker's product kept in carry-save

@@ -319,13 +319,13 @@ Implementation
    * - ``rxeq_tracker_table``
      - quarter-wave and fine-step tables
 
-The multiplier takes one chunk a cycle. Operand a is loaded into a shift register that drops six bits a cycle, and operand b is held. A chunk of 7 bits is multiplied by b as four radix-4 Booth rows and registered (32 bits), and the accumulator adds it to its own value shifted down by six (33 bits). The accumulator adds its lower 17 bits and its upper 16 bits apart and keeps the carry out of bit 16 in a flip-flop. An incrementer on the upper half adds that carry wherever the accumulator is read, so no carry chain of the multiplier is longer than 17 bits. The Booth controls of each chunk are decoded a cycle ahead from the operand's next value and registered. The result of an operation issued in cycle t is ready in cycle t + n + 2 for n chunks. The Goertzel states, the powers and the sums each have their own adder:
+The multiplier takes one chunk a cycle. Operand a is loaded into a shift register that drops six bits a cycle, and operand b is held. A chunk of 7 bits is multiplied by b as four radix-4 Booth rows, which three rows of carry-save adders reduce to a sum and a carry word; both are registered (33 bits each, so that their sum modulo 2^33 is the product sign-extended), and the accumulator adds them to its own value shifted down by six through one more carry-save row (33 bits). The product has no carry-propagate adder of its own: with one, it missed setup at slow by 0.278 ns after routing (run 38). The accumulator adds its lower 17 bits and its upper 16 bits apart and keeps the carry out of bit 16 in a flip-flop. An incrementer on the upper half adds that carry wherever the accumulator is read, so no carry chain of the multiplier is longer than 17 bits. The Booth controls of each chunk are decoded a cycle ahead from the operand's next value and registered. The result of an operation issued in cycle t is ready in cycle t + n + 2 for n chunks. The Goertzel states, the powers and the sums each have their own adder:
 
 * The state adder adds the product to the difference of the sample and the older state, which is registered a cycle earlier while both are stable, so it has two operands and no slot select.
 * The power adder is 24 bits wide.
 * The sum register keeps its carry out of bit 16 like the accumulator. The next add takes that carry in at bit 17, and a cycle without an add resolves it. The readers one cycle after an add (rotation, tap saturation, RAM write data) go through an incrementer, and the divider reads the sum without it, since its last add is at least two cycles back.
 
-In the solve, the sum adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The slot register has two more copies, one for the power adder and one for the key tests, and the read data multiplexer of the two RAMs has two copies of its select, one for each half of the word. The copies carry a ``keep`` attribute, because synthesis would otherwise merge them into one flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. Its overflow test compares the loaded remainder with the divisor in the first divide step. A single comparator makes every key test of the evaluate phase in turn. The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
+In the solve, the sum adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The slot register has two more copies, one for the power adder and one for the key tests, and the read data multiplexer of the two RAMs has four copies of its select, one for each quarter of the word. The state adder's choice between the accumulator and the half result has a register of its own, decoded from the next state like the phase flags. The copies carry a ``keep`` attribute, because synthesis would otherwise merge them into one flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. Its overflow test compares the loaded remainder with the divisor in the first divide step. A single comparator makes every key test of the evaluate phase in turn. The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
 
 Synthesis of the tracker alone with yosys on the kit's slow library (``synth``, ``abc`` in area mode, history RAMs and clock gate as black boxes, run in ``build/timing_tracker``) gives 7,632 cells, 1,244 of them flip-flops. The same script gives 7,507 cells (1,214 flip-flops) for the RTL before the split carries, the state offset and the copies, and the earlier count of that RTL in ``build/tracker3`` was 7,437. This is over the plan of 4,500 cells and over 5,000. The earlier design was 13,512 cells, and 7,223 before the timing changes below.
 

@@ -150,7 +150,7 @@ IR drop fed from TopMetal2
 
 Feeding only at the crossings costs 0.05 mV, because TopMetal1 straps carry the current along 100 um with little loss. The worst point is local. It lies at the end of a VSS rail beside SRAM E2 (x = 989 um, y = 484 um), 48 um from the last VSS strap (x = 940.96 um), under the clock trunk's buffers. The Metal5 straps do not touch the rails, so they leave that figure as it was. The last row places run 33's grid over run 30's routed database, which is enough for the drop but is not a layout.
 
-Sign-off gave 3.65 mV (0.30%) on VSS and 2.59 mV on VDD for run 30 with every pin as a source. Our script reads three times that on VSS, and its average drop is lower (0.29 mV against 0.52 mV). The cause was not found. The comparison between the two feeds comes from one script on one database, so it does not depend on that difference.
+Sign-off gave 3.65 mV (0.30%) on VSS and 2.59 mV on VDD for run 30 with every pin as a source. Our script reads three times that on VSS, and its average drop is lower (0.29 mV against 0.52 mV). The cause was not found. The comparison between the two feeds comes from one script on one database, so it does not depend on that difference. The cause was found later (runs/11_carry_save.rst): the database's layers keep the flow's fitted wire resistances (Metal1 at ten times the kit's sheet resistance), which sign-off replaces by the kit's and the script did not; with the kit's values the script equals sign-off.
 
 The checks were seen to fail. ``make ir-tm2 IR_LIMIT_PCT=0.5`` ended with ``IR FAIL VSS drops 0.934% from the TopMetal2 crossings, over 0.5%``, and ``make ir-tm2-fails`` rejects a power report that names an instance missing from the database.
 

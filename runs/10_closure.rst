@@ -182,7 +182,7 @@ Inside the run the verdict was SIGNOFF FAIL on four checks. Two were the misses 
     ir_drop VSS every TopMetal1 pin  10.13 mV 0.844%
     ir_drop VSS TopMetal2 crossings  10.20 mV 0.850%
 
-Sign-off gave 0.35% (4.21 mV) on the worse rail with every TopMetal1 pin as a source, so our solver reads several times more than sign-off on the same database, as it did on run 30, and the cause has not been found. Both are under the 3% limit.
+Sign-off gave 0.35% (4.21 mV) on the worse rail with every TopMetal1 pin as a source, so our solver reads several times more than sign-off on the same database, as it did on run 30, and the cause has not been found. Both are under the 3% limit. The cause was found later (runs/11_carry_save.rst): the database's layers keep the flow's fitted wire resistances (Metal1 at ten times the kit's sheet resistance), which sign-off replaces by the kit's and the script did not; with the kit's values the script equals sign-off.
 
 Run 37
 ------

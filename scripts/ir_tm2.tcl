@@ -3,10 +3,10 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {IR_ODB IR_POWER IR_OUT IR_SUPPLY IR_LIMIT_PCT TM2_PITCH TM2_WIDTH TM2_VDD_OFFSET} {
+foreach name {IR_ODB IR_POWER IR_TECH_LEF IR_OUT IR_SUPPLY IR_LIMIT_PCT TM2_PITCH TM2_WIDTH TM2_VDD_OFFSET} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
-foreach name {IR_ODB IR_POWER} {
+foreach name {IR_ODB IR_POWER IR_TECH_LEF} {
   if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 file mkdir $::env(IR_OUT)
@@ -17,6 +17,32 @@ set units [$block getDbUnitsPerMicron]
 set supply $::env(IR_SUPPLY)
 set pitch $::env(TM2_PITCH)
 set width $::env(TM2_WIDTH)
+
+# RESISTANCE
+# The flow's parasitics script leaves its fitted wire values in the database's layers (Metal1 at ten times the kit's
+# sheet resistance, vias at a tenth), so the kit's values are set again from the technology LEF, as sign-off does.
+set kit_ohms [dict create]
+set file [open $::env(IR_TECH_LEF)]
+set layer ""
+while {[gets $file line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+    set layer $name
+  } elseif {$layer ne "" && $line eq "END $layer"} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;$} $line -> - ohms]} {
+    dict set kit_ohms $layer $ohms
+  }
+}
+close $file
+set tech [ord::get_db_tech]
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+  if {![dict exists $kit_ohms $name]} { fail "no resistance for $name in $::env(IR_TECH_LEF)" }
+  set tech_layer [$tech findLayer $name]
+  if {$tech_layer eq "NULL"} { fail "no layer $name in $::env(IR_ODB)" }
+  $tech_layer setResistance [dict get $kit_ohms $name]
+}
+puts "resistance: [join [lmap {name ohms} $kit_ohms {format %s=%s $name $ohms}] { }]"
 
 # SUPPLY AND LOAD
 # Each instance draws the power that sign-off's power check reported for it on the workload.
