@@ -50,17 +50,17 @@ $(eval $(call stage,synth,yosys,CONSTRAINTS,$(SDC_INPUTS), \
 $(eval $(call stage,floorplan,synth,FLOORPLAN,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan))
 $(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl, \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,flow/repair_cells.tcl,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts && \
 	cp $(RESULTS)/4_cts.sdc $(RESULTS)/4_1_cts.sdc))
-$(eval $(call stage,cts_repair,cts,TREE REPAIR,flow/cts_repair.tcl flow/repair.tcl flow/parasitics.tcl $(SDC_INPUTS), \
+$(eval $(call stage,cts_repair,cts,TREE REPAIR,flow/cts_repair.tcl flow/repair_cells.tcl flow/repair.tcl flow/parasitics.tcl $(SDC_INPUTS), \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair))
-$(eval $(call stage,grt,cts_repair,GLOBAL ROUTE,flow/global_route_layers.tcl flow/global_route_repair.tcl flow/repair.tcl flow/parasitics.tcl, \
+$(eval $(call stage,grt,cts_repair,GLOBAL ROUTE,flow/global_route_layers.tcl flow/global_route_repair.tcl flow/repair_cells.tcl flow/repair.tcl flow/parasitics.tcl, \
 	$(ORFS) do-5_1_grt))
 $(eval $(call stage,route,grt,DETAILED ROUTE,,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 # Two rounds, each on the extraction of the round before, since a round's timing after routing is known only
 # once its changed nets are routed and extracted.
-$(eval $(call stage,eco,route,ECO,flow/eco_extract.tcl flow/eco.tcl flow/repair.tcl flow/parasitics.tcl, \
+$(eval $(call stage,eco,route,ECO,flow/eco_extract.tcl flow/eco.tcl flow/repair_cells.tcl flow/repair.tcl flow/parasitics.tcl, \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT=5_3_fillcell && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT=5_4_eco && \
@@ -366,9 +366,9 @@ ir-tm2-fails:
 EQUIV_BASE ?= v1.0
 equiv-units:
 	bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
-	EQUIV_RENAME=tests/equiv/pred_rename.txt \
+	EQUIV_RENAME=tests/equiv/pred_rename.txt EQUIV_STRUCT=1 \
 	  bash tests/equiv/equiv.sh rxeq_pred $(EQUIV_BASE) rxeq_pred.sv rxeq_clock_gate.sv
-	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt \
+	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt EQUIV_SEQ=2 \
 	  bash tests/equiv/equiv.sh rxeq_tracker $(EQUIV_BASE) rxeq_tracker.sv rxeq_tracker_engine.sv \
 	  rxeq_tracker_table.sv rxeq_clock_gate.sv
 

@@ -69,6 +69,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05
+# Fanout and repair buffers are at least buf_4 (flow/repair_cells.tcl gives the reason); the placement stage's repair
+# reads the list through its hook, the project's repair stages source the same script.
+export REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+export PRE_RESIZE_TCL = $(FLOW_DIR)/repair_cells.tcl
 
 # TREE REPAIR
 # The project's own repair stages read the constraints and the shared procedures from here.

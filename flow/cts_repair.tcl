@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_FLOW)/repair.tcl
 load_design 4_1_cts.odb 4_1_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_FLOW)/repair_cells.tcl
 source $::env(PROJECT_FLOW)/parasitics.tcl
 
 # CONSTRAINTS AFTER THE TREE

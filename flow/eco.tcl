@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_FLOW)/repair.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_FLOW)/repair_cells.tcl
 source $::env(PROJECT_FLOW)/parasitics.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -1,4 +1,5 @@
 source $::env(PROJECT_FLOW)/repair.tcl
+source $::env(PROJECT_FLOW)/repair_cells.tcl
 source $::env(PROJECT_FLOW)/parasitics.tcl
 
 # TIMING ON GLOBAL ROUTES
