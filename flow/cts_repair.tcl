@@ -27,6 +27,7 @@ estimate_parasitics -placement
 # HOLD
 # Both corners are loaded, so hold is repaired where it binds, at the fast corner (the SRAM inputs), while setup at
 # the slow corner is kept.
+repair_cells_for_hold
 repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -92,6 +92,7 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
   }
   lassign [snapshot] insts_setup nets_setup
+  repair_cells_for_hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   estimate_changed $nets_setup
   report_stage "after the ECO's repair"

@@ -14,6 +14,7 @@ report_stage "after global routing"
 # rebuffer chains cannot be taken out here. Setup is repaired without new buffers instead, which makes no chains.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffering
+repair_cells_for_hold
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
