@@ -362,13 +362,19 @@ ir-tm2-fails:
 
 # EQUIVALENCE OF THE TIMING CHANGES
 # The units changed after run 38 (registers copied beside their loads, the tracker's product kept in carry-save
-# form) equal the units of release 1.0 at every port and shared register (tests/equiv/equiv.sh).
+# form) equal the units of release 1.0 at every port and shared register (tests/equiv/equiv.sh). The tracker's
+# accumulator halves and carry are not paired, since the carry-save addition splits the same sum differently between
+# them; the resolved accumulator is paired. Its induction takes three steps: with two, and the halves paired, bit 15
+# of the upper half stayed unproven. From an arbitrary state the Booth controls can select a product wider than 32
+# bits, which the old design wrapped; a chunk that came through the operand register cannot. About 25 minutes for the
+# tracker, 5 for the others.
 EQUIV_BASE ?= v1.0
 equiv-units:
 	bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
 	EQUIV_RENAME=tests/equiv/pred_rename.txt EQUIV_STRUCT=1 \
 	  bash tests/equiv/equiv.sh rxeq_pred $(EQUIV_BASE) rxeq_pred.sv rxeq_clock_gate.sv
-	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt EQUIV_SEQ=2 \
+	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt \
+	  EQUIV_SIMPLE_SEQ=1 EQUIV_SEQ=3 \
 	  bash tests/equiv/equiv.sh rxeq_tracker $(EQUIV_BASE) rxeq_tracker.sv rxeq_tracker_engine.sv \
 	  rxeq_tracker_table.sv rxeq_clock_gate.sv
 

@@ -5,9 +5,12 @@
 # both designs see the same values at them and must drive them alike. EQUIV_BLACKLIST names a file of registers
 # and wires that are not paired (equiv_make -blacklist), for names whose meaning the change moved; every other
 # shared name must still be equal. Copies of a register that the RTL keeps apart with the keep attribute are merged
-# in both designs (identical cells, opt_merge), and EQUIV_RENAME names a file of lines 'gate-name gold-name' that
-# give such a merged copy its old name, so that it is paired. EQUIV_SEQ is the number of steps unrolled (5).
-# Yosys's SAT model takes every
+# in both designs (opt_dff turns a hold multiplexer into an enable, then opt_merge joins identical cells), and
+# EQUIV_RENAME names a file of lines 'gate-name gold-name' that
+# give such a merged copy its old name, so that it is paired. EQUIV_SEQ is the number of steps unrolled (5),
+# EQUIV_SIMPLE_SEQ the same for the first pass, which proves one signal at a time.
+# With EQUIV_STRUCT=1, cells of equal type whose inputs are already paired are paired first (equiv_struct -fwd
+# -icells); each such pair is one more cell to prove. Yosys's SAT model takes every
 # register to load at every step, in both designs alike, so the proof covers the next-state and output functions
 # and not which clock loads a register; a change of a register's clock is outside what it shows.
 set -eu
@@ -23,6 +26,11 @@ fi
 gate=$(cd "${EQUIV_GATE:-$root/rtl}" && pwd)
 build=${EQUIV_BUILD:-$root/build/equiv}/$top
 seq=${EQUIV_SEQ:-5}
+simple_seq=${EQUIV_SIMPLE_SEQ:-$seq}
+struct=""
+if [ "${EQUIV_STRUCT:-0}" = 1 ]; then
+  struct="equiv_struct -fwd -icells"
+fi
 renames=""
 keeps=""
 if [ -n "${EQUIV_RENAME:-}" ]; then
@@ -76,6 +84,8 @@ flatten
 expose -evert t:rxeq_ram_1p256x48 t:sg13g2_slgcp_1
 setattr -unset keep
 $keeps
+opt_dff
+opt_merge
 opt_merge
 opt_clean
 rename $top gold
@@ -91,6 +101,8 @@ setattr -unset keep
 cd $top
 $renames
 cd ..
+opt_dff
+opt_merge
 opt_merge
 opt_clean
 rename $top gate
@@ -102,7 +114,8 @@ async2sync
 opt_clean
 equiv_make $blacklist gold gate equiv
 hierarchy -top equiv
-equiv_simple -seq $seq
+$struct
+equiv_simple -seq $simple_seq
 equiv_induct -seq $seq
 equiv_status -assert
 SCRIPT
