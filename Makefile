@@ -110,7 +110,12 @@ check-floorplan-fails: $(STAMPS)/place
 	for fault in "macro spacing" "orientation" "pin side" "keep-out" "routing layers"; do \
 	  grep -q "FAIL.*$$fault" $(LOGS)/check_bad_floorplan.log || { echo "not detected: $$fault"; exit 1; }; \
 	done
-	@echo "check-floorplan-fails: every planted fault was detected"
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_stale_open \
+		FLOORPLAN_OPEN=$(CURDIR)/tests/cases/floorplan_open_stale.txt CHECK_ODB=$(RESULTS)/3_place.odb \
+		FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_LEGAL=1
+	grep -q "FAIL aspect: .*but listed as open" $(LOGS)/check_stale_open.log
+	grep -q "FAIL nosuch: listed as open, but the check has no item" $(LOGS)/check_stale_open.log
+	@echo "check-floorplan-fails: every planted fault and the stale open list were detected"
 
 # The clock and lane checks read the tree's database with placement parasitics, and from make signoff the final
 # database with its extracted parasitics.

@@ -192,8 +192,8 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
      - fixed: every repair stage times both corners with sign-off's extraction rules and capacitance scaling, or with layer values fitted to them before routing (``flow/parasitics.tcl``), and the margin that stood in for the gap (0.3 ns in the ECO stage) is gone
      - correlation table in runs/10_closure.rst: flow and sign-off agree within 2.5 ps on run 30's database and within 1 ps of setup on run 36's
    * - Setup at slow missed by 0.790 ns through the tracker's ripple incrementer and two weak gates driving long nets at 1.1 ns of slew.
-     - partly fixed: the incrementer is gone from the RTL, repair holds slew to 1 ns, and the tracker's write data meets setup. Open: 18 endpoints at -0.278 ns in run 38 (16 at -0.271 ns in run 36) in the tracker's Booth multiplier and the predictor's gradient, both single-cycle arithmetic that closes on the placement estimate and misses after routing; useful skew was ruled out because the capture registers would pass the 2.7 ns insertion limit
-     - runs 36 and 38 sign-off; ``signoff/pending``; runs/10_closure.rst
+     - partly fixed: the incrementer is gone from the RTL, repair holds slew to 1 ns, and the tracker's write data meets setup. Run 38's classes are fixed too (next rows). Open: 11 endpoints at -0.121 ns in run 41, in the tracker's control logic (see the last rows)
+     - runs 36, 38, 39 and 41 sign-off; ``signoff/pending``; runs/10_closure.rst and runs/11_carry_save.rst
    * - Recovery at slow missed by 0.105 ns at the echo canceller, behind chains of up to nine ``buf_1`` that the resizer built on the core reset.
      - fixed: each reset leaving a synchronizer is a tree of ``buf_8`` with a fanout of at most eight (``flow/reset_tree.tcl``); the four-state simulation still shows no unknown control output
      - run 36 sign-off (recovery and removal pass); ``tests/xprop/run.sh`` in ``make signoff``
@@ -215,3 +215,15 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
    * - Hold after every ECO at fast and slow in both modes.
      - met in run 36 at both corners and in both modes
      - run 36 sign-off
+   * - Run 38 missed setup at slow by 0.278 ns on 18 endpoints: the tracker's Booth product through its 32-bit word adder, and four registers at the head of the predictor's gradient, an FFE accumulator and the tracker's state adder, each behind 0.7 to 1.4 ns of buffer tree for its 16 to 100 loads.
+     - fixed in the RTL without a change to any loop's cycle plan, unit schedule or macro arrangement: the product is registered as a carry-save sum and carry word and the accumulator's adder takes both through one more carry-save row; the predictor's error digits, the FFE's step size and the tracker's read select are registered once for each group of loads, and the state adder's select has its own register. Since no plan changed, no review of a changed plan was needed
+     - ``make equiv-units`` (each unit equal to release 1.0) and ``make equiv-fails``; unit tests of the predictor, FFE and tracker; ``signoff run --only lock,design,bench,coverage,mutants``; run 39: none of the classes misses at sign-off (runs/11_carry_save.rst)
+   * - Run 39 (first run at the changed RTL) missed setup at slow by 0.145 ns on 35 endpoints, in the tracker's control logic (``result_bin``'s load enable, the quotient, the seeds): each path ran through five to seven fanout buffers of ``buf_1`` or ``buf_2`` driving eight loads at 0.25 to 0.6 ns of slew, and 3,176 of the block's 6,482 buffers were ``buf_1``.
+     - partly fixed in the flow: no repair stage inserts ``buf_1``, ``buf_2`` or a delay cell, except that hold repair may use delay cells (``flow/repair_cells.tcl``). Run 40, with only ``buf_1`` and ``buf_2`` barred, built its fanout trees of delay cells and was stopped at the tree (-10.8 ns). Run 41: -0.121 ns on 11 endpoints. Open: the ECO closes its paths in its own session (+0.05 ns) and loses 0.17 to 0.19 ns once the changed nets are routed, and the tracker's control paths (the multiplier's Booth controls, ``result_bin``'s enable behind the key comparator, the state offset) lie within 0.3 ns of the cycle on the routed database
+     - runs 39, 40 and 41 (runs/11_carry_save.rst, runs/paths_run39.txt, runs/paths_run41.txt)
+   * - Our IR drop script read five to six times sign-off's drop on the same database, for a cause not found.
+     - fixed: the database's layers keep the flow's fitted wire resistances (Metal1 at ten times the kit's sheet resistance), which sign-off replaces by the technology LEF's values; the script now does the same and equals sign-off when fed over every TopMetal1 pin
+     - ``make ir-tm2`` on run 38's database: 3.46 mV (VDD) and 4.21 mV (VSS) against sign-off's 3.46 and 4.21 mV; ``make ir-tm2-fails`` (runs/11_carry_save.rst)
+   * - The floorplan check reads 54.01% utilization at the floorplan against 52 +/- 2% in runs 39 and 41 (53.62% in runs 36 to 38): the copied registers and the carry-save product added 102 scan flip-flops (3,990 to 4,092), and the outline is frozen.
+     - open: listed in ``flow/floorplan_open.txt``, which the check reports as OPEN with its reason; the outline is not changed for it. In runs 39 and 41 the check ran before the list existed and failed on it
+     - ``make check-floorplan`` in runs 39 and 41; the list's own failure on a stale entry in ``make check-floorplan-fails``

@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36,2026-12-20,b85b9c1,signoff,-0.271,-1.77,0.036,0,0,728316,make signoff from a clean checkout (8 threads, 144 min); after tree -0.063; after global-route repair -0.752; routed -0.334; ECO -0.271; sign-off setup -0.271 on 16 endpoints and one SRAM output at 67.97 fF; recovery and slew met; DRC and LVS clean; own checks pass; FAIL also on a stale lock copy beside the clone, two pending rows no longer failing and record
 37,2026-12-20,ea1194e,signoff,-0.271,-1.77,0.036,0,0,728316,run 36's build advanced to ea1194e, only the ECO stage rerun (two rounds, new nets estimated); round 1 as run 36 (-0.271); round 2 read -0.274 and was not kept; sign-off figures equal run 36's; lock passed; FAIL on the two misses, two pending rows no longer failing and record; own checks pass
 38,2026-12-20,de5aaa6,signoff,-0.278,-1.93,0.036,0,0,728342,run 36's build advanced to de5aaa6, only the ECO stage rerun (buffer beside a macro output over its load limit); round 1 -0.278 kept, round 2 -0.291 not kept; capacitance met; signoff run --release: 29 passed, failed slack (setup -0.278 on 18 endpoints, the listed miss)
+39,2026-12-21,b5f925c,signoff,-0.145,-2.44,0.051,0,0,727350,make signoff from a clean checkout (8 threads); RTL: tracker product in carry-save form and register copies beside their loads (proved equal to release 1.0); after tree repair +0.022; after global-route repair -0.327; routed -0.331 (tracker quotient); ECO -0.145 (round 2 -0.150 not kept); sign-off setup -0.145 on 35 endpoints (result_bin); run 38's classes met; FAIL also on record (figures moved); floorplan check fails utilization 54.01%; other own checks pass
+40,2026-12-21,1ad7edb,cts,-10.776,-6537.6,,,,,no buf_1 or buf_2 in repair: the placement stage's repair built fanout trees of dlygate4sd3_1 (about 1 ns a stage); tree stage started at -10.8 ns; stopped
+41,2026-12-21,cdb0456,signoff,-0.121,-0.99,0.050,0,0,753800,make signoff from a clean checkout (8 threads); delay cells also barred from fanout and setup repair, freed for hold repair; after tree -2.338 (run 39 -4.940); after tree repair -0.018; after global-route repair -0.448; routed -0.285 (tracker Booth controls); ECO round 1 -0.139, round 2 -0.121 kept; sign-off setup -0.121 on 11 endpoints (result_bin), the listed miss; FAIL also on record (figures moved); floorplan check fails utilization 54.01%; other own checks pass

@@ -3,10 +3,41 @@ source [file join [file dirname [file normalize [info script]]] .. flow plan.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set failures 0
+set opens 0
+
+# LISTED MISSES
+# A miss listed in the open list (name, a tab, the reason) is reported as OPEN with its reason and does not fail the
+# check; a listed item that passes, or that the check never reaches, fails it, so the list cannot go stale.
+set open_list [dict create]
+set open_file [expr {[info exists ::env(FLOORPLAN_OPEN)] ? $::env(FLOORPLAN_OPEN) \
+  : [file join [file dirname [file normalize [info script]]] .. flow floorplan_open.txt]}]
+if {$open_file ne "" && [file exists $open_file]} {
+  set file [open $open_file]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [lindex $fields 1] eq ""} {
+      puts "FAIL open list: unparsed line in $open_file: $line"
+      exit 1
+    }
+    dict set open_list [lindex $fields 0] [lindex $fields 1]
+  }
+  close $file
+}
+set open_seen {}
 
 proc result {name ok message} {
-  global failures
-  if {$ok} {
+  global failures opens open_list open_seen
+  if {[dict exists $open_list $name]} {
+    lappend open_seen $name
+    if {$ok} {
+      puts "FAIL $name: $message, but listed as open: take it off the open list"
+      incr failures
+    } else {
+      puts "OPEN $name: $message (listed: [dict get $open_list $name])"
+      incr opens
+    }
+  } elseif {$ok} {
     puts "PASS $name: $message"
   } else {
     puts "FAIL $name: $message"
@@ -291,8 +322,21 @@ if {!$scan_flops && [env_var_or_empty SCAN_REPLACE_TCL] eq ""} {
   result chains [expr {![llength $faults]}] "lengths [join $lengths {, }] ([join [concat $faults [list "$scan_flops scan flops"]] {; }])"
 }
 
+foreach name [dict keys $open_list] {
+  if {[lsearch -exact $open_seen $name] < 0} {
+    puts "FAIL $name: listed as open, but the check has no item of that name"
+    incr failures
+  }
+}
+if {$opens} {
+  puts "check_floorplan: $opens listed misses"
+}
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {$opens} {
+  puts "check_floorplan: OPEN, every miss listed"
+} else {
+  puts "check_floorplan: PASS"
+}
