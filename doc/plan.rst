@@ -563,6 +563,7 @@ Margins
 ~~~~~~~
 
 * Every repair stage holds slew to 1 ns (Liberty allows 2.5 ns), with 10% margin, and capacitance to 90% of Liberty's limits. In run 30, 172 nets had a load slew above 1 ns at the slow corner, among them the two weak gates that gave the worst path 2.4 ns of its delay.
+* No repair inserts or sizes to ``buf_1``, ``buf_2`` or a delay cell, except that hold repair may use the delay cells (``flow/repair_cells.tcl``). In run 39, 3,176 of 6,482 buffers were ``buf_1`` and the tracker's worst paths ran through five to seven of them at 0.25 to 0.6 ns of slew; run 41 has 3,759 ``buf_4`` and 100 ``buf_1`` (port and synthesis buffers) and half as many pins above 0.5 ns of slew.
 * Setup is repaired after the tree with 0.15 ns of margin, because slack reads about 0.6 ns worse on global routes than on the placement estimate, and a third of that is won back by repair there.
 * Hold is repaired with 0.05 ns of margin after the tree, after global routing and in the ECO stage.
 * The ECO stage repairs setup with 0.05 ns of margin, since it times with sign-off's parasitics.
