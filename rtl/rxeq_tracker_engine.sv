@@ -86,6 +86,8 @@ module rxeq_tracker_engine (
   logic [23:0]        compare_left;
   logic [23:0]        compare_right;
   logic               greater;
+  logic [1:0]         slot_greater;
+  logic               fine_greater;
   logic [23:0]        best_key;
   logic               differs;
 
@@ -1095,6 +1097,15 @@ module rxeq_tracker_engine (
 
   assign greater = compare_left > compare_right;
 
+  // The fine search's key test has a comparator for each slot of its own, against the best key, so that the load
+  // enable of best_key and result_bin (60 registers) waits neither for the shared comparator's operand select,
+  // decoded from the step counter, nor for the slot's key select: run 41's worst setup paths at the slow corner
+  // ran step -> operand select -> compare -> load enable. The test is read only where slot_active[key_slot] holds,
+  // and there candidate_key is power[key_slot], so the result is the shared comparator's in fine mode.
+  assign slot_greater[0] = power[0] > best_key;
+  assign slot_greater[1] = power[1] > best_key;
+  assign fine_greater = slot_greater[key_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_count <= '0;
@@ -1157,7 +1168,7 @@ module rxeq_tracker_engine (
       endcase
     end else if (phase_hot[EVALUATE] && fine) begin
       if (step_hot[1] || step_hot[9]) begin
-        if (slot_active[key_slot] && (slot_first[key_slot] || greater)) begin
+        if (slot_active[key_slot] && (slot_first[key_slot] || fine_greater)) begin
           best_key <= candidate_key;
           result_bin[slot_peak[key_slot]] <= slot_bin[key_slot];
         end
