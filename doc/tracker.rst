@@ -219,7 +219,7 @@ The engine is serial. It runs two bins (slots) at a time over the snapshot, and 
      - re, im and P of both slots
    * - evaluate
      - 16
-     - peak tests and list (coarse), best fine bin (fine), on one comparator
+     - peak tests and list (coarse) on one comparator, best fine bin (fine) on a comparator for each slot
    * - decide
      - 2
      - compare with the held set
@@ -325,7 +325,7 @@ The multiplier takes one chunk a cycle. Operand a is loaded into a shift registe
 * The power adder is 24 bits wide.
 * The sum register keeps its carry out of bit 16 like the accumulator. The next add takes that carry in at bit 17, and a cycle without an add resolves it. The readers one cycle after an add (rotation, tap saturation, RAM write data) go through an incrementer, and the divider reads the sum without it, since its last add is at least two cycles back.
 
-In the solve, the sum adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The slot register has two more copies, one for the power adder and one for the key tests, and the read data multiplexer of the two RAMs has four copies of its select, one for each quarter of the word. The state adder's choice between the accumulator and the half result has a register of its own, decoded from the next state like the phase flags. The copies carry a ``keep`` attribute, because synthesis would otherwise merge them into one flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. Its overflow test compares the loaded remainder with the divisor in the first divide step. A single comparator makes every key test of the evaluate phase in turn. The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
+In the solve, the sum adder only loads the sum register, and the RAM write data is taken from the sum register, through the tap saturation, a cycle later. The sequencer decodes its next phase and step into one-hot registers and the current slot into a register, so that every datapath select comes straight from a flip-flop. The slot register has two more copies, one for the power adder and one for the key tests, and the read data multiplexer of the two RAMs has four copies of its select, one for each quarter of the word. The state adder's choice between the accumulator and the half result has a register of its own, decoded from the next state like the phase flags. The copies carry a ``keep`` attribute, because synthesis would otherwise merge them into one flip-flop. The divider keeps its divisor in operand b, and the numerator's low bits shift out of the register that the quotient shifts into. Its overflow test compares the loaded remainder with the divisor in the first divide step. A single comparator makes every coarse key test of the evaluate phase in turn. The fine test compares each slot's power with the best key on a comparator of its own and picks the result by the key slot, so that the load enable of ``best_key`` and ``result_bin`` follows two register-fed comparators and no operand select (run 41's worst paths ran from the step counter through the shared comparator's operand select). The solve keeps its rows, norms and taps in the analysed RAM, which the snapshot no longer needs. The RAM read data is registered in the tracker with no logic in front of the register.
 
 Synthesis of the tracker alone with yosys on the kit's slow library (``synth``, ``abc`` in area mode, history RAMs and clock gate as black boxes, run in ``build/timing_tracker``) gives 7,632 cells, 1,244 of them flip-flops. The same script gives 7,507 cells (1,214 flip-flops) for the RTL before the split carries, the state offset and the copies, and the earlier count of that RTL in ``build/tracker3`` was 7,437. This is over the plan of 4,500 cells and over 5,000. The earlier design was 13,512 cells, and 7,223 before the timing changes below.
 

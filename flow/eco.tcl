@@ -30,10 +30,15 @@ proc snapshot {} {
 }
 
 # A net that a repair creates or reconnects has no extracted parasitics in this session. Each such net gets the
-# placement estimate of flow/parasitics.tcl, so that later repairs time it with a wire.
-proc estimate_changed {before} {
+# placement estimate of flow/parasitics.tcl, so that later repairs time it with a wire. With -cells, a net whose
+# cells are unchanged keeps its extraction, as after a pin swap, which moves a wire's end within one cell.
+proc estimate_changed {before {compare pins}} {
   set count 0
   dict for {name pins} [lindex [snapshot] 1] {
+    if {$compare eq "-cells" && [dict exists $before $name]} {
+      set cells [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+      if {$cells eq [lsort -unique [lmap pin [dict get $before $name] { lindex $pin 0 }]]} continue
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       ::est::estimate_parasitic_net [get_nets $name]
       incr count
@@ -63,8 +68,7 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   remove_fillers
   global_route -start_incremental
 
-  # Buffers are added only for misses of sign-off's own limits, and setup is mended by sizing and pin swaps, which
-  # keep the nets' extracted wires.
+  # Buffers are added only for misses of sign-off's own limits.
   set_max_transition 100 [current_design]
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
@@ -88,8 +92,21 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
     puts "eco: buffer beside $name"
   }
   estimate_changed $nets_before
-  if {$setup < 0.0} {
+
+  # SETUP BY SIZING
+  # repair_timing drops the extraction of each net on a cell that it resizes or whose pins it swaps, and then times
+  # that net with no wire (EST-0027). Run 41's ECO read +0.050 ns in its session and -0.084 ns with the same wires
+  # read back. Sizing and pin swaps keep every wire, so the repair runs in passes, each timed on the extraction read
+  # back.
+  set sized $setup
+  for {set pass 1} {$pass <= 4 && $sized < $::env(ECO_SETUP_MARGIN)} {incr pass} {
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+    read_corners $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+    estimate_changed $nets_before -cells
+    set previous $sized
+    set sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "eco: sizing pass %d, setup %.3f ns on the extraction" $pass $sized]
+    if {$sized < $previous + 0.001} break
   }
   lassign [snapshot] insts_setup nets_setup
   repair_cells_for_hold
