@@ -30,15 +30,10 @@ proc snapshot {} {
 }
 
 # A net that a repair creates or reconnects has no extracted parasitics in this session. Each such net gets the
-# placement estimate of flow/parasitics.tcl, so that later repairs time it with a wire. With -cells, a net whose
-# cells are unchanged keeps its extraction, as after a pin swap, which moves a wire's end within one cell.
-proc estimate_changed {before {compare pins}} {
+# placement estimate of flow/parasitics.tcl, so that later repairs time it with a wire.
+proc estimate_changed {before} {
   set count 0
   dict for {name pins} [lindex [snapshot] 1] {
-    if {$compare eq "-cells" && [dict exists $before $name]} {
-      set cells [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
-      if {$cells eq [lsort -unique [lmap pin [dict get $before $name] { lindex $pin 0 }]]} continue
-    }
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       ::est::estimate_parasitic_net [get_nets $name]
       incr count
@@ -96,16 +91,34 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
   # SETUP BY SIZING
   # repair_timing drops the extraction of each net on a cell that it resizes or whose pins it swaps, and then times
   # that net with no wire (EST-0027). Run 41's ECO read +0.050 ns in its session and -0.084 ns with the same wires
-  # read back. Sizing and pin swaps keep every wire, so the repair runs in passes, each timed on the extraction read
-  # back.
+  # read back. Sizing keeps every wire and pin, so the repair runs in passes of sizing alone, each timed on the
+  # extraction read back. Pin swaps are left out: their gains were those missing wires (run 43, 16 swaps read
+  # +0.058 ns in the session and -0.330 ns once routed, from -0.217 ns).
+  # A pass that leaves setup worse on the extraction is undone.
   set sized $setup
   for {set pass 1} {$pass <= 4 && $sized < $::env(ECO_SETUP_MARGIN)} {incr pass} {
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap
     read_corners $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-    estimate_changed $nets_before -cells
+    estimate_changed $nets_before
     set previous $sized
     set sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "eco: sizing pass %d, setup %.3f ns on the extraction" $pass $sized]
+    if {$sized < $previous} {
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+          replace_cell $name [dict get $masters $name]
+        }
+      }
+      read_corners $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+      estimate_changed $nets_before
+      set sized [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      puts [format "eco: sizing pass %d undone, setup %.3f ns" $pass $sized]
+    }
     if {$sized < $previous + 0.001} break
   }
   lassign [snapshot] insts_setup nets_setup
