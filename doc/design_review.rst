@@ -192,7 +192,7 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
      - fixed: every repair stage times both corners with sign-off's extraction rules and capacitance scaling, or with layer values fitted to them before routing (``flow/parasitics.tcl``), and the margin that stood in for the gap (0.3 ns in the ECO stage) is gone
      - correlation table in runs/10_closure.rst: flow and sign-off agree within 2.5 ps on run 30's database and within 1 ps of setup on run 36's
    * - Setup at slow missed by 0.790 ns through the tracker's ripple incrementer and two weak gates driving long nets at 1.1 ns of slew.
-     - partly fixed: the incrementer is gone from the RTL, repair holds slew to 1 ns, and the tracker's write data meets setup. Run 38's classes are fixed too (next rows). Open: 11 endpoints at -0.121 ns in run 41, in the tracker's control logic (see the last rows)
+     - partly fixed: the incrementer is gone from the RTL, repair holds slew to 1 ns, and the tracker's write data meets setup. The classes of runs 38 and 41 are fixed too (next rows). Open: -0.217 ns in run 44, in the predictor's tap update (see the last rows)
      - runs 36, 38, 39 and 41 sign-off; ``signoff/pending``; runs/10_closure.rst and runs/11_carry_save.rst
    * - Recovery at slow missed by 0.105 ns at the echo canceller, behind chains of up to nine ``buf_1`` that the resizer built on the core reset.
      - fixed: each reset leaving a synchronizer is a tree of ``buf_8`` with a fanout of at most eight (``flow/reset_tree.tcl``); the four-state simulation still shows no unknown control output
@@ -219,7 +219,7 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
      - fixed in the RTL without a change to any loop's cycle plan, unit schedule or macro arrangement: the product is registered as a carry-save sum and carry word and the accumulator's adder takes both through one more carry-save row; the predictor's error digits, the FFE's step size and the tracker's read select are registered once for each group of loads, and the state adder's select has its own register. Since no plan changed, no review of a changed plan was needed
      - ``make equiv-units`` (each unit equal to release 1.0) and ``make equiv-fails``; unit tests of the predictor, FFE and tracker; ``signoff run --only lock,design,bench,coverage,mutants``; run 39: none of the classes misses at sign-off (runs/11_carry_save.rst)
    * - Run 39 (first run at the changed RTL) missed setup at slow by 0.145 ns on 35 endpoints, in the tracker's control logic (``result_bin``'s load enable, the quotient, the seeds): each path ran through five to seven fanout buffers of ``buf_1`` or ``buf_2`` driving eight loads at 0.25 to 0.6 ns of slew, and 3,176 of the block's 6,482 buffers were ``buf_1``.
-     - partly fixed in the flow: no repair stage inserts ``buf_1``, ``buf_2`` or a delay cell, except that hold repair may use delay cells (``flow/repair_cells.tcl``). Run 40, with only ``buf_1`` and ``buf_2`` barred, built its fanout trees of delay cells and was stopped at the tree (-10.8 ns). Run 41: -0.121 ns on 11 endpoints. Open: the ECO closes its paths in its own session (+0.05 ns) and loses 0.17 to 0.19 ns once the changed nets are routed, and the tracker's control paths (the multiplier's Booth controls, ``result_bin``'s enable behind the key comparator, the state offset) lie within 0.3 ns of the cycle on the routed database
+     - partly fixed in the flow: no repair stage inserts ``buf_1``, ``buf_2`` or a delay cell, except that hold repair may use delay cells (``flow/repair_cells.tcl``). Run 40, with only ``buf_1`` and ``buf_2`` barred, built its fanout trees of delay cells and was stopped at the tree (-10.8 ns). Run 41: -0.121 ns on 11 endpoints. The ECO's loss after routing and ``result_bin``'s enable are fixed in the rows below
      - runs 39, 40 and 41 (runs/11_carry_save.rst, runs/paths_run39.txt, runs/paths_run41.txt)
    * - Our IR drop script read five to six times sign-off's drop on the same database, for a cause not found.
      - fixed: the database's layers keep the flow's fitted wire resistances (Metal1 at ten times the kit's sheet resistance), which sign-off replaces by the technology LEF's values; the script now does the same and equals sign-off when fed over every TopMetal1 pin
@@ -227,3 +227,12 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
    * - The floorplan check reads 54.01% utilization at the floorplan against 52 +/- 2% in runs 39 and 41 (53.62% in runs 36 to 38): the copied registers and the carry-save product added 102 scan flip-flops (3,990 to 4,092), and the outline is frozen.
      - open: listed in ``flow/floorplan_open.txt``, which the check reports as OPEN with its reason; the outline is not changed for it. In runs 39 and 41 the check ran before the list existed and failed on it
      - ``make check-floorplan`` in runs 39 and 41; the list's own failure on a stale entry in ``make check-floorplan-fails``
+   * - Run 41 missed setup at slow by 0.121 ns on 11 endpoints, all of ``result_bin``: the load enable of 60 registers waited for the shared key comparator, whose operands the step counter selects in the same cycle.
+     - fixed in the RTL without a change to the evaluate phase's schedule: the fine test compares each slot's power with ``best_key`` on a comparator of its own and picks the result by the key slot; the shared comparator keeps the coarse tests
+     - the tracker proved equal to the previous commit and to release 1.0 (``tests/equiv/equiv.sh``), its unit cases, ``signoff run --only lock,design,bench,coverage,mutants``; runs 43 and 44: ``result_bin`` at +1.05 ns on the routed database (runs/12_key_test_eco_sizing.rst)
+   * - The ECO closed its paths in its own session (+0.05 ns) and lost 0.17 to 0.19 ns once its changed nets were routed (runs 39 and 41).
+     - fixed: ``repair_timing`` times every net that it changes with no wire (EST-0027), which was 0.13 ns of run 41's loss before any routing. The ECO now sizes in passes, each timed on the SPEFs read back over the unchanged wires, undoes a pass that reads worse, and swaps no pins, since a swap's gain came from the missing wire (run 43: 16 swaps read +0.058 ns in the session and -0.330 ns routed). Its last figure now equals the routed one
+     - run 42: -0.096 ns routed where run 41's round read -0.139 ns; runs 43 and 44: -0.217 ns in the session and routed (runs/12_key_test_eco_sizing.rst)
+   * - Runs 43 and 44 miss setup at slow by 0.217 ns in the predictor's tap update of tap 4 (taps 1, 3 and 6 within 0.1 ns): the 24-bit addition of the gradient, its saturation and the load select, whose cells the placement splits between the gradient logic and the tap registers, so that one carry crosses about 320 um.
+     - open: the ECO finds no larger size for the path's complex gates; a buffering pass timed with placement estimates gained 21 ps in a trial; a carry-select form and Kogge-Stone adders were slower at synthesis. Next: keep each tap's update beside its register in placement, which changes no schedule
+     - runs 43 and 44; ``signoff/pending``; runs/12_key_test_eco_sizing.rst
