@@ -110,9 +110,9 @@ comparators and the placement (clock 31.4 mW against 29.2), one step over the re
 recorded again from run 44's database (``signoff run --record --only
 design,size,placement,slack,constrained,exceptions,routing,power``).
 
-===================================  ================  ================
-Figure                               run 41            run 44
-===================================  ================  ================
+====================================  ================  ================
+Figure                                run 41            run 44
+====================================  ================  ================
 setup at slow (ns), endpoints         -0.121, 11        -0.217, 23
 hold at fast, at slow (ns)            +0.050, +0.088    +0.048, +0.078
 placed cells                          47,680            48,074
@@ -124,7 +124,7 @@ lane data-to-clock at slow (ns)       -0.187 to -0.103  -0.202 to -0.092
 power at typical (mW)                 111.7             114.0
 IR drop, VSS (sign-off)               0.33%             0.33%
 flow against sign-off, setup (ps)     within 1          within 1
-===================================  ================  ================
+====================================  ================  ================
 
 Own checks: clock insertion, capture clock and lanes (36 rows, all within 0.4 ns and with setup and hold met), scan
 shift through the eight chains, the four-state simulation (``XPROP PASS``) and the floorplan check (utilization
