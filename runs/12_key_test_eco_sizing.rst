@@ -108,7 +108,13 @@ cells and read -0.217 ns in the session and -0.217 ns routed; hold went from 0.0
 The pending row still gave run 41's figure and cause; it now gives run 44's. The workload's power rose 2.0% with the
 comparators and the placement (clock 31.4 mW against 29.2), one step over the record's 2%, and runs/signoff.csv was
 recorded again from run 44's database (``signoff run --record --only
-design,size,placement,slack,constrained,exceptions,routing,power``).
+design,size,placement,slack,constrained,exceptions,routing,power``). The full sign-off of run 44's database at
+6f071c7, whose changes from eac157f are records, documents and the pending row only::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN wharfe_rxeq (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels,
+    faults
+
 
 ====================================  ================  ================
 Figure                                run 41            run 44

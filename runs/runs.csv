@@ -42,4 +42,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 41,2026-12-21,cdb0456,signoff,-0.121,-0.99,0.050,0,0,753800,make signoff from a clean checkout (8 threads); delay cells also barred from fanout and setup repair, freed for hold repair; after tree -2.338 (run 39 -4.940); after tree repair -0.018; after global-route repair -0.448; routed -0.285 (tracker Booth controls); ECO round 1 -0.139, round 2 -0.121 kept; sign-off setup -0.121 on 11 endpoints (result_bin), the listed miss; FAIL also on record (figures moved); floorplan check fails utilization 54.01%; other own checks pass
 42,2026-12-21,76d088c,eco,-0.096,-0.77,0.050,,,,ECO round 1 only on run 41's routed database: setup repaired in passes, each timed on the SPEFs read back (repair_timing had timed every net it changed with no wire, EST-0027); passes read -0.084 and -0.089; routed -0.096 against run 41's round 1 -0.139
 43,2026-12-21,16f1383,eco,-0.217,-2.13,0.049,0,0,756948,working tree from synthesis (8 threads); fine key test on comparators of its own; after tree repair +0.080; after global-route repair -0.467; routed -0.217 (predictor tap update, tap 4; result_bin +1.05); ECO of 76d088c: 16 pin swaps +0.058 in session and -0.330 routed, routed database kept, stopped; ECO of eac157f (sizing only) on a copy: -0.217 routed; area is the routed database's before the ECO
-44,2026-12-21,eac157f,signoff,-0.217,-2.12,0.048,0,0,757429,make signoff from a clean checkout (8 threads, 128 min); as run 43 to the routed database (-0.217); ECO rounds sized a few cells, -0.217 in the session and routed; sign-off setup -0.217 on 23 endpoints (predictor tap update), the listed miss; FAIL also on record (power 114.03 against 111.74 recorded); own checks pass, floorplan utilization 54.06% OPEN and listed
+44,2026-12-21,eac157f,signoff,-0.217,-2.12,0.048,0,0,757429,make signoff from a clean checkout (8 threads, 128 min); as run 43 to the routed database (-0.217); ECO rounds sized a few cells, -0.217 in the session and routed; sign-off setup -0.217 on 23 endpoints (predictor tap update), the listed miss; FAIL also on record (power 114.03 against 111.74 recorded); own checks pass, floorplan utilization 54.06% OPEN and listed; full sign-off of the same database at 6f071c7 (record renewed, pending row updated): SIGNOFF OPEN, 29 passed, open: slack

@@ -6,9 +6,9 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 The block is **not signed off**. Its one open sign-off miss is setup at the slow corner, -0.217 ns on 23 endpoints of the predictor's tap update, listed in `signoff/pending` with its cause and five attempts. Every other sign-off check passes. Of the project's own checks, the floorplan check misses its utilization target (54.06% at the floorplan against 52 +/- 2%), since the RTL changes below added 102 scan flip-flops and two comparators inside the frozen outline; that miss is listed, and the others pass.
 
-Run 44 is `make signoff NUM_CORES=8` from a clean checkout of eac157f (GDS, sign-off and own checks, 128 minutes): `SIGNOFF FAIL wharfe_rxeq (not signed off): 28 passed; failed: record; open: slack; not applicable: frozen, rebuilt, levels, faults`, where `slack` is the listed miss and `record` failed because the workload's power had moved 2.0% from the figure recorded for run 41 (114.03 against 111.74 mW). runs/signoff.csv is now recorded from run 44's database (`signoff run --record` over the checks that give those figures), and the commits after eac157f change no RTL or flow input. Run 41 (cdb0456, before the tracker's comparator change) read -0.121 ns on 11 endpoints of the tracker's `result_bin`. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
+Run 44 is `make signoff NUM_CORES=8` from a clean checkout of eac157f (GDS, sign-off and own checks, 128 minutes): `SIGNOFF FAIL wharfe_rxeq (not signed off): 28 passed; failed: record; open: slack; not applicable: frozen, rebuilt, levels, faults`, where `slack` is the listed miss and `record` failed because the workload's power had moved 2.0% from the figure recorded for run 41 (114.03 against 111.74 mW). runs/signoff.csv is now recorded from run 44's database (`signoff run --record` over the checks that give those figures), and the commits after eac157f change no RTL or flow input. The full sign-off of run 44's database at commit 6f071c7, with the renewed record and the updated pending row, gives `SIGNOFF OPEN wharfe_rxeq (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults`. Run 41 (cdb0456, before the tracker's comparator change) read -0.121 ns on 11 endpoints of the tracker's `result_bin`. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
 
-RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. Two changes have been made since, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree (the predictor's error digits, the FFE's step size, the tracker's read select and state-adder select) are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path ran through the shared comparator's operand select), proved equal to the previous commit and to release 1.0.
+RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. Three changes have been made since, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree (the predictor's error digits, the FFE's step size, the tracker's read select and state-adder select) are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path ran through the shared comparator's operand select), proved equal to the previous commit and to release 1.0.
 
 ## Targets and results
 
