@@ -7,6 +7,8 @@ set ::trunk_span 300.0        ;# widest side of one leg's sink region, um
 set ::trunk_large_gate 200    ;# gates with at least this many sinks move to the centre of their registers
 set ::trunk_fanout 8          ;# Liberty's fanout limit
 set ::trunk_pad_master sg13g2_buf_4
+set ::trunk_late_gates {u_pred/gen_tap*}   ;# gates whose legs are balanced late, by trunk_late
+set ::trunk_late 0.12         ;# ns, one pad
 set ::trunk_count 0
 
 # Places one clock buffer at x y (um), driven by net, and returns the net it drives.
@@ -200,6 +202,15 @@ proc trunk_leg_arrivals {} {
 # buffers ahead of its last buffer, counted from the arrivals measured at the slow corner. The delay of one pad is
 # measured from each round, and a leg that overshoots loses pads again. Pads that all legs of a second-level tap
 # need are placed once, ahead of the tap.
+#
+# The predictor's tap registers take their update from the gradient registers, the block's longest path, and the
+# two hang on different legs: on run 44's routed database the launch clock arrived 0.34 ns after the capture clock
+# with the derates, and the path missed by 0.217 ns. Their legs are balanced trunk_late after the others. The tap
+# registers launch only into the products, which had 0.37 ns or more, and into their own update, which both ends
+# of the shift share. Two pads put tap 7's registers at 2.730 ns at slow, over the 2.7 ns cap, so one is used.
+#
+# The legs of one gate share their pads ahead of the gate's buffer, so that paths between them (a tap's lower bits
+# feed its upper bits) keep the pads in their common clock path and lose no margin to the derates there.
 proc trunk_pad {name} {
   set last [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
   lassign [$last getLocation] x y
@@ -224,6 +235,13 @@ proc trunk_unpad {name} {
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output
   dict set ::clock_pads $name [lrange $pads 0 end-1]
+}
+
+# Whether a leg belongs to a gate of trunk_late_gates
+proc trunk_late_leg {name} {
+  set label [dict get $::clock_legs $name]
+  if {![dict exists $::clock_gate_labels $label]} { return 0 }
+  return [string match $::trunk_late_gates [dict get $::clock_gate_labels $label]]
 }
 
 # Pads ahead of a leg, its own and those ahead of its second-level tap
@@ -251,11 +269,12 @@ if {[info exists ::clock_legs]} {
     if {[llength $gains]} { set pad_ns [expr {max(0.02, [tcl::mathop::+ {*}$gains] / [llength $gains])}] }
     set target 0.0
     dict for {name span} $legs {
-      if {![trunk_pad_count $name]} { set target [expr {max($target, [lindex $span 1])}] }
+      if {![trunk_pad_count $name] && ![trunk_late_leg $name]} { set target [expr {max($target, [lindex $span 1])}] }
     }
     set steps {}
     dict for {name span} $legs {
-      set step [expr {int(round(($target - [lindex $span 1]) / $pad_ns))}]
+      set late [expr {[trunk_late_leg $name] ? $::trunk_late : 0.0}]
+      set step [expr {int(round(($target + $late - [lindex $span 1]) / $pad_ns))}]
       dict set steps $name [expr {max($step, -[trunk_pad_count $name])}]
     }
     set changed {}
@@ -300,8 +319,8 @@ if {[info exists ::clock_legs]} {
   set total 0
   dict for {name pads} $::clock_pads { incr total [llength $pads] }
   dict for {name span} $legs {
-    puts [format "clock leg %-18s %-10s %2d pads, registers %.3f to %.3f ns" $name [dict get $::clock_legs $name] \
-      [trunk_pad_count $name] {*}$span]
+    puts [format "clock leg %-18s %-10s %2d pads, registers %.3f to %.3f ns%s" $name [dict get $::clock_legs $name] \
+      [trunk_pad_count $name] {*}$span [expr {[trunk_late_leg $name] ? ", late" : ""}]]
   }
   puts "clock balance: $total pads"
   unset_propagated_clock [all_clocks]
@@ -390,6 +409,7 @@ trunk_fanout $tap $tap_x $tap_y $items tap
 # Each clock gate drives one buffer, because the gate cannot drive eight flops within the slew limit. The buffer
 # drives the gate's registers as one leg of the tree builder, or legs to clusters of them where they are many.
 set gate_count 0
+set ::clock_gate_labels [dict create]
 foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
   set box [$inst getBBox]
@@ -397,6 +417,7 @@ foreach inst $gates {
   set y [plan::um [$box yMin]]
   set gated_sinks [trunk_sinks $gated]
   set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_gate_buffer_[incr gate_count]]
+  dict set ::clock_gate_labels gate_$gate_count [string map {\\ {}} [$inst getName]]
   $gate_buffer setLocation [$box xMin] [$box yMin]
   $gate_buffer setPlacementStatus PLACED
   set out [odb::dbNet_create $block clk_gated_$gate_count]
@@ -415,6 +436,9 @@ foreach inst $gates {
     continue
   }
   trunk_fanout $out $x $y [lmap cluster $clusters {list cluster $cluster}] gate_$gate_count
+  dict for {leg label} $::clock_legs {
+    if {$label eq "gate_$gate_count" && ![dict exists $::clock_leg_tap $leg]} { dict set ::clock_leg_tap $leg [$out getName] }
+  }
 }
 
 # OTHER CLOCKS
