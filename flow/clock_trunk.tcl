@@ -9,6 +9,7 @@ set ::trunk_fanout 8          ;# Liberty's fanout limit
 set ::trunk_pad_master sg13g2_buf_4
 set ::trunk_late_gates {u_pred/gen_tap*}   ;# gates whose legs are balanced late, by trunk_late
 set ::trunk_late 0.12         ;# ns, one pad
+set ::trunk_late_ceiling 2.56 ;# ns, latest arrival of a late leg on the legalized estimate
 set ::trunk_count 0
 
 # Places one clock buffer at x y (um), driven by net, and returns the net it drives.
@@ -207,7 +208,10 @@ proc trunk_leg_arrivals {} {
 # two hang on different legs: on run 44's routed database the launch clock arrived 0.34 ns after the capture clock
 # with the derates, and the path missed by 0.217 ns. Their legs are balanced trunk_late after the others. The tap
 # registers launch only into the products, which had 0.37 ns or more, and into their own update, which both ends
-# of the shift share. Two pads put tap 7's registers at 2.730 ns at slow, over the 2.7 ns cap, so one is used.
+# of the shift share. Two pads put tap 7's registers at 2.730 ns at slow, over the 2.7 ns cap, so one is used, and
+# a late leg that ends over trunk_late_ceiling on the legalized tree's estimate gives it back: the routed extraction
+# put these legs 0.08 to 0.13 ns later than that estimate (run 50, tap 2 at 2.713 ns), and the ceiling keeps 0.14 ns
+# for it below the cap.
 #
 # The legs of one gate share their pads ahead of the gate's buffer, so that paths between them (a tap's lower bits
 # feed its upper bits) keep the pads in their common clock path and lose no margin to the derates there.
@@ -316,6 +320,23 @@ if {[info exists ::clock_legs]} {
   global_connect
   detailed_placement
   set legs [trunk_leg_arrivals]
+
+  # A late leg over the ceiling once legalized gives back one pad, from its gate where the gate's legs share them.
+  set trimmed {}
+  dict for {name span} $legs {
+    if {![trunk_late_leg $name] || [lindex $span 1] <= $::trunk_late_ceiling} continue
+    set owner [expr {[dict exists $::clock_leg_tap $name] ? [dict get $::clock_leg_tap $name] : $name}]
+    if {[lsearch -exact $trimmed $owner] < 0 && [llength [dict get $::clock_pads $owner]]} {
+      trunk_unpad $owner
+      lappend trimmed $owner
+    }
+  }
+  if {[llength $trimmed]} {
+    puts "clock balance: one pad taken from [llength $trimmed] late gates over [format %.3f $::trunk_late_ceiling] ns"
+    global_connect
+    detailed_placement
+    set legs [trunk_leg_arrivals]
+  }
   set total 0
   dict for {name pads} $::clock_pads { incr total [llength $pads] }
   dict for {name span} $legs {
