@@ -43,3 +43,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 42,2026-12-21,76d088c,eco,-0.096,-0.77,0.050,,,,ECO round 1 only on run 41's routed database: setup repaired in passes, each timed on the SPEFs read back (repair_timing had timed every net it changed with no wire, EST-0027); passes read -0.084 and -0.089; routed -0.096 against run 41's round 1 -0.139
 43,2026-12-21,16f1383,eco,-0.217,-2.13,0.049,0,0,756948,working tree from synthesis (8 threads); fine key test on comparators of its own; after tree repair +0.080; after global-route repair -0.467; routed -0.217 (predictor tap update, tap 4; result_bin +1.05); ECO of 76d088c: 16 pin swaps +0.058 in session and -0.330 routed, routed database kept, stopped; ECO of eac157f (sizing only) on a copy: -0.217 routed; area is the routed database's before the ECO
 44,2026-12-21,eac157f,signoff,-0.217,-2.12,0.048,0,0,757429,make signoff from a clean checkout (8 threads, 128 min); as run 43 to the routed database (-0.217); ECO rounds sized a few cells, -0.217 in the session and routed; sign-off setup -0.217 on 23 endpoints (predictor tap update), the listed miss; FAIL also on record (power 114.03 against 111.74 recorded); own checks pass, floorplan utilization 54.06% OPEN and listed; full sign-off of the same database at 6f071c7 (record renewed, pending row updated): SIGNOFF OPEN, 29 passed, open: slack
+45,2026-12-21,4e36a4a,grt,-0.651,-23.60,0.043,0,,751236,working tree: timing-driven global placement with the resizer's changes undone (GPL_KEEP_OVERFLOW 0) so that the reset-tree hook runs; the placer's timing read -5 ns throughout; after tree repair -0.108 (run 44 +0.080); after global-route repair -0.651 (run 44 -0.467; FFE accumulator); stopped
+46,2026-12-21,4e36a4a,cts,-3.949,-272.58,,,,737224,working tree: ABC delay script (ABC_AREA 0); 44735 cells and 11.8% more cell area than run 44; tap update 4.84 ns at synthesis (4.35); after the tree before repair -3.949 (run 44 -2.230); area at placement; stopped
+47,2026-12-21,4e36a4a,cts,-3.900,-449.07,-0.109,,,668648,working tree: each predictor tap's update cells moved after global placement to the centre of its value and gradient registers; legalization spread them (HPWL +10%); class at placement -2.63 (run 44 -0.89); after tree repair -3.900; stopped
+48,2026-12-21,4e36a4a,place,-2.210,,,,,,working tree: the same cells moved 65% of the way; class at placement -0.89 as in run 44 with 6% more wire; stopped at placement
+49,2026-12-21,4e36a4a,eco,-0.052,-0.05,0.050,0,,,working tree from run 44's placement: predictor tap legs balanced two pads late; after tree repair +0.115; after global-route repair -0.467 (FFE accumulator); routed -0.062 on one endpoint (tap 4's own update across its gate's two legs); ECO rounds -0.053 and -0.052; tap registers 2.730 ns at slow, over the 2.7 ns insertion cap; stopped
+50,2026-12-21,feab174,eco,-0.001,-0.00,0.051,0,,,from run 44's placement (8 threads): tap legs one pad late with a gate's pads shared ahead of its buffer; after tree repair +0.015; after global-route repair -0.503 (FFE accumulator); routed -0.038 (tracker booth_single -0.04; tap 1's gradient path -0.00; tap 4 +0.076); ECO rounds -0.012 and -0.001 (tap 1 value[2]); tap registers up to 2.713 ns at slow on the routed database (tap 2), over the 2.7 ns cap; led to the ceiling of 80592d4
+51,2026-12-21,80592d4,route,-0.003,,0.035,0,,,make signoff from a clean checkout (8 threads); after tree -2.230 before and -0.124 after repair (u_pred/gradient[93]); global route -1.272 before and -0.389 after repair; routed -0.003 on one endpoint with hold +0.035; killed in the ECO stage when its machine was shut down, so no ECO, GDS or sign-off figure
+52,2026-12-21,80592d4,signoff,0.000,0.00,0.045,0,0,756233,make signoff from a clean checkout (8 threads) on a new machine; repeated run 51 stage by stage: after tree repair -0.124; after global-route repair -0.389; routed -0.003 (one endpoint); ECO first round closed it (0.000 in the flow); sign-off setup +0.0003 ns (tracker remainder) and hold +0.045 (fast); clk_core insertion 2.394 to 2.665 ns at slow; own checks pass with the listed utilization (54.06%) OPEN; SIGNOFF FAIL on the stale setup row and the record; the record renewed from this database and the row removed (see runs/13_tap_clock.rst for the full sign-off that followed)
+53,2026-12-21,80592d4,signoff,-0.164,-0.19,0.012,0,,,working tree: make signoff from a clean checkout (7 threads) with the top and bottom margins cut to 18.90 um inside the kept die; floorplan 53.73% (check passes); after tree repair +0.031; after global-route repair -0.582; routed -0.164; ECO -0.164; sign-off setup -0.1635 on 5 endpoints (predictor gradient, tracker write data), hold +0.012 (fast); sign-off stopped during DRC; not kept

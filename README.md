@@ -2,53 +2,51 @@
 
 Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2 at a 150 MHz core clock. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes the precoded PAM4 forward link at 300 MBd with a 2-parallel adaptive FFE, cancels the echo of the 18.75 MBd back channel with four grouped-coefficient tables in two-port SRAMs, slices modulo the PAM4 interval, cancels radio ingress tones with an LMS predictor that a frequency tracker reseeds, and hands two decisions per cycle to the deframer. It is one flat level, `wharfe_rxeq`, with six SRAM macros.
 
-![Routed block, run 44](runs/routed.png)
+![Routed block, run 52](runs/routed.png)
 
-The block is **not signed off**. Its one open sign-off miss is setup at the slow corner, -0.217 ns on 23 endpoints of the predictor's tap update, listed in `signoff/pending` with its cause and five attempts. Every other sign-off check passes. Of the project's own checks, the floorplan check misses its utilization target (54.06% at the floorplan against 52 +/- 2%), since the RTL changes below added 102 scan flip-flops and two comparators inside the frozen outline; that miss is listed, and the others pass.
-
-Run 44 is `make signoff NUM_CORES=8` from a clean checkout of eac157f (GDS, sign-off and own checks, 128 minutes): `SIGNOFF FAIL wharfe_rxeq (not signed off): 28 passed; failed: record; open: slack; not applicable: frozen, rebuilt, levels, faults`, where `slack` is the listed miss and `record` failed because the workload's power had moved 2.0% from the figure recorded for run 41 (114.03 against 111.74 mW). runs/signoff.csv is now recorded from run 44's database (`signoff run --record` over the checks that give those figures), and the commits after eac157f change no RTL or flow input. The full sign-off of run 44's database at commit 6f071c7, with the renewed record and the updated pending row, gives `SIGNOFF OPEN wharfe_rxeq (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults`. Run 41 (cdb0456, before the tracker's comparator change) read -0.121 ns on 11 endpoints of the tracker's `result_bin`. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
+Run 52 is `make signoff NUM_CORES=8` from a clean checkout of 80592d4 (GDS, sign-off and own checks, about 4 hours on this machine, of which sign-off's DRC took 114 minutes). It meets every sign-off target: setup +0.0003 ns at the slow corner and hold +0.045 ns at the fast corner. Its sign-off read `SIGNOFF FAIL wharfe_rxeq (not signed off): 27 passed; failed: slack, record`, for two reasons that follow from the closure: the pending row for setup no longer had a miss under it, and the recorded setup slack had moved by more than 2% of the period. The row is removed and runs/signoff.csv is recorded again from run 52's database. A full `signoff run` of run 52's database with the emptied pending list and the renewed record was still in DRC at this commit, with every other check passed (slack 42 of 42). The project's own checks pass, except that the floorplan check reports its listed utilization miss (54.06% at the floorplan against 52 +/- 2%) as OPEN. The commits after 80592d4 change no RTL or flow input. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
 
 RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. Three changes have been made since, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree (the predictor's error digits, the FFE's step size, the tracker's read select and state-adder select) are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path ran through the shared comparator's operand select), proved equal to the previous commit and to release 1.0.
 
 ## Targets and results
 
-Figures are from run 44 (commit eac157f) unless the row says otherwise. Records: runs/12_key_test_eco_sizing.rst, runs/11_carry_save.rst and runs/10_closure.rst, and the table of all runs in runs/runs.csv.
+Figures are from run 52 (commit 80592d4) unless the row says otherwise. Records: runs/13_tap_clock.rst, runs/12_key_test_eco_sizing.rst, runs/11_carry_save.rst and runs/10_closure.rst, and the table of all runs in runs/runs.csv.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Throughput, decisions per cycle | at least 1.998 | 2.0000 | testbench `test=workload`, run 44 sign-off |
-| Bench runs on the RTL and both netlists | all pass | 16 of 16 on the RTL, gatesim passes | run 44 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 by the main bench, as a release counts (96.7%; 30 of 30 with the clock-gate probe bench); 19 of 20 control mutants (95.0%), the survivor equivalent (doc/design_review.rst) | run 44 sign-off; run 38 release run |
-| Coverage, lines and branches | 90% | 98.7%, 97.8% | run 44 sign-off, and in CI |
-| Placed cells | about 32,000 | 48,074 at FFE_TAPS 6; each unit against its plan in doc/plan.rst, "Size" | run 44 sign-off; by unit in runs/buffers_run36.txt |
-| Outline | 1.4:1, 52% at the start, at most 2,209,600 um2 | 1,760.64 x 1,254.96 um (2,209,533 um2), 1.403:1; **54.06% at the floorplan (open, listed: the floorplan check allows 52 +/- 2%)** and 61.7% placed | run 44 sign-off, `scripts/check_floorplan.tcl` |
-| Setup, slow corner with OCV | slack at least 0 | **-0.217 ns, 23 endpoints (open)**: the predictor's tap update | run 44 sign-off |
-| Recovery and removal | slack at least 0 | met | run 44 sign-off |
-| Hold, every corner | slack at least 0 | +0.048 ns (fast), +0.078 ns (slow) | run 44 sign-off |
-| Shift mode, setup and hold | slack at least 0 | +8.893 ns, +0.048 ns | run 44 sign-off |
-| clk_core insertion delay | at most 2.7 ns | 2.392 to 2.674 ns (slow), 1.060 to 1.212 ns (fast) | run 44, `scripts/clock_insertion.tcl` |
-| clk_core skew | at most 0.6 ns | 0.282 ns (slow), 0.152 ns (fast) between register arrivals | run 44, `scripts/clock_insertion.tcl` |
-| Capture clock spread, 18 flops | at most 0.15 ns | 0.037 ns (slow), 0.019 ns (fast) | run 44, `scripts/capture_clock.tcl` |
-| Lane data-to-clock difference | within 0.4 ns | -0.202 to -0.092 ns (slow), -0.085 to -0.049 ns (fast) | run 44, `scripts/capture_clock.tcl` |
-| Lane setup and hold slack | at least 0 | 0.782 and 0.897 ns (slow), 0.907 and 1.024 ns (fast) | run 44, `scripts/capture_clock.tcl` |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met | run 44 sign-off |
-| Static IR drop per rail | at most 3% | 0.33% (4.00 mV, VSS) and 0.22% (VDD) fed over every TopMetal1 pin; 0.23% (VDD) and 0.33% (VSS) fed only at assumed TopMetal2 crossings, an estimate from our own script on run 41, which equals sign-off when fed over every pin | run 44 sign-off; `make ir-tm2` on run 41 |
-| Power, workload at typical | none | 114.0 mW, of which the SRAMs 36.1 mW and the clock 31.4 mW | run 44 sign-off |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 straps over the core and the SRAMs, TopMetal1 straps as pins | run 44, `scripts/check_floorplan.tcl` and sign-off; doc/plan.rst, "Power grid" |
-| DRC, LVS, antennas, routing | clean | clean | run 44 sign-off |
-| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths (4,092 scan flops); pass | run 44 final netlist; `tests/xprop` in run 44 |
-| Flow against sign-off | within 30 ps | within 3 ps on run 44 (the ECO stage's last worst setup -0.217 ns and worst hold +0.051 ns against sign-off's -0.2165 and +0.0480 ns); fast hold on run 36 was 16 ps apart (a scan port constrained differently in the flow) | runs/12_key_test_eco_sizing.rst, runs/10_closure.rst |
+| Throughput, decisions per cycle | at least 1.998 | 2.0000 | testbench `test=workload`, run 52 sign-off |
+| Bench runs on the RTL and both netlists | all pass | 16 of 16 on the RTL, gatesim passes | run 52 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 by the main bench, as a release counts (96.7%; 30 of 30 with the clock-gate probe bench); 19 of 20 control mutants (95.0%), the survivor equivalent (doc/design_review.rst) | run 52 sign-off |
+| Coverage, lines and branches | 90% | 98.7%, 97.8% | run 52 sign-off, and in CI |
+| Placed cells | about 32,000 | 48,009 at FFE_TAPS 6; each unit against its plan in doc/plan.rst, "Size" | run 52 sign-off; by unit in runs/buffers_run36.txt |
+| Outline | 1.4:1, 52% at the start, at most 2,209,600 um2 | 1,760.64 x 1,254.96 um (2,209,533 um2), 1.403:1; **54.06% at the floorplan (open, listed: the floorplan check allows 52 +/- 2%)** and 61.7% placed | run 52 sign-off, `scripts/check_floorplan.tcl` |
+| Setup, slow corner with OCV | slack at least 0 | +0.0003 ns (the tracker's remainder; tap 4's update +0.027 ns) | run 52 sign-off, runs/paths_run52.txt |
+| Recovery and removal | slack at least 0 | met | run 52 sign-off |
+| Hold, every corner | slack at least 0 | +0.045 ns (fast), +0.071 ns (slow) | run 52 sign-off |
+| Shift mode, setup and hold | slack at least 0 | +8.891 ns, +0.045 ns | run 52 sign-off |
+| clk_core insertion delay | at most 2.7 ns | 2.394 to 2.665 ns (slow), 1.056 to 1.210 ns (fast) | run 52, `scripts/clock_insertion.tcl` |
+| clk_core skew | at most 0.6 ns | 0.271 ns (slow), 0.154 ns (fast) between register arrivals | run 52, `scripts/clock_insertion.tcl` |
+| Capture clock spread, 18 flops | at most 0.15 ns | 0.044 ns (slow), 0.021 ns (fast) | run 52, `scripts/capture_clock.tcl` |
+| Lane data-to-clock difference | within 0.4 ns | -0.206 to -0.090 ns (slow), -0.086 to -0.048 ns (fast) | run 52, `scripts/capture_clock.tcl` |
+| Lane setup and hold slack | at least 0 | 0.778 and 0.892 ns (slow), 0.906 and 1.022 ns (fast) | run 52, `scripts/capture_clock.tcl` |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met | run 52 sign-off |
+| Static IR drop per rail | at most 3% | 0.34% (4.07 mV, VSS) and 0.22% (VDD) fed over every TopMetal1 pin; 0.23% (VDD) and 0.33% (VSS) fed only at assumed TopMetal2 crossings, an estimate from our own script on run 41, which equals sign-off when fed over every pin | run 52 sign-off; `make ir-tm2` on run 41 |
+| Power, workload at typical | none | 113.7 mW, of which the SRAMs 36.1 mW and the clock 31.1 mW | run 52 sign-off |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 straps over the core and the SRAMs, TopMetal1 straps as pins | run 52, `scripts/check_floorplan.tcl` and sign-off; doc/plan.rst, "Power grid" |
+| DRC, LVS, antennas, routing | clean | clean | run 52 sign-off |
+| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths (4,092 scan flops); pass | run 52 final netlist; `tests/xprop` in run 52 |
+| Flow against sign-off | within 30 ps | within 3 ps on run 52 (the ECO stage's last worst setup 0.000 ns and worst hold +0.048 ns against sign-off's +0.0003 and +0.045 ns); fast hold on run 36 was 16 ps apart (a scan port constrained differently in the flow) | runs/13_tap_clock.rst, runs/10_closure.rst |
 
 Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's nominal extraction rules, which sign-off scales by 1.12 and 0.88 for the slow and fast corners, and the flow does the same. The IR drop at the chip's TopMetal2 crossings assumes straps 10 um wide with each net every 100 um, since the chip's grid is not known here.
 
 ## What is closed and what is open
 
-Closed since run 30: setup on the tracker's write data (-0.790 ns), recovery on the core reset (-0.105 ns), slew on the echo canceller's pair sums, the SRAM output loads, the gap between the flow's parasitics and sign-off's, the ECO stage's second full route (it now routes only the nets it changed), Metal5 straps over the core, the planned size, the four-tone decision errors (an ingress limit now stated in the plan), the FFE clock-gate mutant (caught by the probe bench, which a release does not count), run 38's setup classes (the tracker's Booth product, the predictor's gradient, the FFE accumulator, the tracker's state registers: fixed in the RTL and proved equal to release 1.0), the weak repair buffers of run 39, the gap between our IR drop script and sign-off's, run 41's `result_bin` class (the fine key test's own comparators, +1.05 ns in run 44), and the ECO's loss between its session and the routed result (the resizer timed the nets it changed with no wire; the ECO now sizes in passes timed on the extraction read back, and its last figure equals sign-off's).
+Closed since run 30: setup on the tracker's write data (-0.790 ns), recovery on the core reset (-0.105 ns), slew on the echo canceller's pair sums, the SRAM output loads, the gap between the flow's parasitics and sign-off's, the ECO stage's second full route (it now routes only the nets it changed), Metal5 straps over the core, the planned size, the four-tone decision errors (an ingress limit now stated in the plan), the FFE clock-gate mutant (caught by the probe bench, which a release does not count), run 38's setup classes (the tracker's Booth product, the predictor's gradient, the FFE accumulator, the tracker's state registers: fixed in the RTL and proved equal to release 1.0), the weak repair buffers of run 39, the gap between our IR drop script and sign-off's, run 41's `result_bin` class (the fine key test's own comparators), the ECO's loss between its session and the routed result (the ECO sizes in passes timed on the extraction read back, and its last figure equals sign-off's), and run 44's predictor tap update (-0.217 ns). The tap registers launch into products with 0.37 ns or more and capture their own update, so their clock legs are balanced one pad later than the others, the legs under one gate share their pads, and a late leg that would pass 2.56 ns on the estimate gives its pad back so that insertion stays under 2.7 ns once routed (runs/13_tap_clock.rst).
 
-Open, listed in `signoff/pending` or doc/design_review.rst with its figure and cause:
+Open, listed with its figure and cause:
 
-- Setup at slow, -0.217 ns on 23 endpoints, all in the predictor's tap update of tap 4 (taps 1, 3 and 6 within 0.1 ns). The path adds the gradient to the 23-bit tap value, saturates and selects the load in one cycle, and the placement splits the adder between the gradient logic and the tap registers, so that one carry crosses about 320 um. Five attempts are recorded (runs 30; 34 and 36; 37 and 38; 39 and 41; 42 to 44). The ECO finds no larger size for the path's complex gates; a carry-select form and Kogge-Stone adders were slower at synthesis; a buffering pass timed on placement estimates gained 21 ps in a trial. The next step is to keep each tap's update beside its register in placement, which changes no schedule (runs/12_key_test_eco_sizing.rst).
-- Utilization at the floorplan, 54.06% against the floorplan check's 52 +/- 2%: the RTL changes added 102 scan flip-flops and two comparators inside the frozen outline.
+- Utilization at the floorplan, 54.06% against the floorplan check's 52 +/- 2% (`flow/floorplan_open.txt`): the RTL changes for setup after freeze added 102 scan flip-flops and two comparators inside the frozen die. Run 53 cut the top and bottom margins to 18.90 um in the same die and read 53.73%, but missed setup by 0.164 ns in two other classes (the predictor's gradient and the tracker's write data), so that floorplan was not kept.
+- Setup at slow is met with +0.0003 ns, so the block has no setup margin: a change to placement moves it by about 0.1 to 0.2 ns either way (run 53).
 - The findings of doc/design_review.rst that are marked open, among them the equivalent mutant of the sum's carry reset.
 
 ## Using the repository
