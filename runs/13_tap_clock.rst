@@ -109,6 +109,16 @@ Sign-off's three worst setup endpoints at slow are the tracker's remainder (+0.0
 tap 4's gradient path (+0.027 ns) and an FFE accumulator (+0.054 ns). Hold is +0.045 ns at fast (``bc_sym`` into the
 echo canceller's symbol register) and +0.071 ns at slow. runs/paths_run52.txt has the worst paths by mode and corner.
 
+The flow's last figures (the ECO's second round, timed on its extraction read back, both corners at once) against
+sign-off's on the same database:
+
+====================  ===================  ==============================
+Run 52 (ns)           flow, last round     sign-off
+====================  ===================  ==============================
+worst setup           0.000                +0.0003 (slow)
+worst hold            +0.048               +0.045 (fast), +0.071 (slow)
+====================  ===================  ==============================
+
 The ceiling held the tap legs under the cap once routed. The project's own checks on the final database with
 sign-off's extraction::
 

@@ -61,7 +61,7 @@ Flow stages run from the Makefile, each redone only when the content of its inpu
 
 The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain) and `tests/xprop/run.sh` (four-state simulation). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). The one listed item is the utilization at the floorplan. `make equiv-units` proves the units changed after release 1.0 equal to it (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
-`make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, and reads each view back with the tool that would consume it (runs/handoff_readback_run38.txt). doc/integration.rst gives what chip integration needs from them.
+`make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, and reads each view back with the tool that would consume it (runs/handoff_readback_run52.txt, on run 52's database). doc/integration.rst gives what chip integration needs from them.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy. The process kit is IHP SG13G2 in `$PDK_ROOT`.
 
