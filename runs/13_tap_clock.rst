@@ -144,9 +144,14 @@ constrained, exceptions, routing and power: setup +0.0003 ns, hold +0.045 ns, po
 756,233 um2). A full ``signoff run`` of the same database with the emptied pending list and the renewed record then
 gave:
 
-    PASS  slack        42 of 42 items passed
+    PASS  slack        42 of 42 items passed, 217 s
+    PASS  drc          3 of 3 items passed, 5272 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS wharfe_rxeq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-and every other check up to LVS passed. DRC was still running at this commit.
+That run read the database that ``make signoff`` had built; it was not a new ``make signoff``. Runs 51 and 52 gave
+the same figures at every stage at 8 threads, so a ``make signoff`` of the later commit is expected to rebuild the
+same database, but that was not run.
 
 Run 53: the floorplan at 53.7%, not kept
 ----------------------------------------

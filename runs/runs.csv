@@ -50,5 +50,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 49,2026-12-21,4e36a4a,eco,-0.052,-0.05,0.050,0,,,working tree from run 44's placement: predictor tap legs balanced two pads late; after tree repair +0.115; after global-route repair -0.467 (FFE accumulator); routed -0.062 on one endpoint (tap 4's own update across its gate's two legs); ECO rounds -0.053 and -0.052; tap registers 2.730 ns at slow, over the 2.7 ns insertion cap; stopped
 50,2026-12-21,feab174,eco,-0.001,-0.00,0.051,0,,,from run 44's placement (8 threads): tap legs one pad late with a gate's pads shared ahead of its buffer; after tree repair +0.015; after global-route repair -0.503 (FFE accumulator); routed -0.038 (tracker booth_single -0.04; tap 1's gradient path -0.00; tap 4 +0.076); ECO rounds -0.012 and -0.001 (tap 1 value[2]); tap registers up to 2.713 ns at slow on the routed database (tap 2), over the 2.7 ns cap; led to the ceiling of 80592d4
 51,2026-12-21,80592d4,route,-0.003,,0.035,0,,,make signoff from a clean checkout (8 threads); after tree -2.230 before and -0.124 after repair (u_pred/gradient[93]); global route -1.272 before and -0.389 after repair; routed -0.003 on one endpoint with hold +0.035; killed in the ECO stage when its machine was shut down, so no ECO, GDS or sign-off figure
-52,2026-12-21,80592d4,signoff,0.000,0.00,0.045,0,0,756233,make signoff from a clean checkout (8 threads) on a new machine; repeated run 51 stage by stage: after tree repair -0.124; after global-route repair -0.389; routed -0.003 (one endpoint); ECO first round closed it (0.000 in the flow); sign-off setup +0.0003 ns (tracker remainder) and hold +0.045 (fast); clk_core insertion 2.394 to 2.665 ns at slow; own checks pass with the listed utilization (54.06%) OPEN; SIGNOFF FAIL on the stale setup row and the record; the record renewed from this database and the row removed (see runs/13_tap_clock.rst for the full sign-off that followed)
+52,2026-12-21,80592d4,signoff,0.000,0.00,0.045,0,0,756233,make signoff from a clean checkout (8 threads) on a new machine; repeated run 51 stage by stage: after tree repair -0.124; after global-route repair -0.389; routed -0.003 (one endpoint); ECO first round closed it (0.000 in the flow); sign-off setup +0.0003 ns (tracker remainder) and hold +0.045 (fast); clk_core insertion 2.394 to 2.665 ns at slow; own checks pass with the listed utilization (54.06%) OPEN; SIGNOFF FAIL on the stale setup row and the record; the record renewed from this database and the row removed; a full signoff run of the same database then gave SIGNOFF PASS (29 passed)
 53,2026-12-21,80592d4,signoff,-0.164,-0.19,0.012,0,,,working tree: make signoff from a clean checkout (7 threads) with the top and bottom margins cut to 18.90 um inside the kept die; floorplan 53.73% (check passes); after tree repair +0.031; after global-route repair -0.582; routed -0.164; ECO -0.164; sign-off setup -0.1635 on 5 endpoints (predictor gradient, tracker write data), hold +0.012 (fast); sign-off stopped during DRC; not kept

@@ -4,7 +4,7 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 ![Routed block, run 52](runs/routed.png)
 
-Run 52 is `make signoff NUM_CORES=8` from a clean checkout of 80592d4 (GDS, sign-off and own checks, about 4 hours on this machine, of which sign-off's DRC took 114 minutes). It meets every sign-off target: setup +0.0003 ns at the slow corner and hold +0.045 ns at the fast corner. Its sign-off read `SIGNOFF FAIL wharfe_rxeq (not signed off): 27 passed; failed: slack, record`, for two reasons that follow from the closure: the pending row for setup no longer had a miss under it, and the recorded setup slack had moved by more than 2% of the period. The row is removed and runs/signoff.csv is recorded again from run 52's database. A full `signoff run` of run 52's database with the emptied pending list and the renewed record was still in DRC at this commit, with every other check passed (slack 42 of 42). The project's own checks pass, except that the floorplan check reports its listed utilization miss (54.06% at the floorplan against 52 +/- 2%) as OPEN. The commits after 80592d4 change no RTL or flow input. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
+Run 52's database gives **SIGNOFF PASS**: `signoff run` reads `SIGNOFF PASS wharfe_rxeq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with setup +0.0003 ns at the slow corner and hold +0.045 ns at the fast corner. The project's own checks pass, but the floorplan check reports one listed miss as OPEN, the utilization at the floorplan (54.06% against 52 +/- 2%), so the block is not closed on every target. Run 52 is `make signoff NUM_CORES=8` from a clean checkout of 80592d4 (GDS, sign-off and own checks, about 4 hours on this machine, of which sign-off's DRC took 114 minutes). The sign-off inside it read `SIGNOFF FAIL wharfe_rxeq (not signed off): 27 passed; failed: slack, record`, for two reasons that follow from the closure: the pending row for setup no longer had a miss under it, and the recorded setup slack had moved by more than 2% of the period. The row was removed, runs/signoff.csv was recorded again from run 52's database, and the full `signoff run` above was made on that same database. No new `make signoff` of the later commits was run; they change no RTL or flow input, only the pending list, the record and documents. Release 1.0 (tag v1.0) hands off run 38's database and is not signed off; no release has been made since.
 
 RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81. Three changes have been made since, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree (the predictor's error digits, the FFE's step size, the tracker's read select and state-adder select) are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path ran through the shared comparator's operand select), proved equal to the previous commit and to release 1.0.
 
