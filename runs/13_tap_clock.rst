@@ -107,7 +107,7 @@ sign-off                          -0.2165   (none)    +0.0003
 
 Sign-off's three worst setup endpoints at slow are the tracker's remainder (+0.0003 ns, from a copied read select),
 tap 4's gradient path (+0.027 ns) and an FFE accumulator (+0.054 ns). Hold is +0.045 ns at fast (``bc_sym`` into the
-echo canceller's symbol register) and +0.071 ns at slow. runs/paths_run52.txt has the worst paths by mode and corner.
+echo canceller's symbol register) and +0.071 ns at slow. runs/paths_run52.txt has the worst paths by mode and corner, and runs/signoff_run52.txt the check lines of the sign-off below.
 
 The flow's last figures (the ECO's second round, timed on its extraction read back, both corners at once) against
 sign-off's on the same database:
