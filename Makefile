@@ -48,7 +48,7 @@ $(eval $(call stage,yosys,,SOURCES$(comma)MACROS$(comma)CORNERS$(comma)SYNTHESIS
 $(eval $(call stage,synth,yosys,CONSTRAINTS,$(SDC_INPUTS), \
 	cp flow/wharfe_rxeq.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth))
 $(eval $(call stage,floorplan,synth,FLOORPLAN,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan))
-$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl, \
+$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_share.tcl, \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,flow/repair_cells.tcl,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts && \
@@ -315,11 +315,14 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # BUFFER REPORT
-# Inserted buffers by unit and cause, cells by unit and signal wire by unit. CHECK_ODB keeps its meaning from the
-# command line, and otherwise the report reads the final database.
+# Inserted buffers by unit and cause, cells, area and power by unit and class, and signal wire by unit. CHECK_ODB keeps
+# its meaning from the command line, and otherwise the report reads the final database. Power is sign-off's instance
+# report of the same database; with POWER_TSV empty the power table is left out.
 BUFFER_ODB = $(if $(filter command line environment,$(origin CHECK_ODB)),$(CHECK_ODB),$(RESULTS)/6_final.odb)
+POWER_TSV ?= $(CURDIR)/build/signoff/wharfe_rxeq/power/instances.tsv
 buffer-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/buffer_report.tcl RUN_LOG_NAME_STEM=buffer_report CHECK_ODB=$(BUFFER_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/buffer_report.tcl RUN_LOG_NAME_STEM=buffer_report CHECK_ODB=$(BUFFER_ODB) \
+		POWER_TSV=$(POWER_TSV)
 
 # A buffer with a name outside the known classes must stop the report.
 buffer-report-fails:

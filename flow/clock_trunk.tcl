@@ -7,6 +7,7 @@ set ::trunk_span 300.0        ;# widest side of one leg's sink region, um
 set ::trunk_large_gate 200    ;# gates with at least this many sinks move to the centre of their registers
 set ::trunk_fanout 8          ;# Liberty's fanout limit
 set ::trunk_pad_master sg13g2_buf_4
+set ::trunk_leaf_master sg13g2_buf_4
 set ::trunk_late_gates {u_pred/gen_tap*}   ;# gates whose legs are balanced late, by trunk_late
 set ::trunk_late 0.12         ;# ns, one pad
 set ::trunk_late_ceiling 2.56 ;# ns, latest arrival of a late leg on the legalized estimate
@@ -54,15 +55,35 @@ proc trunk_run {net points} {
   return $net
 }
 
-# Sink pins as {iterm x y} in um
+# Sink pins as {iterm x y} in um, at the cell's centre or at a macro's pin
 proc trunk_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend found [list $iterm [plan::um $x] [plan::um $y]]
+      continue
+    }
     set box [[$iterm getInst] getBBox]
     lappend found [list $iterm [plan::um [expr {([$box xMin] + [$box xMax]) / 2}]] [plan::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
   return $found
+}
+
+# Sinks split into {registers macros}, the macros' pins grouped by instance
+proc trunk_split_macros {sinks} {
+  set registers {}
+  set macros [dict create]
+  foreach sink $sinks {
+    set inst [[lindex $sink 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macros [$inst getName] $sink
+    } else {
+      lappend registers $sink
+    }
+  }
+  return [list $registers [dict values $macros]]
 }
 
 proc trunk_centre {sinks} {
@@ -135,6 +156,11 @@ proc trunk_fanout {net x y items label} {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $leg
+    }
+    if {$kind eq "macro"} {
+      puts [format "clock leg %-10s macro %s at %4.0f %4.0f, net %s" $label [[[lindex $what 0 0] getInst] getName] $cx $cy \
+        [$leg getName]]
+      continue
     }
     lappend ::clock_tap_nets [$leg getName]
     dict set ::clock_legs [$leg getName] $label
@@ -258,6 +284,25 @@ proc trunk_pad_count {name} {
 }
 
 if {[info exists ::clock_legs]} {
+  # LEAF BUFFERS
+  # A tree builder's buffer that drives no other buffer has at most eight clock pins close by, so it takes buf_4. In
+  # run 70 this cut the workload's estimated power by 4.9 mW, and the latest leg before pads came 0.01 ns later. The
+  # legs are balanced afterwards with that delay.
+  set leaf_master [[ord::get_db] findMaster $::trunk_leaf_master]
+  set leaves 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $::trunk_leaf_master} continue
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {$leaf} {
+      $inst swapMaster $leaf_master
+      incr leaves
+    }
+  }
+  puts "clock leaves: $leaves tree builder buffers take $::trunk_leaf_master"
+
   set_propagated_clock [all_clocks]
   set pad_ns 0.12
   set ::clock_pads [dict create]
@@ -393,7 +438,8 @@ foreach inst [$block getInsts] {
 set west_mid [expr {($core_lx + $tap_x) / 2}]
 set height_mid [expr {($core_ly + $core_uy) / 2}]
 array set sinks {}
-foreach sink [trunk_sinks $root] {
+lassign [trunk_split_macros [trunk_sinks $root]] root_sinks root_macros
+foreach sink $root_sinks {
   lassign $sink iterm x y
   if {[lsearch -exact $gates [$iterm getInst]] >= 0} continue
   if {$y > $echo_top + 10.0 && $x > $history_west - 60.0} {
@@ -416,6 +462,11 @@ set tap [trunk_run $net [list $pin_x $corridor_y $tap_x $corridor_y $tap_x $tap_
 # LEGS
 # The tap drives a leg to every cluster of ungated sinks and to every clock gate, through a second level of tap
 # buffers where there are more than eight.
+#
+# Each SRAM's clock pins take a leg of their own, with no tree builder levels and no pads, so that the macros are
+# clocked 0.5 to 1.3 ns ahead of the registers. The RAMs' input hold (0.85 to 1.08 ns at slow) then needs few delay
+# cells, and the read path gains the same time. With the macros among the registers, the tree's hold repair added 528
+# delay cells (run 65); with legs of their own it added 39 (run 67).
 set ::clock_tap_nets {}
 set ::clock_legs [dict create]
 set ::clock_leg_tap [dict create]
@@ -424,6 +475,7 @@ foreach region [lsort [array names sinks]] {
   foreach cluster [trunk_clusters $sinks($region)] { lappend items [list cluster $cluster] }
 }
 foreach inst $gates { lappend items [list gate $inst] }
+foreach macro $root_macros { lappend items [list macro $macro] }
 trunk_fanout $tap $tap_x $tap_y $items tap
 
 # GATED BRANCHES
@@ -436,7 +488,7 @@ foreach inst $gates {
   set box [$inst getBBox]
   set x [plan::um [$box xMin]]
   set y [plan::um [$box yMin]]
-  set gated_sinks [trunk_sinks $gated]
+  lassign [trunk_split_macros [trunk_sinks $gated]] gated_sinks gated_macros
   set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_gate_buffer_[incr gate_count]]
   dict set ::clock_gate_labels gate_$gate_count [string map {\\ {}} [$inst getName]]
   $gate_buffer setLocation [$box xMin] [$box yMin]
@@ -446,7 +498,7 @@ foreach inst $gates {
   [$gate_buffer findITerm A] connect $gated
   [$gate_buffer findITerm X] connect $out
   set clusters [trunk_clusters $gated_sinks]
-  if {[llength $clusters] == 1} {
+  if {[llength $clusters] == 1 && ![llength $gated_macros]} {
     foreach sink $gated_sinks {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $out
@@ -456,7 +508,8 @@ foreach inst $gates {
     puts [format "clock leg %-10s %5d sinks at %4.0f %4.0f, net %s" gate_$gate_count [llength $gated_sinks] $x $y [$out getName]]
     continue
   }
-  trunk_fanout $out $x $y [lmap cluster $clusters {list cluster $cluster}] gate_$gate_count
+  trunk_fanout $out $x $y [concat [lmap cluster $clusters {list cluster $cluster}] \
+    [lmap macro $gated_macros {list macro $macro}]] gate_$gate_count
   dict for {leg label} $::clock_legs {
     if {$label eq "gate_$gate_count" && ![dict exists $::clock_leg_tap $leg]} { dict set ::clock_leg_tap $leg [$out getName] }
   }
@@ -467,5 +520,5 @@ lappend ::clock_tap_nets [$::capture_tree_net getName] [[[$block findBTerm hclk]
 global_connect
 
 set ::env(CTS_ARGS) [list -clk_nets $::clock_tap_nets -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -dont_use_dummy_load -repair_clock_nets]
 puts "clock trunk: $::trunk_count buffers, [llength $::clock_tap_nets] nets for the tree builder"

@@ -63,6 +63,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # 100 um left the tree builder's first buffer driving 16 to 32 others, and 50 um added two levels.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 75
+# Left to infer its buffer, the tree builder used buf_16 for all 1,161 of its buffers in run 64, each of them driving
+# at most eight flops or eight buffers a few tens of um away. With buf_8 (run 65) the estimated clock power fell from
+# 30.5 to 19.7 mW at slow. With buf_4 throughout (run 66) the latest leg before pads was 2.605 ns, too close to the
+# 2.7 ns cap, so only the leaves take buf_4 (flow/clock_trunk.tcl).
+export CTS_BUF_LIST = sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

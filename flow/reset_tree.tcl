@@ -3,8 +3,10 @@
 # reached the echo canceller through nine buf_1 stages and missed recovery by 0.105 ns. Each reset leaving a
 # synchronizer is distributed here like a clock instead. Its loads are split by location into groups of at most eight,
 # each group gets a buffer at its centre, and the buffers are grouped again until the synchronizer drives at most eight.
+#
+# The scan enable's 4,092 loads got 738 fanout buffers from repair_design in run 67, where a tree of eight needs 585.
+# It is built the same way, with buf_4 beside its loads, since it changes only in test.
 set reset_fanout 8
-set reset_buffer sg13g2_buf_8
 
 proc reset_groups {points size} {
   if {[llength $points] <= $size} { return [list $points] }
@@ -33,8 +35,19 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $reset_nets]} { error "reset_tree: no reset synchronizer drives more than $reset_fanout loads" }
+set trees [lmap net $reset_nets { list $net sg13g2_buf_8 sg13g2_buf_8 reset_tree }]
 
-foreach net $reset_nets {
+# The port's own buffer, where placement added one, drives the scan enable's tree.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] getFirstOutput] getNet]
+}
+if {[llength [$scan_enable getITerms]] <= $reset_fanout + 1} { error "reset_tree: scan_en drives no more than $reset_fanout loads" }
+lappend trees [list $scan_enable sg13g2_buf_4 sg13g2_buf_8 scan_enable_tree]
+
+foreach tree $trees {
+  lassign $tree net leaf_buffer upper_buffer prefix
   set name [$net getName]
   set points {}
   foreach iterm [$net getITerms] {
@@ -54,8 +67,9 @@ foreach net $reset_nets {
     foreach group [reset_groups $points $reset_fanout] {
       set x [expr {([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]]) / [llength $group]}]
       set y [expr {([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]]) / [llength $group]}]
-      set buffer_name "reset_tree_${name}_${level}_$index"
-      set buffer [insert_buffer -net $name -load_pins [lmap point $group { lindex $point 0 }] -buffer_cell $reset_buffer \
+      set buffer_name "${prefix}_${name}_${level}_$index"
+      set buffer [insert_buffer -net $name -load_pins [lmap point $group { lindex $point 0 }] \
+        -buffer_cell [expr {$level == 1 ? $leaf_buffer : $upper_buffer}] \
         -location [list $x $y] -buffer_name $buffer_name -net_name "${buffer_name}_net"]
       lappend next [list [get_pins [get_full_name $buffer]/A] $x $y]
       incr index

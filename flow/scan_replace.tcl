@@ -53,9 +53,30 @@ foreach inst [$block getInsts] {
 # flop has its twin under the same name. SCD stays open until the chains are stitched after global placement.
 set constraints [file join $::env(OBJECTS_DIR) scan_replace.sdc]
 write_sdc -no_timestamp $constraints
+#
+# A flop whose Q feeds an inv_1 takes the twin with Q_N, which drives the inverter's loads in its place: 919 such
+# inverters were counted in run 67's tree. The capture flops keep their matched outputs.
+set inverted_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set absorbed 0
 foreach inst $flops {
   set name [$inst getName]
-  set twin_master [$db findMaster [dict get $twins [[$inst getMaster] getName]]]
+  set inverter NULL
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net ne "NULL"} {
+    foreach iterm [$q_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_inv_1"} {
+        set inverter [$iterm getInst]
+        break
+      }
+    }
+  }
+  set table [expr {$inverter ne "NULL" ? $inverted_twins : $twins}]
+  set twin_master [$db findMaster [dict get $table [[$inst getMaster] getName]]]
   $inst rename "${name}_plain"
   set twin [odb::dbInst_create $block $twin_master $name]
   foreach iterm [$inst getITerms] {
@@ -64,7 +85,14 @@ foreach inst $flops {
   }
   [$twin findITerm SCE] connect $scan_en
   odb::dbInst_destroy $inst
+  if {$inverter ne "NULL"} {
+    set inverted_net [[$inverter findITerm Y] getNet]
+    odb::dbInst_destroy $inverter
+    [$twin findITerm Q_N] connect $inverted_net
+    incr absorbed
+  }
 }
 sta::clear_sta
 read_sdc $constraints
 puts "scan: [llength $flops] flops replaced by scan flops, [llength $capture] capture flops kept plain"
+puts "scan: $absorbed output inverters replaced by Q_N"

@@ -6,7 +6,7 @@ puts "database $::env(CHECK_ODB)"
 
 set units {u_capture u_fifo u_seq u_ffe u_echo u_slicer u_pred u_tracker u_ahb u_regs u_dec top}
 set repair_causes {fanout wire slew setup hold port}
-set other_causes {clock_tree clock_built scan reset}
+set other_causes {clock_tree clock_built scan reset scan_enable}
 
 # Name classes of buffers and inverters, matched on the last part of the instance name. Every buffer or inverter must
 # match one of them, so that a new naming in the resizer stops the report instead of landing in a wrong column.
@@ -14,13 +14,14 @@ set name_classes {
   {^fanout[0-9]+$} fanout
   {^wire[0-9]+$} wire
   {^(load_slew|max_cap|macro_output_buffer)[0-9]+$} slew
-  {^(rebuffer|split)[0-9]+$} setup
+  {^(rebuffer|split|eco_drive_buffer)[0-9]+$} setup
   {^hold[0-9]+$} hold
   {^(input|output)[0-9]+$} port
   {^(clkbuf_.*|clkload[0-9]+)$} clock_tree
   {^(clk_trunk_[0-9]+|clk_pad_[0-9]+|clk_gate_buffer_[0-9]+|adc_fclk_(input|root|rise_[0-9]+|fall_[0-9]+))$} clock_built
   {^scan_(in|out)_buffer_[0-9]+$} scan
   {^reset_tree_\w+_[0-9]+_[0-9]+$} reset
+  {^scan_enable_tree_\w+_[0-9]+_[0-9]+$} scan_enable
   {^_[0-9]+_$} logic
 }
 
@@ -62,7 +63,9 @@ proc master_kind {master} {
       if {[get_property $pin is_register_clock]} { set kind register }
       if {[get_property $pin direction] eq "input"} { incr inputs }
     }
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    if {[string match sg13g2_*lgcp* [$master getName]]} {
+      set kind gate
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       set kind buffer
     } elseif {$inputs == 0} {
       set kind tie
@@ -72,7 +75,14 @@ proc master_kind {master} {
   return $kind
 }
 
+proc count {table key} {
+  if {[dict exists $table $key]} { return [dict get $table $key] }
+  return 0
+}
+
 set cause {}
+set group_of {}
+set area {}
 foreach inst [$block getInsts] {
   set kind [master_kind [$inst getMaster]]
   if {$kind ne "buffer"} continue
@@ -234,29 +244,40 @@ foreach inst [$block getInsts] {
       set kind logic
     }
   }
-  dict incr cells "$unit,$kind"
-  dict incr cells "all,$kind"
-}
+  dict incr cells "$unit,[expr {$kind eq "gate" ? "clock" : $kind}]"
+  dict incr cells "all,[expr {$kind eq "gate" ? "clock" : $kind}]"
 
-proc count {table key} {
-  if {[dict exists $table $key]} { return [dict get $table $key] }
-  return 0
+  # Power and area classes
+  switch -- $kind {
+    macro { set group sram }
+    gate { set group clock }
+    antenna { set group logic }
+    repair { set group [expr {$class eq "hold" ? "hold" : "repair"}] }
+    clock { set group [expr {$class in {clock_tree clock_built} ? "clock" : "trees"}] }
+    default { set group $kind }
+  }
+  dict set group_of [$inst getName] [list $unit $group]
+  set master [$inst getMaster]
+  set microns [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+  foreach key [list "$unit,$group" "all,$group" "$unit,total" "all,total"] {
+    dict set area $key [expr {[count $area $key] + $microns}]
+  }
 }
 
 puts "\nInserted buffers and inverters by unit and cause"
-puts [format "%-10s %7s %5s %5s %6s %5s %5s %7s  %6s %6s %5s %5s  %6s" unit fanout wire slew setup hold port repair \
-  "clock" built scan reset logic]
+puts [format "%-10s %7s %5s %5s %6s %5s %5s %7s  %6s %6s %5s %5s %5s  %6s" unit fanout wire slew setup hold port repair \
+  "clock" built scan reset se logic]
 foreach unit [concat $units all] {
   set repair 0
   foreach class $repair_causes { incr repair [count $table "$unit,$class"] }
-  puts [format "%-10s %7d %5d %5d %6d %5d %5d %7d  %6d %6d %5d %5d  %6d" $unit \
+  puts [format "%-10s %7d %5d %5d %6d %5d %5d %7d  %6d %6d %5d %5d %5d  %6d" $unit \
     {*}[lmap class $repair_causes { count $table "$unit,$class" }] $repair \
-    {*}[lmap class {clock_tree clock_built scan reset logic} { count $table "$unit,$class" }]]
+    {*}[lmap class {clock_tree clock_built scan reset scan_enable logic} { count $table "$unit,$class" }]]
 }
 puts "fanout: repair_design trees on nets over the fanout limit; wire: long wires; slew: load slew and capacitance;\
   setup: rebuffer and split; hold: delay cells; port: input and output buffers; clock: tree builder; built: clock\
-  trunk, legs, gate buffers and capture leaf of the flow scripts; scan: chain ends; reset: reset trees; logic:\
-  synthesis inverters"
+  trunk, legs, gate buffers and capture leaf of the flow scripts; scan: chain ends; reset: reset trees; se: scan\
+  enable tree; logic: synthesis inverters"
 
 # CELLS BY UNIT
 puts "\nPlaced cells by unit (fill and tap cells excluded: $physical)"
@@ -269,6 +290,64 @@ foreach unit [concat $units all] {
     {*}[lmap kind $kinds_shown { count $cells "$unit,$kind" }] $total]
 }
 puts "logic includes the synthesis inverters; clk/scn: clock tree, flow-built clock cells and scan chain ends; macros: [count $cells all,macro]"
+
+# AREA AND POWER BY UNIT
+set groups {sram clock register repair hold trees tie logic}
+puts "\nCell area by unit and class (um2)"
+puts [format "%-10s %9s %8s %9s %8s %7s %7s %6s %9s %9s" unit sram clock flops repair hold trees tie logic total]
+foreach unit [concat $units all] {
+  puts [format "%-10s %9.0f %8.0f %9.0f %8.0f %7.0f %7.0f %6.0f %9.0f %9.0f" $unit \
+    {*}[lmap group $groups { count $area "$unit,$group" }] [count $area "$unit,total"]]
+}
+puts "sram: macros; clock: tree builder, flow-built clock cells and clock gates; repair: fanout, wire, slew, setup and\
+  port buffers; trees: reset and scan enable trees and scan chain ends; logic: logic cells, synthesis inverters and\
+  antenna cells"
+
+# The sign-off's instance power, where given, is summed by the same unit and class.
+if {[info exists ::env(POWER_TSV)] && $::env(POWER_TSV) ne ""} {
+  set file [open $::env(POWER_TSV)]
+  set header [gets $file]
+  if {[split $header \t] ne {instance cell internal_w switching_w leakage_w total_w}} {
+    puts "ERROR unexpected header in $::env(POWER_TSV): $header"
+    exit 1
+  }
+  set power {}
+  set rows 0
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    lassign $fields name cell - - - watts
+    if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+      puts "ERROR unparsed line in $::env(POWER_TSV): $line"
+      exit 1
+    }
+    set db_name [string map {[ \\[ ] \\]} $name]
+    if {![dict exists $group_of $db_name]} {
+      set inst [$block findInst $db_name]
+      if {$inst eq "NULL" || [master_kind [$inst getMaster]] ne "physical"} {
+        puts "ERROR instance $name of the power report is not a placed cell of this database"
+        exit 1
+      }
+      lassign {top physical} unit group
+    } else {
+      lassign [dict get $group_of $db_name] unit group
+    }
+    foreach key [list "$unit,$group" "all,$group" "$unit,total" "all,total"] {
+      dict set power $key [expr {[count $power $key] + $watts * 1e3}]
+    }
+    incr rows
+  }
+  close $file
+  if {$rows == 0} {
+    puts "ERROR no instance in $::env(POWER_TSV)"
+    exit 1
+  }
+  puts "\nPower by unit and class (mW), [file tail $::env(POWER_TSV)] with $rows instances"
+  puts [format "%-10s %7s %7s %7s %7s %6s %6s %6s %7s %6s %7s" unit sram clock flops repair hold trees tie logic fill total]
+  foreach unit [concat $units all] {
+    puts [format "%-10s %7.2f %7.2f %7.2f %7.2f %6.2f %6.2f %6.2f %7.2f %6.2f %7.2f" $unit \
+      {*}[lmap group [concat $groups physical] { count $power "$unit,$group" }] [count $power "$unit,total"]]
+  }
+}
 
 # WIRE LENGTH
 # The router's own measure of each routed net, read back from its report file.

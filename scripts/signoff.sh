@@ -15,7 +15,7 @@ done
 
 # SIGNOFF COMMAND
 # SIGNOFF OPEN (every miss listed in signoff/pending) exits 0, FAIL exits 1.
-step signoff signoff run signoff/wharfe_rxeq.toml --out $out/wharfe_rxeq
+step signoff signoff run signoff/wharfe_rxeq.toml --out $out/wharfe_rxeq --record
 grep -E "^SIGNOFF" $out/signoff.log || true
 
 # OWN CHECKS
