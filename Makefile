@@ -193,7 +193,7 @@ HANDOFF := $(CURDIR)/build/handoff
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/wharfe_rxeq
 HANDOFF_RUN ?=
 .PHONY: handoff-views handoff-parasitics handoff-spef handoff-liberty handoff-sdc lane-report lane-report-fails handoff-clocks handoff-readback \
-	handoff-readback-fails
+	handoff-readback-fails handoff-liberty-compare handoff-liberty-compare-fails
 handoff: $(STAMPS)/final
 	$(MAKE) --no-print-directory handoff-views
 
@@ -202,6 +202,7 @@ handoff-views:
 	rm -f $(HANDOFF)/wharfe_rxeq.lef $(HANDOFF)/wharfe_rxeq_slow.lib $(HANDOFF)/wharfe_rxeq_fast.lib
 	$(MAKE) --no-print-directory handoff-parasitics
 	$(MAKE) --no-print-directory handoff-liberty handoff-sdc
+	$(MAKE) --no-print-directory handoff-liberty-compare
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/wharfe_rxeq.gds
 	CHECK_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -exit scripts/handoff_netlist.tcl
 	$(MAKE) --no-print-directory lane-report handoff-clocks
@@ -237,13 +238,50 @@ handoff-spef:
 	done
 
 # Each corner's timing view is written on that corner's SPEF in a session of its own, since with both corners loaded
-# the fast view would take the slow clock-to-output. The abstract LEF comes from the slow session.
+# the fast view would take the slow clock-to-output. The abstract LEF comes from the slow session. The views take the
+# functional constraints, not the flow's: those leave scan_en and test_mode free and give the resets the shift-mode
+# bound, which put test-mode arcs on scan_en, test_mode and the resets.
 handoff-liberty:
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_$$corner \
-	    CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=$(RESULTS)/6_final.sdc HANDOFF_DIR=$(HANDOFF) CLOCK_CORNER=$$corner \
-	    || exit 1; \
+	    CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/wharfe_rxeq_func.sdc HANDOFF_DIR=$(HANDOFF) \
+	    CLOCK_CORNER=$$corner || exit 1; \
 	done
+
+# Every arc of each corner's timing view against flat timing of the final database on that corner's SPEF and the
+# functional constraints. Both corners are always run.
+LIBERTY_DIR ?= $(HANDOFF)
+LIBERTY_CORNERS ?= slow fast
+LIBERTY_LOG ?= liberty_compare
+handoff-liberty-compare:
+	failed=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/liberty_compare.tcl RUN_LOG_NAME_STEM=$(LIBERTY_LOG)_$$corner \
+	    CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/wharfe_rxeq_func.sdc \
+	    CHECK_SPEF=$(HANDOFF)/wharfe_rxeq_$$corner.spef LIBERTY_VIEW=$(LIBERTY_DIR)/wharfe_rxeq_$$corner.lib \
+	    CLOCK_CORNER=$$corner > /dev/null || failed=1; \
+	  grep -E "^(liberty_compare|FAIL)" $(LOGS)/$(LIBERTY_LOG)_$$corner.log || failed=1; \
+	  grep -q "^liberty_compare $$corner: PASS" $(LOGS)/$(LIBERTY_LOG)_$$corner.log || failed=1; \
+	done; \
+	[ $$failed = 0 ] && echo "handoff-liberty-compare: PASS" || { echo "handoff-liberty-compare: FAIL"; exit 1; }
+
+# A slow view with the rising-edge setup of adc_data[3] moved by 0.1 ns must be rejected at that arc and no other.
+BAD_LIBERTY := $(CURDIR)/build/handoff_bad/liberty
+handoff-liberty-compare-fails:
+	rm -rf $(BAD_LIBERTY)
+	mkdir -p $(BAD_LIBERTY)
+	lane='/pin("adc_data\[3\]")/,/^    }/'; \
+	setup=$$(sed -n "$$lane{/setup_rising/,/values/s/.*values(\"\(.*\)\");/\1/p}" $(HANDOFF)/wharfe_rxeq_slow.lib); \
+	moved=$$(awk -v setup="$$setup" 'BEGIN { printf "%.5f", setup + 0.1 }'); \
+	echo "adc_data[3] setup_rising rise: $$setup ns planted as $$moved ns"; \
+	sed "$$lane{/setup_rising/,/values/s/values(\"$$setup\")/values(\"$$moved\")/}" $(HANDOFF)/wharfe_rxeq_slow.lib \
+	  > $(BAD_LIBERTY)/wharfe_rxeq_slow.lib
+	[ "$$(diff $(HANDOFF)/wharfe_rxeq_slow.lib $(BAD_LIBERTY)/wharfe_rxeq_slow.lib | grep -c '^[<>]')" = 2 ]
+	! $(MAKE) --no-print-directory handoff-liberty-compare LIBERTY_DIR=$(BAD_LIBERTY) LIBERTY_CORNERS=slow \
+		LIBERTY_LOG=liberty_compare_bad
+	grep -q "^FAIL adc_data\[3\] setup_rising adc_fclk rise: view .* ps apart" $(LOGS)/liberty_compare_bad_slow.log
+	grep -q "^liberty_compare slow: FAIL, .* 1 failures$$" $(LOGS)/liberty_compare_bad_slow.log
+	@echo "handoff-liberty-compare-fails: the moved adc_data[3] setup was rejected"
 
 # Stand-alone SDC of each mode, with the port budgets' reference registers resolved on the final database.
 handoff-sdc:
