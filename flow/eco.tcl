@@ -135,6 +135,24 @@ if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
       -net_name macro_output_net
     puts "eco: buffer beside $name"
   }
+
+  # MACRO INPUTS
+  # repair_design leaves an SRAM input over its slew limit as it is too (run 72: E1's B_DIN[0] at 0.610 ns against
+  # 0.595 ns at slow, its write data register also feeding the next flop of a scan chain 260 um away). Each such input
+  # gets a buffer of its own beside its pin.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+/u_macro/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {[get_property $pin direction] ne "input"} continue
+    lassign [[$block findITerm $name] getAvgXY] found x y
+    insert_buffer -net [get_full_name [$pin net]] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_input_buffer \
+      -net_name macro_input_net
+    puts "eco: buffer beside $name"
+  }
   estimate_changed $nets_before
 
   # SETUP BY SIZING

@@ -13,7 +13,7 @@ set other_causes {clock_tree clock_built scan reset scan_enable}
 set name_classes {
   {^fanout[0-9]+$} fanout
   {^wire[0-9]+$} wire
-  {^(load_slew|max_cap|macro_output_buffer)[0-9]+$} slew
+  {^(load_slew|max_cap|macro_output_buffer|macro_input_buffer)[0-9]+$} slew
   {^(rebuffer|split|eco_drive_buffer)[0-9]+$} setup
   {^hold[0-9]+$} hold
   {^(input|output)[0-9]+$} port
