@@ -234,11 +234,11 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
      - fixed in the ECO stage: the drive pass timed its buffer at the driver's site, and legalization moved it 15.12 um, which cost 0.035 ns at the ``o21ai_1`` driver and 0.021 ns at the buffer. Each drive pass is now legalized before it is timed, and the nets of moved cells are estimated again. The remaining 0.018 ns of run 63's round was not traced
      - run 61 (paths in the session, after legalization and routed); run 62 and run 63: +0.053 ns in the session, +0.035 ns routed, sign-off +0.0353 ns; runs/15_eco_legalized_passes.rst
    * - The hand-off Liberty views counted the SDC's driving cells into their arcs: ``write_timing_model`` adds a clock port's driving cell to every arc, which the chip's tree replaces.
-     - fixed: the views are written from a copy of the SDC without ``set_driving_cell`` (``scripts/handoff_liberty.tcl``). Their delays are still not compared with flat timing by any check
+     - fixed: the views are written from a copy of the SDC without ``set_driving_cell`` (``scripts/handoff_liberty.tcl``). Their delays are compared with flat timing since release 1.3 (section "Release 1.3")
      - run 63's views before and after: clock-to-output 38 to 76 ps shorter at slow and 13 to 25 ps at fast; ``make handoff-readback`` passes (runs/handoff_readback_run63.txt)
-   * - A stricter copy of the kit's antenna deck, without credit for a diode that only a higher metal joins, marks two gates over the ratio of 200.
-     - open, not changed: a hold delay cell on ``ram_write_data[1][42]`` at a cumulative Metal3 ratio of 203.4 and an input gate inside H0 at a cumulative Metal4 ratio of 201.6. Sign-off's antenna check and the router's pass
-     - the deck run by hand on the GDS of runs 60 and 63, not part of ``make signoff`` (runs/15_eco_legalized_passes.rst)
+   * - A probe on 2026-12-22 read the kit's antenna rule without credit for a diode that only a higher metal joins, and marked two gates of release 1.2's layout over the ratio of 200.
+     - open, not changed: a hold delay cell on ``ram_write_data[1][42]`` at a cumulative Metal3 ratio of 203.4 and an input gate inside H0 at a cumulative Metal4 ratio of 201.6, on the GDS of runs 60 and 63. Sign-off's antenna check and the router's pass. The probe ran a modified copy of the kit's deck, which the project no longer makes, so it was not repeated on release 1.3's layout, and no check of ours states that reading of the rule
+     - the probe of 2026-12-22, by hand and not part of ``make signoff`` (runs/15_eco_legalized_passes.rst)
    * - Run 41 missed setup at slow by 0.121 ns on 11 endpoints, all of ``result_bin``: the load enable of 60 registers waited for the shared key comparator, whose operands the step counter selects in the same cycle.
      - fixed in the RTL without a change to the evaluate phase's schedule: the fine test compares each slot's power with ``best_key`` on a comparator of its own and picks the result by the key slot; the shared comparator keeps the coarse tests
      - the tracker proved equal to the previous commit and to release 1.0 (``tests/equiv/equiv.sh``), its unit cases, ``signoff run --only lock,design,bench,coverage,mutants``; runs 43 and 44: ``result_bin`` at +1.05 ns on the routed database (runs/12_key_test_eco_sizing.rst)
@@ -251,3 +251,89 @@ These rows follow the misses of run 30's sign-off and the open items of the plan
    * - With the tap legs late, the tap registers reached 2.730 ns (run 49, two pads late) and 2.713 ns (run 50, one pad) at slow once routed, over the 2.7 ns insertion cap: the routed tap legs came out 0.08 to 0.13 ns later than the legalized estimate.
      - fixed: after legalization a late gate whose legs exceed 2.56 ns on the estimate gives back its pad (``flow/clock_trunk.tcl``)
      - run 52: clk_core insertion 2.394 to 2.665 ns at slow, skew 0.271 ns; runs 59 and 63: 2.385 to 2.641 ns, skew 0.256 ns (``make clock-insertion`` in ``make signoff``)
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function and recovers power and cells. These rows cover the findings on release 1.2's hand-off and records, what the report of run 64 showed by cause, and the review of the one change to the clock plan, the SRAMs' own clock legs, by a reviewer who had no part in it and timed run 72's final database on sign-off's extraction. The records are runs/16_power_cells.rst and runs/report_run64.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The hand-off Liberty views were read back, but their delays were compared with nothing.
+     - medium
+     - fixed: ``scripts/liberty_compare.tcl`` compares every arc of each corner's view (lane and input setup and hold, clock-to-output, clock tree paths) with flat timing of the netlist on that corner's SPEF, within 3 ps, in ``make handoff``. Written from the flow's constraints, the views carried test-mode arcs on ``scan_en``, ``test_mode`` and the resets (34 mismatches a corner on run 64's database), so they are now written from the functional constraints
+     - ``make handoff-liberty-compare`` (run 64: 366 arcs a corner, worst 1.6 ps) and ``make handoff-liberty-compare-fails`` (a lane's setup moved by 0.1 ns is rejected)
+   * - ``runs/signoff.csv`` still held run 52's figures.
+     - low
+     - fixed: ``scripts/signoff.sh`` runs sign-off with ``--record``, so every ``make signoff`` writes its figures there
+     - run 74 (the file is that run's)
+   * - The probe of the antenna rule without diode credit ran a modified copy of the kit's deck.
+     - low
+     - not repeated: the kit's files are read in place only, and no check of ours states that reading of the rule. The two gates stay listed as found by that probe on 2026-12-22, on release 1.2's layout (section "Closure of the full-size block")
+     - sign-off's antenna check on every run
+   * - A fresh checkout carries no git tags, and the README named releases by tag.
+     - low
+     - fixed: the README names each release by its commit
+     - README
+   * - The tree builder made all 1,161 of its buffers ``buf_16`` (run 64), each driving at most eight pins close by; the clock took 29.09 of 111.73 mW.
+     - medium
+     - fixed: the tree builder uses ``buf_8``, and its buffers that drive no other buffer are sized down to ``buf_4`` once the tree is built. ``buf_4`` throughout put the latest leg at 2.605 ns before pads (run 66), and was not kept
+     - run 72: clock 16.32 mW; clk_core insertion within 2.7 ns (``make clock-insertion``)
+   * - Every tied pin had a tie cell of its own: 1,573 in run 64, 1,332 of them on the SRAMs' BIST, bit mask and delay pins.
+     - low
+     - fixed: ties are shared eight to a group within 80 um after global placement (``flow/tie_share.tcl``)
+     - run 72: 352 tie cells; sign-off's fanout check
+   * - 342 of the tree's 525 hold delay cells sat on SRAM inputs (run 64), because the macros were clocked with the registers and the RAMs' input hold is 0.85 to 1.08 ns at slow.
+     - medium
+     - fixed in the clock plan: each SRAM has a clock leg of its own, with no tree builder levels and no pads, so that it is clocked ahead of the registers around it (:doc:`plan`, "Clock tree")
+     - run 72: no delay cell on the echo RAMs and 61 on the history RAMs; this section's review rows below
+   * - 919 synthesis inverters sat on flop outputs (run 67).
+     - low
+     - fixed: such a flop takes the scan flop with ``Q_N`` at the floorplan (``flow/scan_replace.tcl``), 1,155 inverters in all. Its output stage costs power where the flop toggles: the flops drew 27.51 mW in run 72 against 25.90 mW in run 64
+     - sign-off's equivalence, gate-level bench and scan shift simulation
+   * - The resizer gave the scan enable's 4,092 loads 738 fanout buffers (run 67), where a tree of eight needs 585.
+     - low
+     - fixed: the scan enable is built like the reset trees (``flow/reset_tree.tcl``)
+     - run 72: 584 buffers; ``make scan-sim``
+   * - The SRAMs took 36.07 of 111.73 mW (run 64), and their enables are high in almost every cycle of the workload.
+     - none
+     - not changed: the echo RAMs are read and written in every cycle of the workload, as the loop plan needs, and a write that would leave its word unchanged came once in 32,002 cycles on each table, so skipping it saves nothing. The history RAMs' enables are low throughout, since the tracker is off in the workload
+     - the workload's RTL simulation with a probe of the write data (runs/16_power_cells.rst)
+   * - Registers that rarely load are clocked in every cycle.
+     - low
+     - not changed: the tracker's 1,296 flops, the largest such bank, are behind its clock gate already (0.15 mW in run 72). Outside it, about 260 flops hold still in the workload (register file, AHB slave, counters), 1.1 mW of flop power in the register file and AHB slave together, and each further gate would take its own ``buf_16`` and leg in our tree. No RTL was changed
+     - runs/report_run64.txt (power by unit and class)
+   * - Registers whose value after reset is not stated keep their reset.
+     - none
+     - not changed: the kit has no flop without a reset pin, so a register without a reset takes a tied reset input, which costs the same cells as the reset tree's buffers; the resets do not toggle in the workload, so the reset trees draw leakage only. The reset trees keep 632 buffers
+     - runs/report_run64.txt, run 72's buffer report
+   * - Review of the SRAM clock legs: hold and setup at every SRAM pin class, both corners and both modes.
+     - none
+     - no fault: echo RAMs' data in +0.199 ns of hold at fast, address at least +0.304 ns, enables at least +0.563 ns; history RAMs' data in +0.052 ns at fast with 61 delay cells; setup into the RAMs at least 3.438 ns at slow; read setup at least 1.666 ns (echo) and 0.911 ns (H1) at slow; read hold at least 1.203 ns at fast; the tracker gate's clock gating check +2.37 ns setup and +0.93 ns hold
+     - run 72's final database on sign-off's extraction; run 72 and 74 sign-off
+   * - Review: the plan said the paths into the RAMs had more than 4 ns to spare, and the macros were 0.5 to 1.3 ns ahead of the registers.
+     - low
+     - fixed in :doc:`plan`: the echo RAMs' enables have 3.438 ns, one register driving all four RAMs through three buffers, and the lead is given per corner and RAM from run 72
+     - :doc:`plan`, "Memories" and "Clock tree"
+   * - Review: the plan's read budget read "about 1.2 ns"; its own terms give 0.90 ns, and the 525 hold cells of run 64 were counted as all on RAM inputs.
+     - low
+     - fixed in :doc:`plan`, "Memories": 0.90 ns, and 342 of the 525
+     - :doc:`plan`
+   * - Review: the Liberty view's ``clk_core`` minimum clock tree path is now an SRAM clock pin (0.947 ns at slow, 0.436 ns at fast), and the integration notes still gave the SRAMs at 2.082 to 2.235 ns.
+     - low
+     - fixed in :doc:`integration`: the table gives the SRAMs' own arrivals and says that the chip balances against the registers' mean arrival, not the view's minimum
+     - :doc:`integration`, "Clocks"
+   * - The hold cells after the tree were given as 528 to 39 in the flow's commit, which were runs 65 and 67; with the changes of runs 68 and 70 the tree's hold repair adds 185 cells, 58 of them on the history RAMs and none on the echo RAMs.
+     - low
+     - corrected in runs/16_power_cells.rst
+     - runs 71 and 72
+   * - Run 72 missed one limit: E1's ``B_DIN[0]`` had 0.610 ns of slew against 0.595 ns at slow. Its write data register also drives the next flop of a scan chain 260 um away, which the hold cells had screened, and ``repair_design`` left the macro pin as it was.
+     - medium
+     - fixed in the ECO stage: an SRAM input over its slew limit gets a buffer beside its pin (``flow/eco.tcl``)
+     - runs 73 and 74 sign-off (electrical)

@@ -1,7 +1,7 @@
 Wharfe-RXEQ plan
 ================
 
-Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes precoded PAM4 at 300 MBd, cancels the echo of the 18.75 MBd back channel and the radio ingress tones, and hands two decisions per 150 MHz cycle to the deframer. The block has six SRAM macros and 47,112 placed cells with ``FFE_TAPS`` at 6 (run 30), against the 32,000 first planned, and is implemented flat as one level, ``wharfe_rxeq``, which is also the top module. Ports and registers are in :doc:`interface`. The frequency tracker has its own note, :doc:`tracker`.
+Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes precoded PAM4 at 300 MBd, cancels the echo of the 18.75 MBd back channel and the radio ingress tones, and hands two decisions per 150 MHz cycle to the deframer. The block has six SRAM macros and 44,812 placed cells with ``FFE_TAPS`` at 6 (run 74), against the 32,000 first planned, and is implemented flat as one level, ``wharfe_rxeq``, which is also the top module. Ports and registers are in :doc:`interface`. The frequency tracker has its own note, :doc:`tracker`.
 
 Units
 -----
@@ -70,15 +70,15 @@ The FFE length ``FFE_TAPS`` sets the block's size, at about 1,250 cells a tap in
 Size
 ~~~~
 
-The measured size replaces the planned one. Synthesized cells are Yosys' count of each unit in run 30, and placed cells are counted by ``make buffer-report`` in run 30's final database, without filler cells (the kit has no tap cells). The FFE's plan at 6 taps is its 12,500 cells at 8 taps less two taps of 1,250.
+The measured size replaces the planned one. Synthesized cells are Yosys' count of each unit in run 30, and placed cells are counted by ``make buffer-report`` in run 74's final database (runs/report_run74.txt; run 64, release 1.2, in runs/report_run64.txt), without filler cells (the kit has no tap cells). The FFE's plan at 6 taps is its 12,500 cells at 8 taps less two taps of 1,250.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Planned
-     - Synthesized
-     - Placed
+     - Synthesized (run 30)
+     - Placed (run 74)
    * - capture
      - 300
      - 21
@@ -86,35 +86,35 @@ The measured size replaces the planned one. Synthesized cells are Yosys' count o
    * - FIFO
      - 600
      - 932
-     - 964
+     - 922
    * - sequencer
      - 200
      - 133
-     - 133
+     - 131
    * - FFE (6 taps)
      - 10,000
      - 13,299
-     - 13,553
+     - 13,280
    * - echo canceller
      - 4,000
      - 3,088
-     - 4,412
+     - 3,481
    * - slicer
      - 300
      - 421
-     - 412
+     - 435
    * - predictor
      - 6,500
      - 11,860
-     - 12,283
+     - 12,196
    * - tracker
      - 4,500
      - 10,431
-     - 11,540
+     - 11,013
    * - register file
      - 2,000
      - 1,064
-     - 1,161
+     - 1,120
    * - decision output
      - 20
      - 13
@@ -122,15 +122,17 @@ The measured size replaces the planned one. Synthesized cells are Yosys' count o
    * - top level
      - 
      - 48
-     - 2,595
+     - 2,175
    * - total
      - 28,420
      - 41,310
-     - 47,112
+     - 44,812
 
-Between synthesis and the final database, the floorplan removes Yosys' 2,688 buffers, and the flow adds 5,116 repair buffers, 1,543 tie cells, 1,757 clock tree and scan chain cells and 87 antenna diodes. The kit has neither a flip-flop with a load enable nor one without a reset, so every enabled register bit takes a multiplexer, and every register without a reset takes a flip-flop whose reset input is tied high. Liberty limits every net to a fanout of 8, so any wider net is given a buffer tree.
+Between synthesis and the final database of run 74, the floorplan removes Yosys' buffers and 1,155 inverters on flop outputs, whose flops take the scan flop with ``Q_N``, and the flow adds 3,516 repair buffers, 352 tie cells (eight pins at most to a cell), 2,753 clock tree, reset tree, scan enable tree and scan chain cells and 36 antenna diodes. The kit has neither a flip-flop with a load enable nor one without a reset, so every enabled register bit takes a multiplexer, and every register without a reset takes a flip-flop whose reset input is tied high. Liberty limits every net to a fanout of 8, so any wider net is given a buffer tree.
 
-The units over plan, and why:
+Release 1.2 (run 64) had 48,020 placed cells. The reasons for each unit's overrun below are run 30's and still hold. The units' counts have fallen since by the shared ties (the echo canceller's 1,016 ties became 321, the tracker's 517 became 6), the hold delay cells that the SRAMs' own clock legs made unnecessary, and the inverters replaced by ``Q_N``.
+
+The units over plan, and why (run 30):
 
 * FIFO (+364). Each of the 144 storage bits has a multiplexer for its write enable, and the read side adds an 18-bit eight-to-one multiplexer. The unit also has 92 fanout buffers.
 * FFE (+3,553). Each tap forms two 8-bit by W_k-bit products (even and odd output, four Booth digits), a gradient of two 6 by 8-bit products and a saturating accumulator of W_k + 10 bits, which the register file can write. The delay line holds ``FFE_TAPS`` + 7 samples for the delayed gradient. The unit has 526 flip-flops and 862 repair buffers. 825 of these are fanout buffers, mostly on the delay line's samples, the coefficient bits, the registered error and the step size, each of which feeds several products or taps.
@@ -140,7 +142,7 @@ The units over plan, and why:
 * Tracker (+7,040). The serial engine (two Goertzel slots, the chunked multiplier and its 33-bit accumulator, the divider, tone search, seed solve and the quarter-wave and fine-step tables) synthesizes to 10,431 cells with 1,244 flip-flops, including the registered one-hot decode and the kept register copies of :doc:`tracker`. Placement adds 517 tie cells (316 on the history RAMs' tied inputs and 200 on the reset inputs of the reset-less RAM address, write data and read data registers), 1,104 repair buffers (862 fanout, 85 setup and 132 hold delay cells, 123 of them on the RAM inputs) and 435 cells of the gated tracker clock.
 * Top level (+2,595, not planned). The scan enable and the synchronized core reset reach about 4,000 and 3,500 flip-flops through 711 and 620 repair buffers. The clock trunk, its legs, the capture leaf and the tree builder's levels take 1,088 cells, and antenna repair adds 87 diodes.
 
-The capture, sequencer, register file and decision output are under plan. Of the 430 hold delay cells in the block, 380 sit on SRAM inputs, fewer than the 650 to 800 expected under Memories.
+The capture, sequencer, register file and decision output are under plan. Of the 211 hold delay cells in run 74, 61 sit on the history RAMs' inputs and none on the echo RAMs' (section "Memories").
 
 We use three methods from the reference documents:
 
@@ -444,8 +446,10 @@ The wrappers ``rxeq_ram_2p256x32`` and ``rxeq_ram_1p256x48`` tie the BIST inputs
 
 SRAM budgets at the slow corner:
 
-* Read: clock-to-output is about 5.3 ns. The period less 0.2 ns of uncertainty and 5% late derate on the macro leaves about 1.2 ns, so every output is registered beside the pins with no logic in front of the register.
-* Hold: input hold is 0.85 ns (address) to 1.08 ns (data). A register beside the pins gives about 0.3 ns, so every input needs about two delay cells. The four echo RAMs have about 52 inputs each and the history RAMs about 59, so we expect 650 to 800 hold cells.
+* Read: clock-to-output is 5.26 to 5.57 ns. The period less 0.2 ns of uncertainty and 5% late derate on 5.3 ns leaves 0.90 ns, so every output is registered beside the pins with no logic in front of the register.
+* Hold: input hold is 0.85 ns (address) to 1.08 ns (data). A register beside the pins gives about 0.3 ns, so with the macros clocked with the registers every input needs about two delay cells. The four echo RAMs have about 52 inputs each and the history RAMs about 59. In run 64, 342 of the 525 delay cells of the tree's hold repair sat on RAM inputs (257 on the echo RAMs, 85 on the history RAMs).
+
+Each macro is therefore clocked by a leg of its own, ahead of the registers around it (section "Clock tree"). In run 72 the echo RAMs were clocked 1.26 to 1.42 ns ahead of them at slow and 0.54 to 0.61 ns at fast, and the history RAMs, whose legs start behind the tracker's clock gate, 0.53 to 0.77 ns and 0.23 to 0.35 ns. The echo RAMs then need no delay cell and the history RAMs 61, and the read path gains the same time: at least 1.67 ns of setup at the echo RAMs' output registers and 0.91 ns at the history RAMs' (run 72, slow).
 
 Floorplan
 ---------
@@ -455,7 +459,7 @@ The die is a rectangle of aspect 1.4 (wide), sized so that cells and macros fill
 The setup changes made after RTL freeze (the tracker's carry-save product and fine key comparators, register copies) added about 42,000 um2 of cells inside the frozen die, which put the floorplan at 54.06% (runs 43, 44 and 52), over the 52 +/- 2% that we hold it to. We then cut the top and bottom margins from 22.68 to 18.90 um (one row each), since the pins there need far less, and kept the die. The core is now 1,720.32 x 1,217.16 um and the floorplan starts at 53.73% (run 53).
 
 * Echo stack on the east side, 40 um in from the east and south core edges, which leaves the clock corridor. From the bottom: E0 (pins up), channel A (120 um), E1 (pins down), a 20 um gap, E2 (pins up), channel B (120 um), E3 (pins down). The stack is 40 + 4 x 137 + 2 x 120 + 20 = 848 um high. The RAMs' Metal2 obstructions reach their top edge, so no two macros abut.
-* Each channel holds its two RAMs' output registers, pair adder, entry update, write registers and hold delay cells, bit-aligned under the pins.
+* Each channel holds its two RAMs' output registers, pair adder, entry update and write registers, bit-aligned under the pins. With the RAMs clocked ahead of the registers, the channels need no hold delay cells.
 * History RAMs H0 and H1 on the north edge with a 20 um gap, pins down, east of the AHB pins. The tracker sits under their pins.
 * West region (about 900 x 1,040 um): capture flops beside the west pins, FIFO, FFE, and on its east side, facing both channel mouths, the slicer and the predictor.
 * The register file's AHB side is in the north-west corner under the AHB pins, its core side towards the centre. The decision output registers are by the east edge above E3.
@@ -485,7 +489,11 @@ Insertion budget on the longest path (about 2.7 mm):
 
 The cap is 2.7 ns, which the chip clock plan balances against the deframer, and the skew limit is 0.6 ns. A trunk that ran west first and came back east to the channels would be about 3.4 mm long and miss the cap.
 
-After the tree builder, every leg is padded with ``sg13g2_buf_4`` up to the latest leg that has no pads, measured at slow on the placement estimate. The legs of the predictor's tap gates get one pad more. Each tap register takes its update from a gradient register on an ungated leg, and in run 44 that path missed by 0.217 ns, with its launch clock 0.34 ns after its capture clock under the derates. The tap registers launch only into the products, which had 0.37 ns or more. Two extra pads put the tap registers over the 2.7 ns cap (run 49). The legs of one gate share their pads ahead of the gate's buffer, because a tap's lower bits feed its upper bits across its two legs, and shared pads stay in the common clock path of those paths (runs/13_tap_clock.rst). The routed tap legs came out 0.08 to 0.13 ns later than the legalized estimate, which put one pad over the cap too (run 50, 2.713 ns), so after legalization a late gate whose legs pass 2.56 ns on the estimate gives that pad back. In runs 59 and 63 the registers' insertion was 2.385 to 2.641 ns at slow (run 52: 2.394 to 2.665 ns).
+After the tree builder, every leg is padded with ``sg13g2_buf_4`` up to the latest leg that has no pads, measured at slow on the placement estimate. The legs of the predictor's tap gates get one pad more. Each tap register takes its update from a gradient register on an ungated leg, and in run 44 that path missed by 0.217 ns, with its launch clock 0.34 ns after its capture clock under the derates. The tap registers launch only into the products, which had 0.37 ns or more. Two extra pads put the tap registers over the 2.7 ns cap (run 49). The legs of one gate share their pads ahead of the gate's buffer, because a tap's lower bits feed its upper bits across its two legs, and shared pads stay in the common clock path of those paths (runs/13_tap_clock.rst). The routed tap legs came out 0.08 to 0.13 ns later than the legalized estimate, which put one pad over the cap too (run 50, 2.713 ns), so after legalization a late gate whose legs pass 2.56 ns on the estimate gives that pad back. In run 74 the registers' insertion was 2.274 to 2.661 ns at slow (runs 59 and 63: 2.385 to 2.641 ns; run 52: 2.394 to 2.665 ns).
+
+The SRAMs' clock pins are no sinks of the tree builder. Each macro gets a leg of its own from the tap (the echo RAMs) or from the tracker gate's buffer (the history RAMs), with no pads, so that the macros are clocked ahead of the registers around them: 1.05 to 1.87 ns at slow against 2.27 to 2.66 ns for the registers (run 72, on sign-off's extraction). This meets the RAMs' input hold with few delay cells (section "Memories"). The read path from a RAM to its output register gains the same time. The paths into the RAMs keep more than 3.4 ns at slow, the least on the echo RAMs' enables, where one register drives all four RAMs through three buffers. The skew limit applies between registers, and the macros are reported apart from them.
+
+The tree builder uses ``sg13g2_buf_8`` (``CTS_BUF_LIST``). Left to choose, it made all 1,161 of its buffers ``sg13g2_buf_16`` (run 64), although none drives more than eight pins a few tens of um away. Once the tree is built, every one of its buffers that drives no other buffer is sized down to ``sg13g2_buf_4``, before the legs are balanced. The tree builder itself on ``sg13g2_buf_4`` put the latest leg at 2.605 ns before pads (run 66), too close to the cap. Dummy loads are not used.
 
 The 18 capture flops hang on a hand-built ``adc_fclk`` leaf at the pins. The input buffer drives five loads: two buffers for the rising-edge flops (5 and 4), two inverters for the falling-edge flops (5 and 4), and the root of the ordinary tree for the rest of ``adc_fclk``. The inverters are sized to match the buffers within about 0.05 ns, so the 18 arrivals spread less than 0.15 ns.
 
@@ -516,9 +524,9 @@ Implementation flow
 
 The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a database and redone only when the content of its inputs changes (``Makefile``). In order:
 
-* synthesis (hierarchical, ``ABC_AREA``), floorplan with pins, macros, rows, the power grid and scan flops;
-* placement, chain stitching by placement, the reset trees (``flow/reset_tree.tcl``) and the placer's fanout repair;
-* the clock trunk, the capture leaf and the tree builder's last levels, then leg balancing;
+* synthesis (hierarchical, ``ABC_AREA``), floorplan with pins, macros, rows, the power grid and scan flops; a flop whose output feeds an inverter takes the scan flop with ``Q_N``, which drives the inverter's loads in its place (``flow/scan_replace.tcl``);
+* placement, chain stitching by placement, the reset and scan enable trees (``flow/reset_tree.tcl``), shared tie cells (``flow/tie_share.tcl``) and the placer's fanout repair;
+* the clock trunk with the SRAMs' own legs, the capture leaf and the tree builder's last levels, then its leaf buffers sized down and leg balancing;
 * repair after the tree (``flow/cts_repair.tcl``), with the constraints read again so that port budgets count from the built tree, setup repaired with the resizer's rebuffer chains removed, and hold repaired at both corners;
 * global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
 * detailed routing with antenna repair, filler cells;
@@ -561,7 +569,11 @@ Cuts are 20 ohms, as in the technology LEF. Placement estimates have no layers, 
 Resets
 ~~~~~~
 
-Each reset that leaves a synchronizer is distributed as a tree of ``sg13g2_buf_8``, built after global placement. Its loads are split by location into groups of at most eight, each group gets a buffer at its centre, and the buffers are grouped again until the synchronizer drives at most eight. The core reset (3,513 loads) has three levels. The resizer's own fanout repair had built chains of up to nine ``buf_1`` on this net, and the echo canceller's registers missed recovery by 0.105 ns in run 30.
+Each reset that leaves a synchronizer is distributed as a tree of ``sg13g2_buf_8``, built after global placement. Its loads are split by location into groups of at most eight, each group gets a buffer at its centre, and the buffers are grouped again until the synchronizer drives at most eight. The core reset (3,634 loads) has three levels and 584 buffers. The resizer's own fanout repair had built chains of up to nine ``buf_1`` on this net, and the echo canceller's registers missed recovery by 0.105 ns in run 30.
+
+The scan enable (4,092 loads) is built the same way, with ``sg13g2_buf_4`` beside its loads and ``sg13g2_buf_8`` above them: 584 buffers, where the resizer's fanout repair had used 738 (run 67). Its value changes only in test.
+
+Every register keeps its reset. The kit has no flip-flop without a reset pin, so a register without one would take a tied reset input instead of a reset buffer, for the same number of cells, and the reset trees draw no power in the workload, since the resets do not toggle there.
 
 Margins
 ~~~~~~~

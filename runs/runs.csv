@@ -62,3 +62,14 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 61,2026-12-22,ee97742,eco,-0.002,,0.051,,,,copy of run 60's routed database (7 threads); ECO round 1 with a copy of flow/eco.tcl that writes the worst paths in the session (+0.0585) after legalization (+0.0585) and routed (-0.0017); only gradient[81] moved: its drive buffer was timed at the o21ai_1's site and legalized 15.12 um away (+0.035 ns at the driver and +0.021 ns at the buffer)
 62,2026-12-22,ee97742,eco,0.035,,0.051,,,,working tree on a copy of run 60's routed database (7 threads): each drive pass legalized before it is timed; session +0.005 after pass 2 (was +0.059) and +0.053 after pass 3; routed +0.035 in one round; led to 6786804
 63,2026-12-22,6786804,signoff,0.035,0.00,0.051,0,0,753553,make signoff from a clean checkout (7 threads) of the legalized drive passes; routed -0.164 (as run 60); ECO round 1 session +0.053 and routed +0.035; round 2 changed nothing; sign-off setup +0.0353 (gradient[81]) and hold +0.051 (fast); SIGNOFF PASS (29 passed); own checks pass; signoff run --release SIGNOFF PASS; 1 h 40 min
+64,2026-12-22,08beff8,signoff,0.035,0.00,0.051,0,0,753553,make signoff from a clean checkout (7 threads) of release 1.2; repeated run 63 at every stage (after tree repair +0.031; after global-route repair -0.582; routed -0.164; ECO session +0.053 and routed +0.035); SIGNOFF PASS (29 passed); own checks 6 of 6; 111.73 mW and 48,020 placed cells; buffer report with area and power by unit and class (runs/report_run64.txt)
+65,2026-12-22,08beff8,cts,,,,,,697847,working tree on run 64's floorplan (7 threads): tie cells shared eight to a group within 40 um (1,573 to 373) and the tree builder given buf_4 and buf_8 (it took buf_8 for all 1,161 buffers); clock power 30.5 to 19.7 mW at slow on the placement estimate with default activity; target leg 2.398 ns (run 64: 2.369); 528 hold cells after the tree
+66,2026-12-22,08beff8,cts,,,,,,,run 65 with the tree builder on buf_4 alone (4 threads): latest leg before pads 2.605 ns and 175 pads; not kept (too close to the 2.7 ns cap)
+67,2026-12-22,08beff8,grt,-0.385,,0.050,,,707558,run 65 with each SRAM on a clock leg of its own (4 threads): macros 0.93 to 1.78 ns and registers 2.250 to 2.543 ns at slow; 39 hold cells after the tree (run 65: 528); after tree repair +0.128; after global-route repair -0.385; 46,350 cells at the tree; workload power estimated at 102 mW
+68,2026-12-22,08beff8,grt,-0.712,,0.050,,,698139,working tree from the floorplan (7 threads): flops with an output inverter take the Q_N twin (1,155 inverters), scan enable as a tree of eight (584 buffers; run 67: 738), tie reach 80 um (352 ties), no dummy clock loads; 44,679 cells at the tree; after tree repair -0.109; after global-route repair -0.712 (u_pred/gradient)
+69,2026-12-22,08beff8,cts,,,,,,696006,run 67's placement with no dummy clock loads and the tree builder's sink buffer set to buf_4 (4 threads): the sink option changed no buffer; 304 fewer cells; workload power estimated at 102.0 mW
+70,2026-12-22,08beff8,cts,,,,,,688730,run 69 with the tree builder's leaf buffers sized to buf_4 after the tree (802 leaves, 4 threads): workload power estimated at 97.1 mW (run 69: 102.0); target leg 2.334 ns (run 69: 2.324)
+71,2026-12-22,08beff8,eco,0.054,,0.050,,,703450,run 68's placement with the leaf buffers on buf_4 (814 leaves; 6 threads): after tree repair -0.003; after global-route repair -0.589; routed -0.089; ECO round 1 session +0.055 and routed +0.054; 44,777 cells at global route
+72,2026-12-22,d345385,signoff,0.054,0.00,0.051,0,,703969,make signoff from a clean checkout (7 threads); repeated run 71 (after tree repair -0.003; global route -0.589; routed -0.089; ECO +0.054 routed); sign-off FAIL on one item: electrical, E1's B_DIN[0] slew 0.610 ns against 0.595 ns at slow (its write data register also drives a scan chain's next flop 260 um away); everything else that ran passed; 99.70 mW and 44,811 placed cells; stopped during DRC once run 73 had passed the electrical check
+73,2026-12-22,61379ad,signoff,0.023,0.00,0.051,0,0,703984,run 72's build continued at 61379ad (7 threads): only the ECO stage changed; a buffer beside B_DIN[0]; SIGNOFF PASS (28 passed, record N/A); own checks 6 of 6; final database byte for byte run 74's; hand-off views written and read back (11 of 11) and the Liberty views within 1.9 ps of flat timing; signoff run --release SIGNOFF PASS (29 passed)
+74,2026-12-22,61379ad,signoff,0.023,0.00,0.051,0,0,703984,make signoff from a clean checkout (7 threads): after tree repair -0.003; global route -0.589; routed -0.089; ECO session +0.055 and routed +0.023 (tap 7's value[1] to value[3]); second round changed nothing; sign-off setup +0.0226 and hold +0.0507 (fast); SIGNOFF PASS (28 passed, record N/A); own checks 6 of 6; 99.70 mW; 44,812 placed cells; clk_core insertion 2.274 to 2.661 ns at slow; 1 h 51 min
