@@ -48,7 +48,7 @@ $(eval $(call stage,yosys,,SOURCES$(comma)MACROS$(comma)CORNERS$(comma)SYNTHESIS
 $(eval $(call stage,synth,yosys,CONSTRAINTS,$(SDC_INPUTS), \
 	cp flow/wharfe_rxeq.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth))
 $(eval $(call stage,floorplan,synth,FLOORPLAN,$(FLOORPLAN_INPUTS),$(ORFS) do-floorplan))
-$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_share.tcl, \
+$(eval $(call stage,gplace,floorplan,PLACEMENT,flow/post_global_place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/spares.tcl flow/tie_share.tcl, \
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,place,gplace,PLACEMENT$(comma)REPAIR,flow/repair_cells.tcl,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call stage,cts,place,CLOCK TREE$(comma)REPAIR,$(CTS_INPUTS),$(ORFS) do-4_1_cts && \
@@ -184,7 +184,7 @@ xprop-fails:
 
 # SIGN-OFF
 # The whole flow to GDS, the signoff command and the project's own checks on the final database.
-signoff: $(STAMPS)/final
+signoff: $(STAMPS)/final $(STAMPS)/eco_route
 	bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
@@ -438,3 +438,119 @@ equiv-fails:
 	@echo "equiv-fails: the changed FFE was rejected"
 
 .PHONY: equiv-units equiv-fails
+
+# ECO: RESTART CAUSE
+# The release 1.5 sources are the RTL, bench and model with eco/restart_cause.patch applied, in a copy under
+# build/eco/src. Their design.json names the copied files. The bench still runs from the project's root, so it reads
+# tests/cases there.
+ECO_BUILD ?= build/eco
+ECO_SRC ?= $(ECO_BUILD)/src
+ECO_PATCH ?= eco/restart_cause.patch
+
+define ECO_DESIGN_JSON
+import json, sys
+
+source, copy, target = sys.argv[1:]
+with open(source) as file:
+    design = json.load(file)
+
+def moved(path):
+    return f"{copy}/{path}"
+
+design["files"] = [moved(path) for path in design["files"]]
+for key in ("files", "inc"):
+    design["bench"][key] = [moved(path) for path in design["bench"][key]]
+design["model"] = moved(design["model"])
+with open(target, "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
+endef
+export ECO_DESIGN_JSON
+
+.PHONY: eco-source eco-source-fails
+
+# A hunk that does not apply exactly, without fuzz, stops the target before design.json is written.
+eco-source:
+	rm -rf $(ECO_SRC) $(ECO_BUILD)/design.json
+	mkdir -p $(ECO_SRC)/tests
+	cp -R rtl tb model $(ECO_SRC)/
+	cp -R tests/cases $(ECO_SRC)/tests/
+	patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c "$$ECO_DESIGN_JSON" design.json $(ECO_SRC) $(ECO_BUILD)/design.json
+
+# The patch with one context line of rxeq_seq.sv changed must be rejected.
+eco-source-fails:
+	rm -rf $(ECO_BUILD)/bad && mkdir -p $(ECO_BUILD)/bad
+	sed '0,/^ .*localparam logic \[1:0\] VALID/s//&_CHANGED/' $(ECO_PATCH) > $(ECO_BUILD)/bad/restart_cause.patch
+	! cmp -s $(ECO_PATCH) $(ECO_BUILD)/bad/restart_cause.patch
+	! $(MAKE) --no-print-directory eco-source ECO_PATCH=$(ECO_BUILD)/bad/restart_cause.patch ECO_BUILD=$(ECO_BUILD)/bad \
+	  ECO_SRC=$(ECO_BUILD)/bad/src > $(ECO_BUILD)/bad/eco_source.log 2>&1
+	grep -q "FAILED" $(ECO_BUILD)/bad/eco_source.log
+	test ! -e $(ECO_BUILD)/bad/design.json
+	@echo "eco-source-fails: the patch with a changed context line was rejected"
+
+# ECO STAGES
+# The patched RTL is synthesized by the base's scripts in a work folder of its own. The patch is found against the
+# base's synthesized netlist and built from the spares of the base's final database, which the stage copies in as its
+# start, then finished and streamed like the base.
+ECO_WORK := $(CURDIR)/$(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/wharfe_rxeq/base
+ECO_LOGS := $(ECO_WORK)/logs/ihp-sg13g2/wharfe_rxeq/base
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(CURDIR)/$(ECO_BUILD)/design.json \
+	DIE_FILE=$(abspath $(DIE_FILE)) SCAN_REPLACE_TCL=$(if $(SCAN_REPLACE_TCL),$(abspath $(SCAN_REPLACE_TCL)))
+SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LIBERTY = $(SRAM_LIBERTY)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBERTY)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+SPARE_TYPES = sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_inv_1,sg13g2_a21oi_1,sg13g2_xor2_1,sg13g2_xnor2_1,sg13g2_mux2_1,sg13g2_buf_4
+SPARE_PATCH := $(CURDIR)/$(ECO_BUILD)/patch.json
+# The platform's fill rules for Metal1 to Metal5 alone, the layers that the ECO reroutes.
+define SPARE_FILL_RULES_PY
+import json, sys
+
+rules = json.load(open(sys.argv[1]))
+rules["layers"] = {name: rule for name, rule in rules["layers"].items() if name.startswith("Metal")}
+json.dump(rules, open(sys.argv[2], "w"), indent=1)
+endef
+export SPARE_FILL_RULES_PY
+
+flat_json = ECO_LIBERTY=$(ECO_LIBERTY) ECO_MACRO_LIBERTY="$(ECO_MACRO_LIBERTY)" ECO_NETLIST=$(1) ECO_JSON=$(2) \
+	yosys -q -c scripts/eco_flat_json.tcl
+
+$(eval $(call stage,eco_synth,,SOURCES$(comma)MACROS$(comma)CORNERS$(comma)SYNTHESIS,$(ECO_PATCH) $(YOSYS_INPUTS), \
+	$(MAKE) --no-print-directory eco-source && $(ECO_ORFS) do-yosys-canonicalize do-yosys))
+$(eval $(call stage,eco_patch,final,ECO,$(STAMPS)/eco_synth scripts/eco_patch.py scripts/eco_flat_json.tcl, \
+	$(call flat_json,$(RESULTS)/1_2_yosys.v,$(ECO_BUILD)/base.json) && \
+	$(call flat_json,$(ECO_RESULTS)/1_2_yosys.v,$(ECO_BUILD)/patched.json) && \
+	python3 scripts/eco_patch.py --base $(ECO_BUILD)/base.json --patched $(ECO_BUILD)/patched.json \
+	  --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --spare-types $(SPARE_TYPES) \
+	  --flop-type sg13g2_dfrbpq_1 --out $(SPARE_PATCH) --work $(ECO_BUILD)/patch))
+$(STAMPS)/eco_patch: $(STAMPS)/eco_synth
+$(eval $(call stage,eco_route,eco_patch,FINISH,flow/eco_spare.tcl, \
+	mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+	python3 -c "$$SPARE_FILL_RULES_PY" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ECO_RESULTS)/eco_fill.json && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare SPARE_PATCH=$(SPARE_PATCH) \
+	  SPARE_FLOP=sg13g2_sdfrbpq_1 SPARE_FILL_RULES=$(ECO_RESULTS)/eco_fill.json && \
+	$(ECO_ORFS) do-6_report do-gds))
+
+# HAND-OFF OF THE ECO
+# Every view again, from the ECO's final database and its own sign-off, in a folder of its own.
+.PHONY: handoff-eco
+handoff-eco: $(STAMPS)/eco_route
+	$(MAKE) --no-print-directory handoff-views RESULTS=$(ECO_RESULTS) HANDOFF=$(CURDIR)/build/handoff_eco \
+		SIGNOFF_OUT=$(CURDIR)/build/signoff/wharfe_rxeq_eco
+
+.PHONY: eco-synth eco-patch eco-route
+eco-synth: $(STAMPS)/eco_synth
+eco-patch: $(STAMPS)/eco_patch
+eco-route: $(STAMPS)/eco_route
+
+# RECORD
+# runs/signoff.csv holds the figures of the signed-off release, which make signoff compares. Once a release is
+# decided, this renews them from a sign-off of its own of each level.
+.PHONY: signoff-record
+signoff-record:
+	signoff run signoff/wharfe_rxeq.toml --record --out build/signoff/record_wharfe_rxeq
+	signoff run signoff/wharfe_rxeq_eco.toml --record --out build/signoff/record_wharfe_rxeq_eco

@@ -77,10 +77,18 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS
+# A register belongs to a unit by its instance name, or by its output net's where a metal-only change has put it
+# on a spare flop.
 proc unit_registers {unit clock} {
   set found {}
   foreach cell [all_registers -cells -clock $clock] {
-    if {[string match $unit/* [get_full_name $cell]]} { lappend found $cell }
+    if {[string match $unit/* [get_full_name $cell]]} {
+      lappend found $cell
+    } elseif {[string match spare_* [get_full_name $cell]]} {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]] {
+        if {[string match $unit/* [get_full_name $net]]} { lappend found $cell }
+      }
+    }
   }
   if {![llength $found]} { error "unit_registers: $unit has no register on $clock" }
   return $found

@@ -194,15 +194,27 @@ After ``rst_core_n`` is released, and after every restart, the core runs the sta
      - One pair is read every cycle, ``dec_valid`` is high, all adaptation runs unless frozen.
      - a restart
  
-A restart returns the sequencer to clear. Its causes are:
+A restart returns the sequencer to clear. Its causes are listed below with the code that ``STATUS.restart_cause`` gives each.
 
-* ``rst_adc_n`` asserted (the core holds clear until it is released);
-* a write that finds the FIFO full (overflow);
-* an empty FIFO in warm-up or valid (a stopped ADC clock);
-* a FIFO level above eight, which means the write pointer went back because the write side was reset before its synchronized reset reached the core;
-* a write of 1 to ``CTRL.restart``.
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - ``rst_adc_n`` asserted (the core holds clear until it is released)
+   * - 2
+     - a write that finds the FIFO full (overflow)
+   * - 3
+     - an empty FIFO in warm-up or valid (a stopped ADC clock)
+   * - 4
+     - a FIFO level above eight, which means the write pointer went back because the write side was reset before its synchronized reset reached the core
+   * - 5
+     - a write of 1 to ``CTRL.restart``
 
 A restart drops ``dec_valid`` at the next edge, and the pairs still in the pipeline are neither output as valid nor used for adaptation. Every restart increments ``STATUS.restart_count``. FFE and predictor coefficients are kept across a restart. The echo tables are cleared, because the FIFO latency can change by one cycle across a restart, and with it the alignment of the echo to the pair index.
+
+``STATUS.restart_cause`` holds the code of the latest restart. It reads 0 after ``rst_core_n`` until the first restart, and no other reset clears it. Where several causes are present in the cycle that takes the restart, it holds the lowest code. An ``rst_adc_n`` assertion also resets the write pointer, and the FIFO can look empty or above eight in the cycle in which the reset reaches the core. The field then reads 1. The reset and the pointer cross into ``clk_core`` through separate synchronizers, however, and when the pointer's synchronizer resolves a cycle before the reset's, an ``rst_adc_n`` assertion can read 3 or 4. Release 1.4 and earlier read 0 in bits 30:28.
 
 Register map
 ------------
@@ -253,7 +265,7 @@ The AHB-Lite slave decodes ``haddr[11:0]``. Only 32-bit word accesses (``hsize``
      - RO
      - core
      - 0x0
-     - 1:0 ``state``, 15:8 ``restart_count``, 23:16 ``reseed_count``, 26:24 ``held_count``
+     - 1:0 ``state``, 15:8 ``restart_count``, 23:16 ``reseed_count``, 26:24 ``held_count``, 30:28 ``restart_cause``
    * - 0x024
      - ``OVR_COUNT``
      - RW
@@ -313,7 +325,7 @@ Where requests meet
    * - AHB read of a coefficient and its update in one cycle
      - the read returns the value before that cycle's update
    * - ``CTRL.restart`` and another restart cause together
-     - one restart, counted once
+     - one restart, counted once, with the other cause's code in ``STATUS.restart_cause``
 
 Resets
 ------

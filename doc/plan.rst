@@ -584,6 +584,98 @@ Margins
 * Hold is repaired with 0.05 ns of margin after the tree, after global routing and in the ECO stage.
 * The ECO stage repairs setup with 0.05 ns of margin, since it times with sign-off's parasitics.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 the base layers carry spare cells, so that a late functional change can be made in metal alone. The spares are placed after global placement and take part in no timing path until a change uses them.
+
+Cluster
+~~~~~~~
+
+Each cluster holds the cell types that a patch of control and register logic needs. A patch register replaces a register of the RTL, so it needs a scan flop with reset, and its enable becomes a multiplexer in front of it (``$_DFFE_`` registers are mapped that way here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Per cluster
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 3
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 3
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 3
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 3
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - two-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 2
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+
+A cluster is 19 cells and 293.9 um2. The mix follows what ABC makes of control logic when it may use only these types: the restart-cause patch below took about as many AND-OR-invert, NOR and NAND gates as inverters, and a first cluster with two AND-OR-invert and two NOR sent its gates up to 500 um away (runs/17_spare_eco.rst). Its 45 inputs go to six tie-low cells of its own, eight inputs to each, so a spare flop is held in reset with its clock low and draws only leakage until it is used. The tie sharing of the other tied pins leaves these ties alone, so that a change rewires no tie of an SRAM. Outputs stay open. The gates are ``dont_touch``, so that no repair sizes or removes them. The flops are left free, because the tree builder stops on a ``dont_touch`` flop (ODB-0370), and no repair touches a flop without a timing path.
+
+Grid
+~~~~
+
+Clusters sit on a regular grid of 240 um over the core, 7 columns by 5 rows (``flow/spares.tcl``). A grid point on a macro or within 15 um of it moves to the nearest point clear of it, and a point that then lands within 120 um of a kept point is dropped. That keeps 32 clusters (three points fell on the echo stack): 608 spare cells and 192 tie cells, 1.7% of the placed cells, and 10,800 um2.
+
+Capacity
+~~~~~~~~
+
+Distances are measured as x plus y, as wires run, from points every 10 um over the standard-cell area to the cluster centres of run 75:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Within, for half the area
+     - for 95%
+     - for every point
+   * - 1
+     - 122 um
+     - 214 um
+     - 307 um
+   * - 2
+     - 218 um
+     - 345 um
+     - 535 um
+   * - 4
+     - 345 um
+     - 564 um
+     - 776 um
+
+So near any point of the logic the plan takes a patch of up to four clusters within 560 um for 95% of the area (780 um at the core's corners): 12 NAND, 12 NOR, 12 inverters, 12 AND-OR-invert, 4 XOR, 4 XNOR, 8 multiplexers, 4 buffers and 8 flops. The spares have the weakest drive of the kit, so a spare gate driving 500 um of wire takes about 0.9 ns at the slow corner with about 1.1 ns of slew (placement estimate), against the 2.5 ns slew limit of the kit's Liberty. A patch of a few levels in one 6.667 ns cycle fits, a deep one does not.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change is made as a patch of the RTL and testbench (``eco/``), which ``make eco-source`` applies to a copy. The copy is synthesized with the same scripts as the base, and ``scripts/eco_patch.py`` finds the patch by comparing the two flat netlists:
+
+* Every net gets a signature from 4,096 random values on the ports and on the register and macro outputs, the same value for the same name in both netlists. The values of each eighth of the vectors are set with their own probability, from 0.06 to 0.94, so that wide AND and OR terms are told apart too.
+* A register whose next state has the same signature in both is unchanged. One whose next state differs keeps its flop and gets new input logic. A register of the patched netlist without a base register of its name either equals a base register whose name now has another function (one that synthesis merged in the base), and takes that flop, or it goes on a spare flop.
+* The input logic of every register in the patch is copied from the patched netlist back to the first nets whose signature a base net has, and those base nets are tapped. ABC then maps the copied logic onto the spare types alone, and the mapped logic is simulated once more on the same vectors against the patched netlist's next states.
+
+``flow/eco_spare.tcl`` builds the mapped patch from the spares of the routed database. Each patch cell is placed at the mean of what it connects to and takes the nearest free spare of its type, flops first, and moves and swaps between spares of a type then lower the sum of the squares of the nets' half perimeters, which weighs one long net above several short ones. The patch is then timed on placement parasitics, and a net whose driver has less than 0.3 ns of setup slack weighs more in up to three further passes, so that the spares nearest a late tapped net serve its path. A tapped net is found by its driver's pin, or by its name where the floorplan folded the driver into a ``Q_N`` flop or dropped a synthesis buffer, and among the base nets of the same value the nearest is taken. It is connected where it has room for the new loads within the fanout limit of 8, on the net itself or behind one of its buffers, nearest the patch. A new flop takes the nearest leaf of its clock tree and of its reset tree that has room for one more load. Its scan pins stay tied low, so it is outside the chains. The nets whose pins change lose their wires and are routed again with incremental global routing and the detailed router. The metal fill is removed from the box that these nets span and filled again after routing. No cell is added, removed, moved or resized, which the ECO's sign-off holds with a ``[frozen]`` table.
+
+A new flop keeps its spare's instance name, and its output net takes the name of the RTL register (``u_regs/acknowledge_data[28]``, say). The constraints of both modes find a unit's registers by instance name, or for a spare flop by its output net, so the handshake bound of the register file's read data covers the new bits too, and sign-off's crossing entries name them the same way.
+
+The signature comparison is a search, not a proof: sign-off's ``equiv`` proves the patched layout against the patched RTL's netlist, and ``rtl`` against the patched RTL.
+
+The restart-cause change of release 1.5 (:doc:`interface`, ``STATUS.restart_cause``) worked through this way on the synthesized netlists gives 6 registers on spare flops (``restart_cause[2:0]`` in the sequencer, and ``acknowledge_data[30:28]`` in the register file, since the base had merged bits 27 to 30 into one register that now serves bit 27), 3 registers with new input logic (``hrdata[30:28]`` in the AHB slave), 45 gates (14 inverters, 12 NAND, 6 NOR, 10 AND-OR-invert, 3 multiplexers) and 22 tapped nets of the base. The sequencer, the register file and the AHB slave lie in the north-west quarter, and the patch draws on the six clusters there and two further out. The figures of the layout are in runs/17_spare_eco.rst.
+
 Verification
 ------------
 

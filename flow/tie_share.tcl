@@ -23,7 +23,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   set ties {}
   set points {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {[[$inst getMaster] getName] ne $master_name || [string match spare_tie_* [$inst getName]]} continue
     set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     lappend ties $inst
@@ -39,10 +39,18 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   set kept 0
   set spare $ties
   foreach group [tie_groups $points $tie_fanout $tie_reach] {
-    set tie [lindex $spare 0]
-    set spare [lrange $spare 1 end]
-    set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] { $iterm isOutputSignal }] 1]]
-    set net [$output getNet]
+    # Groups beyond the cells in hand get a new tie cell.
+    if {[llength $spare]} {
+      set tie [lindex $spare 0]
+      set spare [lrange $spare 1 end]
+      set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] { $iterm isOutputSignal }] 1]]
+      set net [$output getNet]
+    } else {
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "tie_share_${master_name}_$kept"]
+      set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] { $iterm isOutputSignal }] 1]]
+      set net [odb::dbNet_create $block "tie_share_${master_name}_$kept"]
+      $output connect $net
+    }
     foreach point $group {
       set iterm [lindex $point 0]
       if {[$iterm getNet] ne $net} {

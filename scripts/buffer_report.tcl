@@ -75,6 +75,12 @@ proc master_kind {master} {
   return $kind
 }
 
+proc location_um {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc count {table key} {
   if {[dict exists $table $key]} { return [dict get $table $key] }
   return 0
@@ -85,7 +91,7 @@ set group_of {}
 set area {}
 foreach inst [$block getInsts] {
   set kind [master_kind [$inst getMaster]]
-  if {$kind ne "buffer"} continue
+  if {$kind ne "buffer" || [regexp {^spare_} [$inst getName]]} continue
   set leaf [lindex [split [$inst getName] /] end]
   set class ""
   foreach {pattern name} $name_classes {
@@ -214,10 +220,53 @@ proc inst_unit {inst} {
   return $unit
 }
 
+# SPARE REGIONS
+# A spare cluster counts in the unit that has the most cells within 60 um of the cluster's centre.
+set spare_points {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(tie_)?([0-9]+)(_|$)} [$inst getName] -> tie cluster]} continue
+  dict lappend spare_points $cluster [location_um $inst]
+}
+set bins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_} $name] || [master_kind [$inst getMaster]] in {physical macro}} continue
+  set unit [name_unit $name]
+  if {$unit eq "top"} continue
+  lassign [location_um $inst] x y
+  dict lappend bins "[expr {int($x / 60)}],[expr {int($y / 60)}]" [list $x $y $unit]
+}
+set spare_region {}
+dict for {cluster points} $spare_points {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  dict set spare_centre $cluster [list $x $y]
+  set votes {}
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key "[expr {int($x / 60) + $i}],[expr {int($y / 60) + $j}]"
+      if {![dict exists $bins $key]} continue
+      foreach cell [dict get $bins $key] {
+        lassign $cell cx cy unit
+        if {hypot($cx - $x, $cy - $y) <= 60.0} { dict incr votes $unit }
+      }
+    }
+  }
+  set region top
+  if {[dict size $votes]} { set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] }
+  dict set spare_region $cluster $region
+}
+
+proc spare_unit {name} {
+  regexp {^spare_(tie_)?([0-9]+)(_|$)} $name -> tie cluster
+  return [dict get $::spare_region $cluster]
+}
+
 # BUFFERS BY UNIT AND CAUSE
 set table {}
 set contact_buffers {}
 set cells {}
+set spares {}
 set physical 0
 foreach inst [$block getInsts] {
   set kind [master_kind [$inst getMaster]]
@@ -225,7 +274,20 @@ foreach inst [$block getInsts] {
     incr physical
     continue
   }
-  set unit [inst_unit $inst]
+  if {[regexp {^spare_} [$inst getName]]} {
+    set unit [spare_unit [$inst getName]]
+    set type tie
+    regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> type
+    set state free
+    foreach iterm [$inst getITerms] {
+      if {$type ne "tie" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set state used }
+    }
+    dict incr spares "$unit,$type,$state"
+    dict incr spares "all,$type,$state"
+    set kind spare
+  } else {
+    set unit [inst_unit $inst]
+  }
   if {$kind eq "buffer"} {
     set class [dict get $cause [$inst getName]]
     dict incr table "$unit,$class"
@@ -281,22 +343,41 @@ puts "fanout: repair_design trees on nets over the fanout limit; wire: long wire
 
 # CELLS BY UNIT
 puts "\nPlaced cells by unit (fill and tap cells excluded: $physical)"
-set kinds_shown {logic register tie repair clock antenna}
-puts [format "%-10s %7s %7s %6s %6s %6s %7s %7s" unit logic flops tie repair clk/scn antenna total]
+set kinds_shown {logic register tie repair clock antenna spare}
+puts [format "%-10s %7s %7s %6s %6s %6s %7s %6s %7s" unit logic flops tie repair clk/scn antenna spare total]
 foreach unit [concat $units all] {
   set total 0
   foreach kind $kinds_shown { incr total [count $cells "$unit,$kind"] }
-  puts [format "%-10s %7d %7d %6d %6d %6d %7d %7d" $unit \
+  puts [format "%-10s %7d %7d %6d %6d %6d %7d %6d %7d" $unit \
     {*}[lmap kind $kinds_shown { count $cells "$unit,$kind" }] $total]
 }
-puts "logic includes the synthesis inverters; clk/scn: clock tree, flow-built clock cells and scan chain ends; macros: [count $cells all,macro]"
+puts "logic includes the synthesis inverters; clk/scn: clock tree, flow-built clock cells and scan chain ends; spare:\
+  spare cells and their ties, by the region they stand in; macros: [count $cells all,macro]"
+
+# SPARES BY REGION
+set spare_types {nand2 nor2 inv a21oi xor2 xnor2 mux2 buf flop tie}
+puts "\nSpare cells by region and type, free (and used)"
+puts [format "%-10s %8s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %8s" region clusters {*}$spare_types total]
+foreach unit [concat $units all] {
+  set clusters [llength [lsearch -all [dict values $spare_region] $unit]]
+  if {$unit eq "all"} { set clusters [dict size $spare_region] }
+  set row {}
+  set total 0
+  foreach type $spare_types {
+    set free [count $spares "$unit,$type,free"]
+    set used [count $spares "$unit,$type,used"]
+    lappend row [expr {$used ? "$free ($used)" : $free}]
+    incr total [expr {$free + $used}]
+  }
+  if {$total} { puts [format "%-10s %8d %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %8d" $unit $clusters {*}$row $total] }
+}
 
 # AREA AND POWER BY UNIT
-set groups {sram clock register repair hold trees tie logic}
+set groups {sram clock register repair hold trees tie logic spare}
 puts "\nCell area by unit and class (um2)"
-puts [format "%-10s %9s %8s %9s %8s %7s %7s %6s %9s %9s" unit sram clock flops repair hold trees tie logic total]
+puts [format "%-10s %9s %8s %9s %8s %7s %7s %6s %9s %7s %9s" unit sram clock flops repair hold trees tie logic spare total]
 foreach unit [concat $units all] {
-  puts [format "%-10s %9.0f %8.0f %9.0f %8.0f %7.0f %7.0f %6.0f %9.0f %9.0f" $unit \
+  puts [format "%-10s %9.0f %8.0f %9.0f %8.0f %7.0f %7.0f %6.0f %9.0f %7.0f %9.0f" $unit \
     {*}[lmap group $groups { count $area "$unit,$group" }] [count $area "$unit,total"]]
 }
 puts "sram: macros; clock: tree builder, flow-built clock cells and clock gates; repair: fanout, wire, slew, setup and\
@@ -342,9 +423,9 @@ if {[info exists ::env(POWER_TSV)] && $::env(POWER_TSV) ne ""} {
     exit 1
   }
   puts "\nPower by unit and class (mW), [file tail $::env(POWER_TSV)] with $rows instances"
-  puts [format "%-10s %7s %7s %7s %7s %6s %6s %6s %7s %6s %7s" unit sram clock flops repair hold trees tie logic fill total]
+  puts [format "%-10s %7s %7s %7s %7s %6s %6s %6s %7s %6s %6s %7s" unit sram clock flops repair hold trees tie logic spare fill total]
   foreach unit [concat $units all] {
-    puts [format "%-10s %7.2f %7.2f %7.2f %7.2f %6.2f %6.2f %6.2f %7.2f %6.2f %7.2f" $unit \
+    puts [format "%-10s %7.2f %7.2f %7.2f %7.2f %6.2f %6.2f %6.2f %7.2f %6.3f %6.2f %7.2f" $unit \
       {*}[lmap group [concat $groups physical] { count $power "$unit,$group" }] [count $power "$unit,total"]]
   }
 }

@@ -291,9 +291,16 @@ proc scan_next {net} {
   }
   return {none {}}
 }
+# Spare flops stay out of the chains, and so do those that a metal-only change has taken into use.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[regexp {^spare_[0-9]+_flop_} [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 if {!$scan_flops && [env_var_or_empty SCAN_REPLACE_TCL] eq ""} {
   puts "SKIP chains: the flow inserts no scan yet, so chains are not judged"
@@ -319,7 +326,7 @@ if {!$scan_flops && [env_var_or_empty SCAN_REPLACE_TCL] eq ""} {
   set core [lrange $lengths 0 5]
   if {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core] > 1} { lappend faults "clk_core chains unbalanced" }
   if {[tcl::mathop::+ {*}$lengths] != $scan_flops} { lappend faults "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops in chains" }
-  result chains [expr {![llength $faults]}] "lengths [join $lengths {, }] ([join [concat $faults [list "$scan_flops scan flops"]] {; }])"
+  result chains [expr {![llength $faults]}] "lengths [join $lengths {, }] ([join [concat $faults [list "$scan_flops scan flops, $spare_flops spare flops outside the chains"]] {; }])"
 }
 
 foreach name [dict keys $open_list] {

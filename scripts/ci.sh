@@ -25,6 +25,13 @@ step unit_tracker bash tests/tracker/run.sh
 step xprop bash tests/xprop/run.sh
 step xprop_fails make xprop-fails
 
+# RELEASE 1.5 CHANGE
+# The patched RTL, bench and model are checked like the base's, and a patch that does not apply is seen to fail.
+step eco_source make eco-source
+step eco_source_fails make eco-source-fails
+step eco_function signoff run signoff/wharfe_rxeq_eco.toml --only design,bench --out build/ci/eco_function
+grep -E "^(PASS|OPEN|FAIL|N/A) |^SIGNOFF" build/ci/eco_function.log || true
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8
 signoff_step signoff_early --early build/flow/results/ihp-sg13g2/wharfe_rxeq/base/3_3_place_gp.odb

@@ -4,9 +4,10 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/xprop
 mkdir -p "$OUT"
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
-TOP=${1:-$ROOT/rtl/wharfe_rxeq.sv}
+TOP=${1:-${XPROP_RTL_DIR:-$ROOT/rtl}/wharfe_rxeq.sv}
 
-RTL=$(ls "$ROOT"/rtl/*.sv | grep -v '/wharfe_rxeq.sv$')
+RTL_DIR=${XPROP_RTL_DIR:-$ROOT/rtl}
+RTL=$(ls "$RTL_DIR"/*.sv | grep -v '/wharfe_rxeq.sv$')
 
 # Icarus does not parse every specify block of the cell library, so only the
 # clock gate cell is taken from it

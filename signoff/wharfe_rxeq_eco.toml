@@ -1,0 +1,40 @@
+include = ["signoff/wharfe_rxeq.limits.toml", "signoff/wharfe_rxeq_common.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/flow/results/ihp-sg13g2/wharfe_rxeq/base/1_2_yosys.v"
+odb = "build/eco/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb"
+gds = "build/eco/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.gds"
+
+[[extra_bench]]
+top = "wharfe_rxeq_tb"
+files = ["build/eco/src/tb/wharfe_rxeq_tb.sv", "build/eco/src/tb/wharfe_rxeq_tb_gate_probe.sv"]
+inc = ["build/eco/src/tb"]
+plusargs = ["+test=regs +gate_probe"]
+
+# The restart-cause change is made in metal on release 1.4's routed database: the spares it takes change only in
+# their connections, and no cell is added, removed, moved or resized.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 100
