@@ -381,41 +381,30 @@ def main():
     # The copied gates become one module, whose inputs are the tapped nets and the patch registers' outputs and
     # whose outputs are the patch registers' next states, mapped by ABC onto the spare types.
     sources = {}
-
-    def source_name(source):
-        if source[0] == "gate":
-            return f"g_{len(sources)}"
-        key = source
-        if key not in sources:
-            sources[key] = f"i_{len(sources)}"
-        return sources[key]
-
     wire_of = {}
+
+    def signal(source):
+        if source[0] == "gate":
+            return wire_of[(source[1], source[2])]
+        if source[0] == "const":
+            return f"1'b{source[1]}"
+        if source not in sources:
+            sources[source] = f"i_{len(sources)}"
+        return sources[source]
+
     lines = []
     for name, gate in gates.items():
         for pin, source in gate["connections"].items():
             if source[0] == "gate" and source[1] == name:
                 wire_of[(name, pin)] = f"w_{len(wire_of)}"
     for name, gate in gates.items():
-        pins = []
-        for pin, source in gate["connections"].items():
-            if source[0] == "gate":
-                pins.append(f".{pin}({wire_of[(source[1], source[2])]})")
-            elif source[0] == "const":
-                pins.append(f".{pin}(1'b{source[1]})")
-            else:
-                pins.append(f".{pin}({source_name(source)})")
+        pins = [f".{pin}({signal(source)})" for pin, source in gate["connections"].items()]
         lines.append(f"  {gate['type']} \\{name}  ({', '.join(pins)});")
     outputs = {}
     for name, source in roots.items():
         output = f"o_{len(outputs)}"
         outputs[output] = name
-        if source[0] == "gate":
-            lines.append(f"  assign {output} = {wire_of[(source[1], source[2])]};")
-        elif source[0] == "const":
-            lines.append(f"  assign {output} = 1'b{source[1]};")
-        else:
-            lines.append(f"  assign {output} = {source_name(source)};")
+        lines.append(f"  assign {output} = {signal(source)};")
     ports = list(sources.values()) + list(outputs)
     os.makedirs(arguments.work, exist_ok=True)
     verilog = os.path.join(arguments.work, "patch.v")
