@@ -13,11 +13,12 @@ inc = ["build/eco/src/tb"]
 plusargs = ["+test=regs +gate_probe"]
 
 # The restart-cause change is made in metal on release 1.4's routed database: the spares it takes change only in
-# their connections, and no cell is added, removed, moved or resized.
+# their connections, and no cell is added, removed, moved or resized. Signals and their fill change on Metal1 to
+# Metal5 only, so the supply grid's TopMetal1 and the chip's TopMetal2 stay as they were.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
@@ -34,6 +35,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The patch's own nets, the tie, clock, reset and tapped nets whose pins change (about 130), and the neighbours that
+# the detailed router moves.
+[[goal]]
+figure = "nets_rerouted"
+max = 250
 
 [[goal]]
 figure = "power_mw"
