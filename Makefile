@@ -530,7 +530,7 @@ $(STAMPS)/eco_patch: $(STAMPS)/eco_synth
 $(eval $(call stage,eco_route,eco_patch,FINISH,flow/eco_spare.tcl, \
 	mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
-	python3 -c "$$SPARE_FILL_RULES_PY" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ECO_RESULTS)/eco_fill.json && \
+	python3 -c "$$$$SPARE_FILL_RULES_PY" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ECO_RESULTS)/eco_fill.json && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare SPARE_PATCH=$(SPARE_PATCH) \
 	  SPARE_FLOP=sg13g2_sdfrbpq_1 SPARE_FILL_RULES=$(ECO_RESULTS)/eco_fill.json && \
 	$(ECO_ORFS) do-6_report do-gds))
