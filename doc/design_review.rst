@@ -337,3 +337,93 @@ Release 1.3 keeps release 1.2's function and recovers power and cells. These row
      - medium
      - fixed in the ECO stage: an SRAM input over its slew limit gets a buffer beside its pin (``flow/eco.tcl``)
      - runs 73 and 74 sign-off (electrical)
+
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.4 has release 1.3's function with spare cells in its base layers, and release 1.5 adds ``STATUS.restart_cause`` on them as a metal-only ECO. These rows cover the findings on release 1.3's records, a review of the spare plan and the ECO method by a reviewer who had no part in them and worked the restart-cause patch through them on the synthesized netlists and a placed database, and what the trials of runs 75 to 79 showed (runs/17_spare_eco.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Run 74's sign-off and its release run read "there is no ../shared/lock": they ran in a checkout without the specification's locked files beside it.
+     - medium
+     - fixed in the procedure: a release's ``make signoff`` runs in a checkout beside the locked files, and its count includes ``lock``
+     - run 80 (lock passes in both sign-offs)
+   * - ``make signoff`` ran sign-off with ``--record``, so ``record`` was never judged there, and a run rewrote a committed file.
+     - medium
+     - fixed: ``make signoff`` compares runs/signoff.csv, and ``make signoff-record`` renews it once a release is decided
+     - run 80 (``record``)
+   * - The release 1.3 record gave the fixed ``buf_16`` of a gated branch as the reason that clock gates outside the tracker were not tried.
+     - low
+     - corrected in the README: that ``buf_16`` is a choice of ``flow/clock_trunk.tcl``, not a limit; the gates were not tried because release 1.3 met its power target without them
+     - README
+   * - Review: the ECO could not find 8 of the patch's 25 instances in the database. Bus brackets are escaped there, and the floorplan had folded five tapped drivers into ``Q_N`` flops or dropped them as synthesis buffers. The finder took the first of several equal nets, one of them in the echo canceller.
+     - high
+     - fixed: names are escaped, every base net of a tapped value is listed, each found by its driver's pin or else by its name, and the nearest is taken
+     - runs 76 and 79 (every input found)
+   * - Review: the ECO created nets and moved pins before ``global_route -start_incremental``, so the incremental router saw no change and the rerouted nets had no guides.
+     - high
+     - fixed: the incremental router starts before the first netlist change
+     - runs 76 and 79 (routed, no open)
+   * - Review: the crossing constraints found the register file's registers by instance name, so the new ``acknowledge_data`` bits on spare flops were timed as synchronous paths into ``hclk`` (-3.28 ns on the reviewer's estimate).
+     - high
+     - fixed in both modes' constraints: a spare flop belongs to the unit that its output net names, and a new flop's output net takes the RTL register's name; sign-off's crossing entry ``u_regs.acknowledge_data`` matches them by that net
+     - run 76 (crossings 10 of 10), run 80 (slack, crossings)
+   * - Review: the ECO's sign-off configuration had no ``[frozen]`` table, although the plan relied on one.
+     - high
+     - fixed: ``[frozen]`` keeps ports, base layers, placement, pins, pin order and outline and the TopMetal layers, from release 1.4's final database, with goals of no cell added, removed, moved or resized and at most 250 nets rerouted
+     - run 80 (frozen, goals)
+   * - Review: two base nets had the same signature on 1,024 uniform vectors and differ on 21 of 65,536, so the tap between them was chosen by list order. The patch was checked by nothing before layout.
+     - medium
+     - fixed: 4,096 vectors in eight blocks of their own bit probability, 0.06 to 0.94, which separate the two; the mapped patch is simulated against the patched netlist's next states before it is written. Sign-off's ``equiv`` and ``rtl`` stay the proof
+     - run 79 (``eco_patch`` check), run 80 (equiv, rtl)
+   * - Review: the plan's distances were wrong (170 um was a diagonal, not an x plus y distance), four clusters were not within 340 um of every point, and a spare gate takes about 0.9 ns to drive 500 um, not 0.1 ns; the patch needed more inverters than four clusters held.
+     - medium
+     - fixed in :doc:`plan`: measured distances to the nearest 1, 2 and 4 clusters, the drive of the spare gates, and clusters of 19 cells with three AND-OR-invert and three NOR
+     - :doc:`plan`, "Capacity"; run 79 (longest patch net 324 um)
+   * - Review: the spares' inputs went to the shared ties, which gave 434 more tie cells (91 nets with one pin) and tied some spare pins to nets of SRAM pins.
+     - low
+     - fixed: each cluster has tie cells of its own, eight inputs to each, which the tie sharing leaves alone
+     - run 78 (192 spare ties; the other ties 352, as in run 74)
+   * - Review: the plan's cluster area and its count of tapped nets were off.
+     - low
+     - fixed in :doc:`plan`
+     - :doc:`plan`
+   * - Run 76: the spare gates' supply pins were on no net (sign-off's grid and drop checks), because ``global_connect`` leaves ``dont_touch`` cells alone and the gates were made ``dont_touch`` first. The floating rails also gave the ECO's detailed router 666 violations, which it cleared by moving wires across the block.
+     - high
+     - fixed: the spares join the supply nets before they are made ``dont_touch`` (``flow/post_global_place.tcl``)
+     - run 80 (grid, ir)
+   * - Run 76: a rerouted clock net shorted to metal fill outside the box that the ECO refilled; the detailed router moves neighbouring nets far from the patch.
+     - high
+     - fixed: the fill on Metal1 to Metal5 is redone over the block, and TopMetal1 and TopMetal2 keep theirs
+     - run 80 (routing, drc, frozen)
+   * - Run 76: the instance named ``acknowledge_data[30]`` held bit 27, since the finder let the new bit 27 take the merged base register, and ``rtl`` matched by instance name.
+     - medium
+     - fixed: a base register whose name the patched netlist keeps stays that register
+     - run 80 (rtl)
+   * - Run 76: the register file's read path reached ``acknowledge_data[28]`` 1.136 ns late; the base path has +0.009 ns, and the patch added 2.05 ns on three far spare gates.
+     - high
+     - fixed: clusters of 19 cells, spares chosen by squared wire, and up to three passes that weigh the nets of late paths on a timing estimate (run 79: +0.157 ns estimated)
+     - run 80 (slack)
+   * - Run 76 and 79: rerouted nets broke the antenna rule (223, 213 and 208.6 against 200), and the jumper repair after detailed routing did not mend them.
+     - medium
+     - fixed: jumpers only, no diode cell, on the global routes before detailed routing
+     - run 80 (antenna)
+   * - The bench cannot provoke ``restart_cause`` 4 (a FIFO level above eight) in functional mode, since the RTL's synchronizers always let the ADC reset reach the core with the pointer. It is provoked in test mode, where the reset synchronizers are bypassed.
+     - low
+     - listed: the patched bench prints the cause it cannot provoke and why, and tests code 4 in ``test=core_reset``
+     - ``test=adc_reset`` and ``test=core_reset`` of the patched bench
+   * - The unit testbench of the register file (``tests/unit/infra``) instantiates ``rxeq_regs`` without the new port, and reads Z in bits 30:28 against the patched RTL.
+     - low
+     - open: the unit tests run on the frozen RTL, which has no such port
+     - ``tests/unit/infra/run.sh`` on the unpatched RTL
+   * - The six flops of the patch are outside the scan chains, since their scan pins stay tied low.
+     - low
+     - listed as unscanned in :doc:`integration`; the chains and their lengths are those of release 1.4
+     - ``make scan-sim`` on the ECO's database

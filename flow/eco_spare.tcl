@@ -555,11 +555,63 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_spare.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_spare_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_spare_maze.log -verbose 1
-# Antenna misses on the rerouted nets are mended with layer jumpers only, since a diode would be a new cell.
-if {[repair_antennas -jumper_only -iterations 3]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_spare_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_spare_maze.log -verbose 1
+
+# ANTENNAS
+# A diode would be a new cell, and the jumper repair finds a miss on a detailed route but does not mend it (run 79
+# left eco_net_42 at 208.6 against 200). Each gate input that misses is fed instead by a free spare buffer placed
+# nearest it, whose larger input takes the long wire, and the two nets are routed again.
+proc antenna_misses {report} {
+  set misses {}
+  set net ""
+  set pin ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^  Pin: +(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $misses [list $net $pin]] < 0} {
+      lappend misses [list $net $pin]
+    }
+  }
+  close $in
+  return $misses
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_spare_antennas.log
+set misses [antenna_misses $::env(REPORTS_DIR)/eco_spare_antennas.log]
+if {[llength $misses]} {
+  global_route -start_incremental
+  set mended {}
+  foreach miss $misses {
+    lassign $miss net_name pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [db_name [string range $pin_name 0 [expr {$slash - 1}]]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || ![dict exists $free sg13g2_buf_4] || ![llength [dict get $free sg13g2_buf_4]]} {
+      puts "eco_spare: antenna miss on $net_name at $pin_name left, no spare buffer for it"
+      continue
+    }
+    set best ""
+    foreach buffer [dict get $free sg13g2_buf_4] {
+      set span [distance [location $buffer] [location $inst]]
+      if {$best eq "" || $span < [lindex $best 0]} { set best [list $span $buffer] }
+    }
+    lassign $best span buffer
+    dict set free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_4] $buffer]
+    $buffer setDoNotTouch 0
+    set net [$iterm getNet]
+    set fed [odb::dbNet_create $block "eco_antenna_[llength $mended]"]
+    reconnect [$buffer findITerm A] $net
+    reconnect [$buffer findITerm X] $fed
+    reconnect $iterm $fed
+    lappend mended $net $fed
+    puts [format "eco_spare: antenna miss on %s at %s fed by %s, %.0f um away" $net_name $pin_name [$buffer getName] $span]
+  }
+  foreach net $mended {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_spare_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_spare_maze.log -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_spare_antennas.log
+}
 density_fill -rules $::env(SPARE_FILL_RULES)
 
 puts [format "eco_spare: %d spare gates and %d spare flops used, farthest %.0f um from its place; %d nets with changed pins" \

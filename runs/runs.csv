@@ -73,3 +73,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 72,2026-12-22,d345385,signoff,0.054,0.00,0.051,0,,703969,make signoff from a clean checkout (7 threads); repeated run 71 (after tree repair -0.003; global route -0.589; routed -0.089; ECO +0.054 routed); sign-off FAIL on one item: electrical, E1's B_DIN[0] slew 0.610 ns against 0.595 ns at slow (its write data register also drives a scan chain's next flop 260 um away); everything else that ran passed; 99.70 mW and 44,811 placed cells; stopped during DRC once run 73 had passed the electrical check
 73,2026-12-22,61379ad,signoff,0.023,0.00,0.051,0,0,703984,run 72's build continued at 61379ad (7 threads): only the ECO stage changed; a buffer beside B_DIN[0]; SIGNOFF PASS (28 passed, record N/A); own checks 6 of 6; final database byte for byte run 74's; hand-off views written and read back (11 of 11) and the Liberty views within 1.9 ps of flat timing; signoff run --release SIGNOFF PASS (29 passed)
 74,2026-12-22,61379ad,signoff,0.023,0.00,0.051,0,0,703984,make signoff from a clean checkout (7 threads): after tree repair -0.003; global route -0.589; routed -0.089; ECO session +0.055 and routed +0.023 (tap 7's value[1] to value[3]); second round changed nothing; sign-off setup +0.0226 and hold +0.0507 (fast); SIGNOFF PASS (28 passed, record N/A); own checks 6 of 6; 99.70 mW; 44,812 placed cells; clk_core insertion 2.274 to 2.661 ns at slow; 1 h 51 min
+75,2026-12-22,working tree,final,0.190,,0.047,,,715837,first base with spare cells (8 threads): 32 clusters of 17 (two AND-OR-invert and two NOR) on a 240 um grid; the spares' inputs on the shared ties gave 434 more tie cells (89 with one pin); 45,777 placed cells; flow's final report setup +0.190 ns and hold +0.047 ns; not signed off; spare gates' supply pins floating (found in run 76)
+76,2026-12-22,working tree,signoff,-1.136,,0.054,,496,715837,ECO on run 75's final database and its sign-off (7 threads): 6 spare flops and 3 registers with new input logic, 39 gates; 22 passed; rtl failed (acknowledge_data[30] held bit 27), frozen (layers list read as allowed), grid and ir (960 floating spare supply pins), routing (2 shorts of a rerouted clock net to fill outside the refilled box), antenna (223 and 213), drc (496 fill spacings at the box's edge and on TopMetal2), slack (-1.136 ns on the read data path to acknowledge_data[28]), record (no row); equiv, LVS, gatesim, crossings passed; 99.70 mW
+77,2026-12-22,working tree,grt,,,,,,,clusters with ties of their own and the spare-flop rule in the crossing constraints (6 threads); stopped in detailed routing when the cluster mix changed
+78,2026-12-22,working tree,final,0.198,,0.049,,,714485,clusters of 19 (three AND-OR-invert and three NOR) with their own ties (8 threads): 608 spare cells and 192 spare ties; 45,566 placed cells; flow's final report setup +0.198 ns and hold +0.049 ns; spare gates' supply pins still floating (1,088), connected by hand in a copy for run 79
+79,2026-12-22,working tree,eco,,,,,,714485,ECO on the copy of run 78 (6 threads): 40 gates, 6 spare flops, 4 registers with new input logic; squared-wire choice and three timing passes, worst patch register +0.157 ns on the placement estimate (acknowledge_data[28]; run 76's choice -0.638); longest patch net 324 um (516); detailed router 700 violations to 0 in five passes; one antenna miss left after the jumper repair (208.6 against 200); a second trial with jumpers on the global routes gave 8,755 router violations and was stopped
