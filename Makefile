@@ -65,7 +65,7 @@ $(eval $(call stage,eco,route,ECO,flow/eco_extract.tcl flow/eco.tcl flow/repair_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT=5_4_eco && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco ECO_OUTPUT=5_route))
-$(eval $(call stage,final,eco,FINISH,,$(ORFS) do-finish do-gds))
+$(eval $(call stage,final,eco,FINISH,flow/net_names.tcl,$(ORFS) do-finish do-gds))
 
 synth: $(STAMPS)/synth
 cts: $(STAMPS)/cts_repair

@@ -115,3 +115,4 @@ export ECO_HOLD_MARGIN = 0.05
 
 # FINISH
 export USE_FILL = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
