@@ -529,6 +529,58 @@ for {set pass 1} {$pass <= 3 && $worst < 0.3} {incr pass} {
   set worst [report_patch_timing pass$pass]
 }
 
+# TAP POINTS
+# A tap loads its driver, and a weak driver on a late path of the base slows that path as much as the patch's (run
+# 80: u_regs/_673_, an inv_1, went from 15 to 55 fF and acknowledge_data[12] missed by 0.173 ns). Where the worst
+# slack through a tapped value's first driver is under 0.3 ns, each net of that value behind its buffers that has
+# room for the patch's loads is tried, and the one that leaves the most slack through that driver is kept. That
+# slack covers the base's paths and the patch's alike.
+proc value_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $::buffer_masters [[[$driver getInst] getMaster] getName]]} { return $net }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+}
+proc driver_slack {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 1e9 }
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+}
+estimate_parasitics -placement
+dict for {name source} [dict get $patch inputs] {
+  if {[dict get $source kind] ne "tap"} continue
+  set current [dict get $nets input:$name]
+  set root [value_root $current]
+  set before [driver_slack $root]
+  if {$before >= 0.3} continue
+  set users {}
+  dict for {item_name item} $items {
+    dict for {pin key} [dict get $item pins] {
+      if {$key eq "input:$name"} { lappend users [[item_inst $item_name] findITerm $pin] }
+    }
+  }
+  set best [list $before $current]
+  foreach candidate [buffered_nets $root] {
+    if {$candidate eq $current} continue
+    if {[load_count $candidate] + [llength $users] > $max_fanout} continue
+    foreach iterm $users { reconnect $iterm $candidate }
+    estimate_parasitics -placement
+    set slack [driver_slack $root]
+    if {$slack > [lindex $best 0]} { set best [list $slack $candidate] }
+  }
+  lassign $best slack chosen_net
+  foreach iterm $users {
+    if {[$iterm getNet] ne $chosen_net} { reconnect $iterm $chosen_net }
+  }
+  dict set nets input:$name $chosen_net
+  puts [format "eco_spare: input %s on %s, slack through %s %.3f ns (on %s %.3f ns)" $name [$chosen_net getName] \
+    [$root getName] $slack [$current getName] $before]
+}
+if {[llength [dict keys $weight]]} { report_patch_timing taps }
+
 if {[info exists ::env(SPARE_DRY_RUN)] && $::env(SPARE_DRY_RUN) ne ""} {
   puts "eco_spare: dry run, [dict size $touched] nets would be rerouted"
   write_verilog $::env(SPARE_DRY_RUN)

@@ -80,3 +80,36 @@ finds but does not mend a miss after detailed routing; it now runs on the global
 Run 80: make signoff of the release
 -----------------------------------
 
+Run 80 is ``make signoff NUM_CORES=8`` in a checkout beside the specification's locked files, started from 4441f73.
+Three later commits were pulled in while it ran, each before the first stage that reads its files: the ECO's
+antenna step (c73a98f, before the ECO stage), the renaming of the spare ties' nets at the finish (f3bb1fb, before
+the finish stage; run 79's sign-off had found that each tie cell and its net share a name, which a Verilog netlist
+cannot hold) and a picture script (190cd21). Stages hash their inputs when they start, so every stage ran on the
+files of 190cd21. GDS came after 55 minutes and the ECO's after 70; the two sign-offs then ran side by side on 7
+cores each.
+
+The base, release 1.4::
+
+    spares: 32 clusters of 19 cells, 608 cells and 192 tie cells, pitch 240.0 um on a 7 by 5 grid
+    tie_share: sg13g2_tielo, 981 pins, 981 cells before, 173 after
+    STAGE after repair           worst slack max 0.074      (the tree)
+    STAGE after repair           worst slack max -0.519     (global route)
+    STAGE routed                 worst slack max -0.207
+    STAGE after the ECO          worst slack max 0.058
+    net_names: 192 nets renamed
+
+The ECO, release 1.5::
+
+    eco_patch: 4122 registers; 6 on spare flops: u_regs/acknowledge_data[27..29], u_seq/restart_cause[0..2]
+    eco_patch: 4 keep their flop with new input logic: u_ahb/hrdata[27..29] u_regs/acknowledge_data[30]
+    eco_patch: the mapped patch gives the next state of all 10 patch registers on 4096 vectors
+    eco_patch: 40 spare gates (11 sg13g2_a21oi_1, 11 sg13g2_inv_1, 1 sg13g2_mux2_1, 9 sg13g2_nand2_1, 8 sg13g2_nor2_1)
+    eco_spare: pass1 u_regs/acknowledge_data[28]  spare_25_flop_1  setup slack 0.139 ns
+    [INFO DRT-0199]   Number of violations = 702.   ...   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    eco_spare: 40 spare gates and 6 spare flops used, farthest 341 um from its place; 101 nets with changed pins
+
+The new flops took clock leaves 10 to 33 um away and core reset leaves 25 to 36 um away. runs/eco_nets.png shows
+the changed nets on the layout: the patch in the north-west, and the neighbours that the router moved across the
+block.
+
