@@ -533,7 +533,7 @@ $(eval $(call stage,eco_route,eco_patch,FINISH,flow/eco_spare.tcl, \
 	python3 -c "$$$$SPARE_FILL_RULES_PY" $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ECO_RESULTS)/eco_fill.json && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_eco_spare SPARE_PATCH=$(SPARE_PATCH) \
 	  SPARE_FLOP=sg13g2_sdfrbpq_1 SPARE_FILL_RULES=$(ECO_RESULTS)/eco_fill.json && \
-	$(ECO_ORFS) do-6_report do-gds))
+	$(ECO_ORFS) do-6_report do-gds && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc))
 
 # HAND-OFF OF THE ECO
 # Every view again, from the ECO's final database and its own sign-off, in a folder of its own.

@@ -62,7 +62,18 @@ sta::redirect_string_begin
 check_setup -verbose
 set setup_report [string trim [sta::redirect_string_end]]
 foreach line [split $setup_report \n] { puts "  check_setup: [string trim $line]" }
-if {[join [lmap line [split $setup_report \n] { string trim $line }]] ne $expected} {
+# Free spare flops have their clock tied low, so check_setup lists their clock pins; any other unclocked pin fails.
+set lines [lmap line [split $setup_report \n] { string trim $line }]
+set at [lsearch -regexp $lines {^Warning: There are \d+ unclocked register/latch pins\.$}]
+if {$at >= 0} {
+  regexp {(\d+) unclocked} [lindex $lines $at] -> unclocked
+  set pins [lrange $lines [expr {$at + 1}] [expr {$at + $unclocked}]]
+  if {[llength [lsearch -all -regexp $pins {^spare_[0-9]+_flop_[0-9]+/CLK$}]] == $unclocked} {
+    set lines [lreplace $lines $at [expr {$at + $unclocked}]]
+    puts "readback $mode $corner: $unclocked unclocked pins, all of them clock pins of free spare flops"
+  }
+}
+if {[join $lines] ne $expected} {
   fail "check_setup reports other than [expr {$expected eq {} ? "nothing" : "the three resets"}]"
 }
 
