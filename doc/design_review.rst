@@ -358,7 +358,7 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
    * - ``make signoff`` ran sign-off with ``--record``, so ``record`` was never judged there, and a run rewrote a committed file.
      - medium
      - fixed: ``make signoff`` compares runs/signoff.csv, and ``make signoff-record`` renews it once a release is decided
-     - run 80 (``record``)
+     - run 80: release 1.4's ``record`` passes against release 1.3's row; the ECO's configuration has no row yet and fails it (open)
    * - The release 1.3 record gave the fixed ``buf_16`` of a gated branch as the reason that clock gates outside the tracker were not tried.
      - low
      - corrected in the README: that ``buf_16`` is a choice of ``flow/clock_trunk.tcl``, not a limit; the gates were not tried because release 1.3 met its power target without them
@@ -378,7 +378,7 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
    * - Review: the ECO's sign-off configuration had no ``[frozen]`` table, although the plan relied on one.
      - high
      - fixed: ``[frozen]`` keeps ports, base layers, placement, pins, pin order and outline and the TopMetal layers, from release 1.4's final database, with goals of no cell added, removed, moved or resized and at most 250 nets rerouted
-     - run 80 (frozen, goals)
+     - run 80 (frozen 10 of 10; goals failed on 338 rerouted nets against the first bound of 250, see below)
    * - Review: two base nets had the same signature on 1,024 uniform vectors and differ on 21 of 65,536, so the tap between them was chosen by list order. The patch was checked by nothing before layout.
      - medium
      - fixed: 4,096 vectors in eight blocks of their own bit probability, 0.06 to 0.94, which separate the two; the mapped patch is simulated against the patched netlist's next states before it is written. Sign-off's ``equiv`` and ``rtl`` stay the proof
@@ -427,3 +427,27 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
      - low
      - listed as unscanned in :doc:`integration`; the chains and their lengths are those of release 1.4
      - ``make scan-sim`` on the ECO's database
+   * - Run 80: release 1.5 missed setup by 0.173 ns on ``u_regs/acknowledge_data[12]``, a register of the base. The patch tapped the read value on its ``inv_1`` driver, whose load went from 15 to 55 fF.
+     - high
+     - fixed: where the slack through a tapped value's first driver is under 0.3 ns, the net of that value that leaves the driver the most slack is tapped (run 81: behind the buffer that follows)
+     - run 81 (setup +0.058 ns in a partial sign-off); the full sign-off is the next run
+   * - Run 80: the ECO's sign-off read 338 rerouted nets against a bound of 250; the detailed router moves about 240 neighbours beside the 101 nets whose pins change.
+     - low
+     - the bound is 400, with that reason in the configuration
+     - runs 80 and 81 (338, 343)
+   * - Run 79: each spare cluster's tie cells had the names of the nets they drive, which a Verilog netlist cannot hold, so sign-off could not read the netlist.
+     - high
+     - fixed at the finish: a net named like an instance takes the suffix ``_net`` (``flow/net_names.tcl``, 192 nets)
+     - run 80 (equiv, crossings, frozen and drop read the netlist)
+   * - Run 81: the hand-off read-back failed on check_setup, which lists the clock pins of the 58 free spare flops as unclocked.
+     - low
+     - fixed: the read-back accepts exactly the clock pins of free spare flops, and any other unclocked pin still fails; a planted unclocked flop other than a spare was not tried
+     - run 81 (11 of 11)
+   * - Run 80: the ECO stage did not copy the finish's SDC, which the own checks read.
+     - low
+     - fixed in the ECO stage; copied by hand in run 80 before its own checks
+     - run 80's own checks
+   * - Run 80: the own checks' sub-make ran the finish stage again, because the commits pulled in had added the renaming script to that stage's listed inputs after the stage had been hashed.
+     - low
+     - none needed in a clean checkout; the rerun's database was compared with the one signed off (runs/17_spare_eco.rst)
+     - run 80

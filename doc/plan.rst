@@ -668,7 +668,7 @@ A change is made as a patch of the RTL and testbench (``eco/``), which ``make ec
 * A register whose next state has the same signature in both is unchanged. One whose next state differs keeps its flop and gets new input logic. A register of the patched netlist without a base register of its name either equals a base register whose name now has another function (one that synthesis merged in the base), and takes that flop, or it goes on a spare flop.
 * The input logic of every register in the patch is copied from the patched netlist back to the first nets whose signature a base net has, and those base nets are tapped. ABC then maps the copied logic onto the spare types alone, and the mapped logic is simulated once more on the same vectors against the patched netlist's next states.
 
-``flow/eco_spare.tcl`` builds the mapped patch from the spares of the routed database. Each patch cell is placed at the mean of what it connects to and takes the nearest free spare of its type, flops first, and moves and swaps between spares of a type then lower the sum of the squares of the nets' half perimeters, which weighs one long net above several short ones. The patch is then timed on placement parasitics, and a net whose driver has less than 0.3 ns of setup slack weighs more in up to three further passes, so that the spares nearest a late tapped net serve its path. A tapped net is found by its driver's pin, or by its name where the floorplan folded the driver into a ``Q_N`` flop or dropped a synthesis buffer, and among the base nets of the same value the nearest is taken. It is connected where it has room for the new loads within the fanout limit of 8, on the net itself or behind one of its buffers, nearest the patch. A new flop takes the nearest leaf of its clock tree and of its reset tree that has room for one more load. Its scan pins stay tied low, so it is outside the chains. The nets whose pins change lose their wires and are routed again with incremental global routing and the detailed router. The detailed router also moves wires of neighbouring nets, some far from the patch, so the metal fill on Metal1 to Metal5 is removed before routing and filled again over the block afterwards, from the platform's rules for those layers. TopMetal1 and TopMetal2 keep theirs. No cell is added, removed, moved or resized, which the ECO's sign-off holds with a ``[frozen]`` table.
+``flow/eco_spare.tcl`` builds the mapped patch from the spares of the routed database. Each patch cell is placed at the mean of what it connects to and takes the nearest free spare of its type, flops first, and moves and swaps between spares of a type then lower the sum of the squares of the nets' half perimeters, which weighs one long net above several short ones. The patch is then timed on placement parasitics, and a net whose driver has less than 0.3 ns of setup slack weighs more in up to three further passes, so that the spares nearest a late tapped net serve its path. A tapped net is found by its driver's pin, or by its name where the floorplan folded the driver into a ``Q_N`` flop or dropped a synthesis buffer, and among the base nets of the same value the nearest is taken. It is connected where it has room for the new loads within the fanout limit of 8, on the net itself or behind one of its buffers, nearest the patch. Where the worst slack through the tapped value's first driver is then under 0.3 ns, each of those nets is tried and the one that leaves that driver the most slack is kept, because a tap on a weak driver slows the base's own paths through it (run 80). A new flop takes the nearest leaf of its clock tree and of its reset tree that has room for one more load. Its scan pins stay tied low, so it is outside the chains. The nets whose pins change lose their wires and are routed again with incremental global routing and the detailed router. The detailed router also moves wires of neighbouring nets, some far from the patch, so the metal fill on Metal1 to Metal5 is removed before routing and filled again over the block afterwards, from the platform's rules for those layers. TopMetal1 and TopMetal2 keep theirs. No cell is added, removed, moved or resized, which the ECO's sign-off holds with a ``[frozen]`` table.
 
 A new flop keeps its spare's instance name, and its output net takes the name of the RTL register (``u_regs/acknowledge_data[28]``, say). The constraints of both modes find a unit's registers by instance name, or for a spare flop by its output net, so the handshake bound of the register file's read data covers the new bits too, and sign-off's crossing entries name them the same way.
 
