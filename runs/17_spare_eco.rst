@@ -139,6 +139,13 @@ with ``lock`` (3 of 3) and ``record`` compared. Against run 74:
      - 0.33%
      - 0.32%
 
+The own checks pass 5 of 5 on each release's database: clk_core insertion 2.334 to 2.657 ns at slow (skew 0.323 ns)
+and 1.012 to 1.175 ns at fast on release 1.4, and 2.333 to 2.657 ns with the six new flops on release 1.5; capture
+clock spread 0.027 and 0.008 ns; every chain shifts at its length; the four-state simulation of the base and of the
+patched RTL; the floorplan rules. Their sub-make ran the finish and the ECO stages again, because the Makefile pulled
+in lists the renaming script among the finish's inputs, which the running make had hashed without it; both databases
+came out byte for byte the ones that were signed off (checked with md5sum).
+
 Release 1.5 does not::
 
     FAIL  slack   setup/func/slow_1p08V_125C: -0.17333 ns, u_regs/command_address[2]$_DFFE_PN0P_/Q to u_regs/acknowledge_data[12]$_DFFE_PN0P_/D
@@ -173,7 +180,8 @@ Its sign-off with ``--only slack,frozen,routing,antenna,electrical,equiv`` passe
 its database is 2.333 to 2.657 ns at slow (skew 0.323 ns) and 1.012 to 1.175 ns at fast (skew 0.164 ns), the six
 new flops among its 3,839 registers. Its views were written and read back: 11 of 11, every Liberty arc within 2.1 ps
 of flat timing (runs/handoff_readback_run81.txt). The read-back first failed on check_setup, which lists the clock
-pins of the 58 free spare flops as unclocked; it now accepts exactly those pins and nothing else.
+pins of the 58 free spare flops as unclocked; it now accepts exactly those pins and nothing else. Its worst paths by
+mode and corner are in runs/paths_run81.txt, and its changed nets in runs/eco_nets_run81.png.
 
 The rest of release 1.5's sign-off (bench, gate simulation, rtl, crossings, power, drop, DRC, LVS) did not run on run
 81, so release 1.5 is not signed off. The next run is ``make signoff`` from a clean checkout of the final commit,

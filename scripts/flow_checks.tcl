@@ -30,7 +30,14 @@ estimate_parasitics -placement
 
 # Inputs without a delay are the asynchronous resets, which set_max_delay bounds, so only endpoints, clocks and loops are checked.
 set problems [sta::check_timing_cmd 0 1 1 1 1 1 1]
+# Free spare flops have their clock tied low, so their clock pins are unclocked, and so is nothing else.
 foreach problem $problems {
+  set pins [lrange $problem 1 end]
+  if {[string match "*unclocked register/latch pins*" [lindex $problem 0]] && [llength $pins] > 0 &&
+      [llength [lsearch -all -regexp $pins {^spare_[0-9]+_flop_[0-9]+/CLK$}]] == [llength $pins]} {
+    puts "constraints: [llength $pins] unclocked pins, all of them clock pins of spare flops"
+    continue
+  }
   fail "timing setup: [lindex $problem 0] [lrange $problem 1 10]"
 }
 puts "constraints: [llength $problems] setup problems"

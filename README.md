@@ -8,7 +8,7 @@ Release 1.4 is release 1.3's function with 32 clusters of spare cells in its bas
 
 Run 80 is `make signoff NUM_CORES=8` in a checkout beside the specification's locked files, started from 4441f73 (runs/17_spare_eco.rst). Its sign-off of release 1.4 reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, and the own checks pass 5 of 5 (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan). Its sign-off of release 1.5 reads `SIGNOFF FAIL wharfe_rxeq_eco (not signed off): 28 passed; failed: slack, goals, record`: frozen, equiv and rtl pass, setup misses by 0.173 ns on a register of the base whose driver the patch loaded, the rerouted nets (338) were over the first bound of 250, and runs/signoff.csv has no row for the ECO yet. Run 81 is the third attempt at release 1.5's timing, on run 80's release 1.4 database with the tap points chosen by the slack through their driver (commit 7c66f4e): its sign-off with `--only slack,frozen,routing,antenna,electrical,equiv` passes all six (setup +0.058 ns, hold +0.050 ns, 343 nets rerouted, no cell added, removed or moved), its views read back 11 of 11 with the Liberty arcs within 2.1 ps of flat timing, and clk_core's insertion is 2.333 to 2.657 ns at slow. The whole of release 1.5's sign-off has not run on that method, so it is not signed off. The next run is `make signoff` from a clean checkout of the final commit, then `make signoff-record`.
 
-Run 80 started from 4441f73, and three later commits were pulled into its checkout, each before the first stage that reads its files: the ECO's antenna step (c73a98f, before the ECO stage), the renaming of the spare ties' nets at the finish (f3bb1fb, before the finish; each tie cell shared its name with its net, which a Verilog netlist cannot hold), and a picture script (190cd21). Stages hash their inputs when they start, so every stage of run 80 ran on the files of 190cd21. The ECO stage did not copy the finish's SDC (6_final.sdc), which the own checks read, so that copy was made by hand from 6_1_fill.sdc before they ran, and the stage now makes it.
+Run 80 started from 4441f73, and three later commits were pulled into its checkout, each before the first stage that reads its files: the ECO's antenna step (c73a98f, before the ECO stage), the renaming of the spare ties' nets at the finish (f3bb1fb, before the finish; each tie cell shared its name with its net, which a Verilog netlist cannot hold), and a picture script (190cd21). Stages hash their inputs when they start, so every stage of run 80 ran on the files of 190cd21. The ECO stage did not copy the finish's SDC (6_final.sdc), which the own checks read, so that copy was made by hand from 6_1_fill.sdc before they ran, and the stage now makes it. The own checks' sub-make then ran the finish and the ECO stages again, because the pulled Makefile lists the renaming script among the finish's inputs; both databases came out byte for byte the ones signed off. The own checks pass 5 of 5 on each release's database.
 
 Releases, by commit: release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). Release 1.4 is the commit that records run 80; its flow is that of 190cd21, and the later commits change only the ECO's scripts, checks and records.
 
@@ -32,11 +32,11 @@ Figures are from run 80 unless the row names run 81, with release 1.3's (run 74)
 | Setup, slow corner with OCV | slack at least 0 | +0.058 ns (`u_tracker/u_engine/phase_hot[11]`) | -0.173 ns (run 80, `u_regs/acknowledge_data[12]`); +0.058 ns (run 81) | +0.023 ns | runs/paths_run80.txt |
 | Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.050 ns (runs 80 and 81) | +0.051 ns | sign-off |
 | Shift mode, setup and hold | slack at least 0 | +8.831, +0.051 ns | +8.832, +0.050 ns | +8.881, +0.051 ns | sign-off |
-| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.334 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.163 ns (fast) | @ECO_CLOCK@; run 81: 2.333 to 2.657 ns, 0.323 ns (slow) | 2.274 to 2.661 ns, 0.386 ns | `scripts/clock_insertion.tcl` |
-| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.027 ns (slow), 0.008 ns (fast); d-c -0.201 to -0.068 ns (slow), -0.080 to -0.039 ns (fast); lane setup and hold at least 0.751 and 0.900 ns | @ECO_LANES@ | 0.031 ns; within | `scripts/capture_clock.tcl` |
+| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.334 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.163 ns (fast) | 2.333 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.164 ns (fast), run 80; run 81 the same | 2.274 to 2.661 ns, 0.386 ns | `scripts/clock_insertion.tcl` |
+| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.027 ns (slow), 0.008 ns (fast); d-c -0.201 to -0.068 ns (slow), -0.080 to -0.039 ns (fast); lane setup and hold at least 0.751 and 0.900 ns | as release 1.4 (run 80) | 0.031 ns; within | `scripts/capture_clock.tcl` |
 | Static IR drop per rail | at most 3% | 0.32% (3.84 mV) | 0.32% (3.84 mV) | 0.33% | sign-off |
 | DRC, LVS, antennas, routing | clean | clean | clean (run 80); antennas and routing clean (run 81) | clean | sign-off |
-| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | @ECO_SCAN@; the six new flops are outside the chains | pass | `make scan-sim`, `tests/xprop` |
+| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | 8 chains at release 1.4's lengths; pass (run 80); the six new flops are outside the chains | pass | `make scan-sim`, `tests/xprop` |
 | Hand-off views read back | every view, Liberty within 3 ps of flat timing | not delivered again | run 81: 11 of 11, within 2.1 ps | 11 of 11, 1.9 ps | runs/handoff_readback_run81.txt |
 
 Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's nominal extraction rules, which sign-off scales by 1.12 and 0.88 for the slow and fast corners.
@@ -64,7 +64,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
+It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the ECO's patched copy and its bench (`make eco-source`, `make eco-source-fails`, `signoff run signoff/wharfe_rxeq_eco.toml --only design,bench`), the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
 
 Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds all of them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command, then the project's own checks on the final database.
 
