@@ -451,3 +451,7 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
      - low
      - none needed in a clean checkout; the rerun's database was compared with the one signed off (runs/17_spare_eco.rst)
      - run 80
+   * - The CI dry run of e41ae4b failed its flow check: the 64 spare flops' clock pins are unclocked at global placement, which the check took for a constraint fault.
+     - medium
+     - fixed: the flow check accepts unclocked pins only where every one is a spare flop's clock pin; not seen to reject another unclocked flop
+     - ``make ci-flow`` on ae65d77 (pass); the whole of CI was not run again

@@ -54,7 +54,8 @@ Open items and weak points, with figure and cause:
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
-- The ECO's spare-buffer step for antenna misses did not run in runs 80 and 81, which had no miss, so it is untested.
+- The ECO's spare-buffer step for antenna misses did not run in runs 80 and 81, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked; neither was seen to reject another unclocked flop.
+- The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. After the fix the flow step passed on its own (`make ci-flow`); the whole of CI was not run again.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
 
