@@ -13,17 +13,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_png  # noqa: E402
 
 
-def net_entries(path):
+def section_entries(path, section):
+    """Each entry of a DEF section ('- NAME ... ;'), by name, as its lines."""
     entries = {}
     current = None
     inside = False
     with open(path) as handle:
         for line in handle:
             text = line.strip()
-            if text.startswith("NETS "):
+            if text.startswith(section + " "):
                 inside = True
                 continue
-            if text.startswith("END NETS"):
+            if text.startswith("END " + section):
                 break
             if not inside:
                 continue
@@ -40,8 +41,8 @@ def net_entries(path):
 def main():
     start, final, png = sys.argv[1], sys.argv[2], sys.argv[3]
     width = sys.argv[4] if len(sys.argv) > 4 else "1000"
-    before = net_entries(start)
-    after = net_entries(final)
+    before = section_entries(start, "NETS")
+    after = section_entries(final, "NETS")
     changed = [name for name, lines in after.items() if before.get(name) != lines]
     if not changed:
         sys.exit("eco_nets_png: FAIL no changed net")
@@ -54,19 +55,9 @@ def main():
                 if fields and fields[0].startswith("spare_"):
                     reached.add(fields[0])
     components = []
-    with open(final) as handle:
-        inside = False
-        for line in handle:
-            text = line.strip()
-            if text.startswith("COMPONENTS "):
-                inside = True
-                continue
-            if text.startswith("END COMPONENTS"):
-                break
-            if inside and text.startswith("- "):
-                fields = text.split()
-                if fields[2].startswith("RM_") or fields[1] in reached:
-                    components.append(line)
+    for name, lines in section_entries(final, "COMPONENTS").items():
+        if lines[0].split()[2].startswith("RM_") or name in reached:
+            components.extend(lines)
     kept = []
     section = None
     with open(final) as handle:

@@ -81,11 +81,12 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 |---|---|
 | doc/ | the plan (specification, floorplan, clocking), the interface, the tracker note, the review table |
 | rtl/ | the SystemVerilog RTL, one module a file |
+| eco/ | release 1.5's change: the patch of RTL, testbench and model that `make eco-source` applies to a copy |
 | model/ | the bit-true reference model and the generator of the test vectors |
 | tb/ | the self-checking top-level testbench |
 | tests/ | unit tests, model tests, the four-state and scan shift simulations, test inputs in tests/cases/ |
 | constraints/ | the SDC of the modes `func` and `shift` |
-| flow/ | the ORFS configuration, the Tcl hooks for floorplan, pins, macros, power grid, scan and clock tree, and the repair, routing and ECO stages |
+| flow/ | the ORFS configuration, the Tcl hooks for floorplan, pins, macros, power grid, scan, spare cells and clock tree, and the repair, routing, timing ECO and metal-only ECO stages |
 | scripts/ | the project's own checks and reports |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of release 1.4 and of the metal-only ECO, their shared part, the locked limits and the pending list |
 | runs/ | the table of runs, their records and report excerpts |
