@@ -67,7 +67,7 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the ECO's patched copy and its bench (`make eco-source`, `make eco-source-fails`, `signoff run signoff/wharfe_rxeq_eco.toml --only design,bench`), the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
 
-Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds all of them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command, then the project's own checks on the final database.
+Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS), then the metal-only ECO of release 1.5: `make eco-synth` (the patched copy synthesized), `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on release 1.4's final database, then its finish and GDS). `make signoff` builds all of them from a clean checkout and runs `scripts/signoff.sh`: both configurations of the `signoff` command side by side, then the project's own checks on each final database. `make signoff-record` renews runs/signoff.csv once a release is decided, and `make handoff-eco` writes and reads back the ECO's views.
 
 The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain) and `tests/xprop/run.sh` (four-state simulation). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). No item is listed now; the utilization at the floorplan was, up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the units changed after release 1.0 equal to it (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
