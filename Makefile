@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails ci-flow check-floorplan check-floorplan-fails place-report \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE buffer-report \
 	buffer-report-fails
 all: place
@@ -88,6 +88,15 @@ ci-flow: $(STAMPS)/gplace
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
 		CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
+
+# A working flop on a spare flop's clock tie must fail the flow check, which lets only spare flops go unclocked.
+flow-check-fails: $(STAMPS)/gplace
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/unclocked_flop.tcl RUN_LOG_NAME_STEM=unclocked_flop \
+		CHECK_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(WORK_HOME)/unclocked_flop.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks_unclocked \
+		CHECK_ODB=$(WORK_HOME)/unclocked_flop.odb CHECK_LEGAL=0
+	grep -q "FAIL timing setup: .*unclocked" $(LOGS)/flow_checks_unclocked.log
+	@echo "flow-check-fails: the unclocked working flop was detected"
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_LEGAL ?= 1
@@ -333,14 +342,15 @@ handoff-clocks:
 handoff-readback:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/handoff_readback.sh $(HANDOFF) $(RESULTS) $(SIGNOFF_OUT)
 
-# Views with a moved and a missing pin, a sourced sign-off script and a missing SPEF must each be rejected.
+# Views with a moved and a missing pin, a sourced sign-off script, a missing SPEF and a working flop on a spare
+# flop's clock tie must each be rejected.
 BAD_HANDOFF := $(CURDIR)/build/handoff_bad
 handoff-readback-fails:
 	bash tests/cases/bad_handoff.sh $(HANDOFF) $(BAD_HANDOFF)
 	! FLOW_HOME=$(FLOW_HOME) bash scripts/handoff_readback.sh $(BAD_HANDOFF) $(RESULTS) $(SIGNOFF_OUT) > /dev/null
 	for fault in "missing wharfe_rxeq_fast.spef" "wharfe_rxeq_func.sdc reads from the build machine" \
 	    "hresp is in the Liberty view and not in the LEF" "adc_data\[0\]: no Metal3 pin shape" \
-	    "label hresp has no LEF pin" "timing_func_fast left no result"; do \
+	    "label hresp has no LEF pin" "timing_func_fast left no result" "check_setup reports other than the three resets"; do \
 	  grep -q "^FAIL.*$$fault" $(BAD_HANDOFF)/readback.txt || { echo "not detected: $$fault"; exit 1; }; \
 	done
 	@echo "handoff-readback-fails: every planted fault was detected"

@@ -441,8 +441,8 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
      - run 80 (equiv, crossings, frozen and drop read the netlist)
    * - Run 81: the hand-off read-back failed on check_setup, which lists the clock pins of the 58 free spare flops as unclocked.
      - low
-     - fixed: the read-back accepts exactly the clock pins of free spare flops, and any other unclocked pin still fails; a planted unclocked flop other than a spare was not tried
-     - run 81 (11 of 11)
+     - fixed: the read-back accepts exactly the clock pins of free spare flops, and any other unclocked pin still fails
+     - run 81 (11 of 11); ``make handoff-readback-fails`` plants a working AHB flop on a spare flop's clock tie in the netlist view, and the read-back of run 81's ECO views rejects it (59 unclocked pins, 58 of them spares)
    * - Run 80: the ECO stage did not copy the finish's SDC, which the own checks read.
      - low
      - fixed in the ECO stage; copied by hand in run 80 before its own checks
@@ -453,5 +453,5 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
      - run 80
    * - The CI dry run of e41ae4b failed its flow check: the 64 spare flops' clock pins are unclocked at global placement, which the check took for a constraint fault.
      - medium
-     - fixed: the flow check accepts unclocked pins only where every one is a spare flop's clock pin; not seen to reject another unclocked flop
-     - ``make ci-flow`` on ae65d77 (pass); the whole of CI was not run again
+     - fixed: the flow check accepts unclocked pins only where every one is a spare flop's clock pin
+     - ``make ci-flow`` on ae65d77 (pass); ``make flow-check-fails`` in CI plants a working AHB flop on a spare flop's clock tie at global placement, and the flow check rejects it (65 unclocked pins, 64 of them spares)

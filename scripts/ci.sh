@@ -34,6 +34,7 @@ grep -E "^(PASS|OPEN|FAIL|N/A) |^SIGNOFF" build/ci/eco_function.log || true
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8
+step flow_fails make flow-check-fails NUM_CORES=8
 signoff_step signoff_early --early build/flow/results/ihp-sg13g2/wharfe_rxeq/base/3_3_place_gp.odb
 
 steps_summary

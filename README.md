@@ -48,13 +48,13 @@ Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "R
 Open items and weak points, with figure and cause:
 
 - Release 1.5 is not signed off. Run 80's ECO missed setup by 0.173 ns at slow on `u_regs/acknowledge_data[12]`: the patch tapped the register file's read value on its `inv_1` driver, which went from one load of 15 fF to 55 fF and slowed the base path by 0.31 ns. Run 81 takes that value behind the buffer that follows, and its partial sign-off meets setup by 0.058 ns; the full sign-off of that method has not run.
-- runs/signoff.csv has no row for the ECO's configuration, so its `record` check fails until `make signoff-record` has run on a release that is decided. Release 1.4's figures were compared with release 1.3's row and lie within its 2%; the file was not renewed for release 1.4.
+- runs/signoff.csv was renewed by `signoff run --record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions` (the checks that give the recorded figures): release 1.4's rows on run 80's database, and the ECO's on run 81's. `make signoff-record`, the whole sign-off with `--record`, has not run on them.
 - The bound on rerouted nets was 250 in run 80 and is now 400: the detailed router moves about 240 neighbouring nets beside the 101 whose pins change.
 - Power is 0.19 mW under its 100 mW target in release 1.4 and 0.13 mW in release 1.5. The clock gates on the banks that hold still outside the tracker (about 1.1 mW, run 64's report) were not tried. Release 1.3's record gave the fixed `buf_16` of a gated branch in `flow/clock_trunk.tcl` as the reason; that is a choice of our own script, not a limit, and the gates were not tried because the target was met without them.
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
-- The ECO's spare-buffer step for antenna misses did not run in runs 80 and 81, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked; neither was seen to reject another unclocked flop.
+- The ECO's spare-buffer step for antenna misses did not run in runs 80 and 81, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` plant a working flop on a spare flop's clock tie, and both reject it.
 - The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. After the fix the flow step passed on its own (`make ci-flow`); the whole of CI was not run again.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
