@@ -354,11 +354,11 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
    * - Run 74's sign-off and its release run read "there is no ../shared/lock": they ran in a checkout without the specification's locked files beside it.
      - medium
      - fixed in the procedure: a release's ``make signoff`` runs in a checkout beside the locked files, and its count includes ``lock``
-     - run 80 (lock passes in both sign-offs)
+     - runs 80 and 83 (lock passes in both sign-offs)
    * - ``make signoff`` ran sign-off with ``--record``, so ``record`` was never judged there, and a run rewrote a committed file.
      - medium
      - fixed: ``make signoff`` compares runs/signoff.csv, and ``make signoff-record`` renews it once a release is decided
-     - run 80: release 1.4's ``record`` passes against release 1.3's row; the ECO's configuration has no row yet and fails it (open)
+     - run 82 wrote both configurations' rows with ``--record --only`` on the checks that give the figures, and run 83's ``record`` passes in both (16 of 16); ``make signoff-record`` itself has not run
    * - The release 1.3 record gave the fixed ``buf_16`` of a gated branch as the reason that clock gates outside the tracker were not tried.
      - low
      - corrected in the README: that ``buf_16`` is a choice of ``flow/clock_trunk.tcl``, not a limit; the gates were not tried because release 1.3 met its power target without them
@@ -430,11 +430,11 @@ Release 1.4 has release 1.3's function with spare cells in its base layers, and 
    * - Run 80: release 1.5 missed setup by 0.173 ns on ``u_regs/acknowledge_data[12]``, a register of the base. The patch tapped the read value on its ``inv_1`` driver, whose load went from 15 to 55 fF.
      - high
      - fixed: where the slack through a tapped value's first driver is under 0.3 ns, the net of that value that leaves the driver the most slack is tapped (run 81: behind the buffer that follows)
-     - run 81 (setup +0.058 ns in a partial sign-off); the full sign-off is the next run
+     - runs 82 and 83 (SIGNOFF PASS, setup +0.058 ns)
    * - Run 80: the ECO's sign-off read 338 rerouted nets against a bound of 250; the detailed router moves about 240 neighbours beside the 101 nets whose pins change.
      - low
      - the bound is 400, with that reason in the configuration
-     - runs 80 and 81 (338, 343)
+     - runs 80, 81 and 83 (338, 343, 343)
    * - Run 79: each spare cluster's tie cells had the names of the nets they drive, which a Verilog netlist cannot hold, so sign-off could not read the netlist.
      - high
      - fixed at the finish: a net named like an instance takes the suffix ``_net`` (``flow/net_names.tcl``, 192 nets)

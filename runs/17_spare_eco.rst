@@ -1,11 +1,11 @@
-Runs 75 to 80: spare cells and the restart-cause ECO
+Runs 75 to 83: spare cells and the restart-cause ECO
 ====================================================
 
 Release 1.3 (run 74) has no spare cells, so any functional change needs new base layers. Release 1.4 puts spare
 clusters into the base layers with the function of release 1.3, and release 1.5 adds ``STATUS.restart_cause`` as a
 metal-only ECO on release 1.4's routed database. The plan is in doc/plan.rst, "Spare cells and metal-only changes".
-This record gives the trials that shaped the plan and the scripts, and run 80, which builds both releases from a
-clean checkout.
+This record gives the trials that shaped the plan and the scripts, run 80, the first build of both releases, and run
+83, which builds and signs off both from a clean checkout of the release commit.
 
 Runs 75 and 76: first spares and first ECO
 ------------------------------------------
@@ -184,5 +184,98 @@ pins of the 58 free spare flops as unclocked; it now accepts exactly those pins 
 mode and corner are in runs/paths_run81.txt, and its changed nets in runs/eco_nets_run81.png.
 
 The rest of release 1.5's sign-off (bench, gate simulation, rtl, crossings, power, drop, DRC, LVS) did not run on run
-81, so release 1.5 is not signed off. The next run is ``make signoff`` from a clean checkout of the final commit,
-followed by ``make signoff-record``.
+81; run 82 ran it.
+
+Run 82: the recorded figures and the whole ECO sign-off
+-------------------------------------------------------
+
+``make signoff`` compares runs/signoff.csv, which held release 1.3's rows and none for the ECO, so the ECO's ``record``
+check could not pass. Run 82 renewed the file with ``signoff run --record --only
+bench,size,placement,routing,power,slack,sdc,constrained,exceptions``, the checks that give the 14 recorded figures:
+release 1.4's rows on run 80's database and the ECO's first rows on run 81's::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=99.867 period_ns=6.667 setup_slack_ns=0.057682 hold_slack_ns=0.050326 ...
+
+The whole ECO sign-off then ran on run 81's database, at 7 threads, and passed every check
+(runs/signoff_run82.txt)::
+
+    PASS  frozen       10 of 10 items passed, 347 s
+    PASS  drc          3 of 3 items passed, 3685 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its goals read 0 cells added, removed, moved or resized, 343 nets rerouted (at most 400) and 99.867 mW. The drop is
+0.32% on VSS and 0.21% on VDD. Mutants and coverage ran on the patched copy: 30 of 30 and 19 of 20 mutants caught,
+98.8% of lines and 97.8% of branches.
+
+Run 83: make signoff of both releases
+-------------------------------------
+
+Run 83 is ``make signoff NUM_CORES=8`` from a fresh clone of 7d43695, the commit with the renewed rows, beside the
+specification's locked files, with ``build/`` empty. Nothing was pulled in while it ran. It took 2 h 33 min: the flow to
+the base GDS, the three ECO stages, both sign-offs side by side at 7 threads each, then the own checks on each
+database. Both final databases are byte for byte those of runs 80 and 81 (same MD5), so the flow and the ECO repeat
+exactly at this thread count::
+
+    55c2f35f9f6ca714614e166fdfe3687d  eco/flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb   (run 81 the same)
+    01b71ab1e100c4f4eba2bf08cdb66256  flow/results/ihp-sg13g2/wharfe_rxeq/base/6_final.odb       (run 80 the same)
+
+    SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults
+    12 passed, 0 failed
+
+``lock`` (3 of 3 and 2 of 2) and ``record`` (16 of 16) were compared in both. The own checks passed on each database:
+clk_core insertion, capture clock and lanes, scan shift, four-state simulation (on the patched RTL for the ECO) and the
+floorplan check. The check lines are in runs/signoff_run83.txt and the worst paths by mode and corner of both releases
+in runs/paths_run83.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 74)
+     - Release 1.4 (run 83)
+     - Release 1.5 (run 83)
+   * - Sign-off
+     - PASS, 29 passed
+     - PASS, 30 passed
+     - PASS, 31 passed
+   * - Setup at slow, hold at fast (ns)
+     - +0.023, +0.051
+     - +0.058, +0.051
+     - +0.058, +0.050
+   * - Power at typical (mW)
+     - 99.70
+     - 99.81
+     - 99.87
+   * - Placed cells, cell area (um2)
+     - 44,812, 703,984
+     - 45,566, 714,485
+     - 45,566, 714,485
+   * - clk_core insertion at slow (ns), skew
+     - 2.274 to 2.661, 0.386
+     - 2.334 to 2.657, 0.323
+     - 2.333 to 2.657, 0.323
+   * - Registers on clk_core
+     -
+     - 3,833
+     - 3,839
+   * - Wire length (m)
+     - 2.035
+     - 2.042
+     - 2.052
+
+Not run in run 83: ``make signoff-record`` (the whole sign-off with ``--record``). The rows in runs/signoff.csv come from
+run 82's ``--only`` runs on the same two databases, and run 83's ``record`` compared them.
+
+After run 83, ``make handoff-eco`` wrote the views of the ECO's database and read them back: 11 of 11 steps pass,
+every worst slack within 0.5 ps of sign-off's and the 366 Liberty arcs a corner within 2.1 ps of flat timing
+(runs/handoff_readback_run83.txt)::
+
+    liberty_compare fast: clock-to-output, 94 arcs, worst -2.10 ps at dec_data[2] rising_edge clk_core rise
+    readback func slow: 58 unclocked pins, all of them clock pins of free spare flops
+    readback func slow setup: 0.058 ns, sign-off 0.058 ns, difference +0.0003 ns ok
+    11 passed, 0 failed
+

@@ -80,3 +80,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 79,2026-12-22,working tree,eco,,,,,,714485,ECO on the copy of run 78 (6 threads): 40 gates, 6 spare flops, 4 registers with new input logic; squared-wire choice and three timing passes, worst patch register +0.157 ns on the placement estimate (acknowledge_data[28]; run 76's choice -0.638); longest patch net 324 um (516); detailed router 700 violations to 0 in five passes; one antenna miss left after the jumper repair (208.6 against 200); a second trial with jumpers on the global routes gave 8,755 router violations and was stopped
 80,2026-12-23,4441f73,signoff,0.058,0.00,0.051,0,0,714485,make signoff (8 threads) beside the locked files from 4441f73 with c73a98f and f3bb1fb pulled in before the ECO and finish stages; base after tree repair +0.074; global route -0.519; routed -0.207; ECO +0.058; release 1.4 SIGNOFF PASS (30 passed, lock and record compared); 99.81 mW; 45,566 placed cells with 800 spare cells; release 1.5 (ECO) SIGNOFF FAIL: slack -0.173 ns at acknowledge_data[12] (the patch loaded the read value's inv_1), goals (338 nets rerouted against 250), record (no row); frozen 10 of 10, equiv, rtl, DRC, LVS pass; 99.87 mW; own checks 5 of 5 on each database
 81,2026-12-23,7c66f4e,eco,0.058,,0.050,,0,714485,third ECO attempt on run 80's release 1.4 database (6 threads): tap points chosen by the slack through their driver, the read value taken behind its buffer; sign-off --only slack,frozen,routing,antenna,electrical,equiv passes all six (setup +0.0577, hold +0.0503, 343 nets rerouted); hand-off views read back 11 of 11, Liberty within 2.1 ps; clk_core insertion 2.333 to 2.657 ns at slow, skew 0.323 ns
+82,2026-12-23,685f795,signoff,0.058,0.00,0.050,0,0,714485,sign-off runs on run 80's release 1.4 and run 81's ECO databases (8 and 7 threads): --record --only the checks that give the recorded figures wrote release 1.4's rows and the ECO's first rows to runs/signoff.csv; the whole ECO sign-off on run 81's database then read SIGNOFF PASS wharfe_rxeq_eco (31 passed; lock and record compared); 343 nets rerouted; 99.87 mW; DRC 3685 s
+83,2026-12-23,7d43695,signoff,0.058,0.00,0.051,0,0,714485,make signoff (8 threads) from a clean checkout of 7d43695 beside the locked files; both final databases byte for byte those of runs 80 and 81; release 1.4 SIGNOFF PASS (30 passed) and release 1.5 SIGNOFF PASS (31 passed); lock and record compared in both; scripts/signoff.sh 12 of 12 steps (both sign-offs and the 5 own checks on each database); ECO setup +0.0577 and hold +0.0503; 2 h 33 min

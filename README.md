@@ -2,60 +2,57 @@
 
 Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2 at a 150 MHz core clock. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes the precoded PAM4 forward link at 300 MBd with a 2-parallel adaptive FFE, cancels the echo of the 18.75 MBd back channel with four grouped-coefficient tables in two-port SRAMs, slices modulo the PAM4 interval, cancels radio ingress tones with an LMS predictor that a frequency tracker reseeds, and hands two decisions per cycle to the deframer. It is one flat level, `wharfe_rxeq`, with six SRAM macros.
 
-![Routed block, release 1.4 (run 80)](runs/routed.png)
+![Routed block, release 1.4 (runs 80 and 83)](runs/routed.png)
 
-Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers, and it is signed off. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Release 1.5 is not signed off yet.
+Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off.
 
-Run 80 is `make signoff NUM_CORES=8` in a checkout beside the specification's locked files, started from 4441f73 (runs/17_spare_eco.rst). Its sign-off of release 1.4 reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, and the own checks pass 5 of 5 (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan). Its sign-off of release 1.5 reads `SIGNOFF FAIL wharfe_rxeq_eco (not signed off): 28 passed; failed: slack, goals, record`: frozen, equiv and rtl pass, setup misses by 0.173 ns on a register of the base whose driver the patch loaded, the rerouted nets (338) were over the first bound of 250, and runs/signoff.csv has no row for the ECO yet. Run 81 is the third attempt at release 1.5's timing, on run 80's release 1.4 database with the tap points chosen by the slack through their driver (commit 7c66f4e): its sign-off with `--only slack,frozen,routing,antenna,electrical,equiv` passes all six (setup +0.058 ns, hold +0.050 ns, 343 nets rerouted, no cell added, removed or moved), its views read back 11 of 11 with the Liberty arcs within 2.1 ps of flat timing, and clk_core's insertion is 2.333 to 2.657 ns at slow. The whole of release 1.5's sign-off has not run on that method, so it is not signed off. The next run is `make signoff` from a clean checkout of the final commit, then `make signoff-record`.
+Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run81.png (the database of runs 81 and 83).
 
-Run 80 started from 4441f73, and three later commits were pulled into its checkout, each before the first stage that reads its files: the ECO's antenna step (c73a98f, before the ECO stage), the renaming of the spare ties' nets at the finish (f3bb1fb, before the finish; each tie cell shared its name with its net, which a Verilog netlist cannot hold), and a picture script (190cd21). Stages hash their inputs when they start, so every stage of run 80 ran on the files of 190cd21. The ECO stage did not copy the finish's SDC (6_final.sdc), which the own checks read, so that copy was made by hand from 6_1_fill.sdc before they ran, and the stage now makes it. The own checks' sub-make then ran the finish and the ECO stages again, because the pulled Makefile lists the renaming script among the finish's inputs; both databases came out byte for byte the ones signed off. The own checks pass 5 of 5 on each release's database.
-
-Releases, by commit: release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). Release 1.4 is the commit that records run 80; its flow is that of 190cd21, and the later commits change only the ECO's scripts, checks and records.
+Releases, by commit: releases 1.4 and 1.5 are 7d43695 (run 83, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits after 7d43695 hold records only.
 
 RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81, and releases 1.4 and 1.5 change none of it. Release 1.5's change is a patch (`eco/restart_cause.patch`, RTL, testbench and model) that `make eco-source` applies to a copy in `build/eco/src/`. Three changes were made after the freeze, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path), proved equal to the previous commit and to release 1.0.
 
 ## Targets and results
 
-Figures are from run 80 unless the row names run 81, with release 1.3's (run 74) beside them. Records: runs/17_spare_eco.rst for releases 1.4 and 1.5, runs/16_power_cells.rst and the earlier records, and the table of all runs in runs/runs.csv.
+Figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81 built the same two databases. Records: runs/17_spare_eco.rst for releases 1.4 and 1.5, runs/16_power_cells.rst and the earlier records, and the table of all runs in runs/runs.csv.
 
-| Target | Limit | Release 1.4 (run 80) | Release 1.5 (run 80; run 81) | Release 1.3 (run 74) | Source |
+| Target | Limit | Release 1.4 (run 83) | Release 1.5 (run 83) | Release 1.3 (run 74) | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, lock compared | PASS, 30 passed | run 80 FAIL (slack, goals, record); run 81 six checks pass, the rest not run | PASS, lock not compared | runs/signoff_run80.txt, runs/handoff_readback_run81.txt |
-| Power, workload at typical | at most 100 mW | 99.81 mW: SRAMs 36.05, clock 16.42, flops 27.49, logic 14.26, spares 0.000 | 99.87 mW (run 80) | 99.70 mW | sign-off; runs/report_run80.txt |
+| Sign-off | SIGNOFF PASS, lock compared | PASS, 30 passed | PASS, 31 passed (frozen, equiv and rtl included) | PASS, 29 passed, lock compared in its repeat | runs/signoff_run83.txt |
+| Power, workload at typical | at most 100 mW | 99.81 mW: SRAMs 36.05, clock 16.42, flops 27.49, logic 14.26, spares 0.000 (run 80's report) | 99.87 mW | 99.70 mW | sign-off; runs/report_run80.txt |
 | Placed cells | at most 45,000 plus the spares | 45,566: 44,766 and 800 spare cells (608 spares and their 192 ties) | 45,566, none added or removed | 44,812 | sign-off; runs/report_run80.txt |
 | Cell area | at most 753,553 um2 | 714,485 um2 | 714,485 um2 | 703,984 um2 | sign-off |
 | Outline, floorplan utilization | 1.4:1, 52 +/- 2% | 1,760.64 x 1,254.96 um, 53.73% (the spares come after the floorplan) | same | same | `scripts/check_floorplan.tcl` |
-| Frozen base layers | no cell added, removed, moved or resized; ports, pins, pin order, outline and TopMetal layers kept | | frozen 10 of 10, 0 cells changed; 338 nets rerouted (run 80), 343 (run 81), against a bound of 400 (250 in run 80) | | sign-off (frozen, goals) |
-| Equivalence | netlist to its synthesized RTL, and to the RTL | pass | pass, to the patched RTL (run 80); equiv pass (run 81) | pass | sign-off (equiv, rtl) |
+| Frozen base layers | no cell added, removed, moved or resized; ports, pins, pin order, outline and TopMetal layers kept | | frozen 10 of 10, 0 cells changed, 343 nets rerouted (at most 400) | | sign-off (frozen, goals) |
+| Equivalence | netlist to its synthesized RTL, and to the RTL | pass | pass, to the patched RTL | pass | sign-off (equiv, rtl) |
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | 2.0000 | 2.0000 | testbench `test=workload` |
-| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 19 of 20; 98.7%, 97.8% | the patched bench 16 of 16; 30 of 30 and 19 of 20; 98.8%, 97.8% (run 80) | same | sign-off |
-| Setup, slow corner with OCV | slack at least 0 | +0.058 ns (`u_tracker/u_engine/phase_hot[11]`) | -0.173 ns (run 80, `u_regs/acknowledge_data[12]`); +0.058 ns (run 81) | +0.023 ns | runs/paths_run80.txt |
-| Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.050 ns (runs 80 and 81) | +0.051 ns | sign-off |
+| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 19 of 20; 98.7%, 97.8% | the patched bench 16 of 16; 30 of 30 and 19 of 20; 98.8%, 97.8% | same as release 1.4 | sign-off |
+| Setup, slow corner with OCV | slack at least 0 | +0.058 ns (`u_tracker/u_engine/phase_hot[11]`) | +0.058 ns (the same path) | +0.023 ns | runs/paths_run83.txt |
+| Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.050 ns (fast) | +0.051 ns | sign-off |
 | Shift mode, setup and hold | slack at least 0 | +8.831, +0.051 ns | +8.832, +0.050 ns | +8.881, +0.051 ns | sign-off |
-| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.334 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.163 ns (fast) | 2.333 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.164 ns (fast), run 80; run 81 the same | 2.274 to 2.661 ns, 0.386 ns | `scripts/clock_insertion.tcl` |
-| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.027 ns (slow), 0.008 ns (fast); d-c -0.201 to -0.068 ns (slow), -0.080 to -0.039 ns (fast); lane setup and hold at least 0.751 and 0.900 ns | as release 1.4 (run 80) | 0.031 ns; within | `scripts/capture_clock.tcl` |
+| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.334 to 2.657 ns, skew 0.323 ns (slow); 1.012 to 1.175 ns, 0.163 ns (fast) | 2.333 to 2.657 ns, 0.323 ns (slow); 1.012 to 1.175 ns, 0.164 ns (fast), with the six new flops | 2.274 to 2.661 ns, 0.386 ns | `scripts/clock_insertion.tcl` |
+| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.027 ns (slow), 0.008 ns (fast); d-c -0.201 to -0.068 ns (slow), -0.080 to -0.039 ns (fast); lane setup and hold at least 0.751 and 0.900 ns | as release 1.4 | 0.031 ns; within | `scripts/capture_clock.tcl` |
 | Static IR drop per rail | at most 3% | 0.32% (3.84 mV) | 0.32% (3.84 mV) | 0.33% | sign-off |
-| DRC, LVS, antennas, routing | clean | clean | clean (run 80); antennas and routing clean (run 81) | clean | sign-off |
-| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | 8 chains at release 1.4's lengths; pass (run 80); the six new flops are outside the chains | pass | `make scan-sim`, `tests/xprop` |
-| Hand-off views read back | every view, Liberty within 3 ps of flat timing | not delivered again | run 81: 11 of 11, within 2.1 ps | 11 of 11, 1.9 ps | runs/handoff_readback_run81.txt |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off |
+| Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | 8 chains at release 1.4's lengths; pass; the six new flops are outside the chains | pass | `make scan-sim`, `tests/xprop` |
+| Hand-off views read back | every view, Liberty within 3 ps of flat timing | not delivered again | 11 of 11, Liberty arcs within 2.1 ps of flat timing (`make handoff-eco` on run 83's database) | 11 of 11, 1.9 ps | runs/handoff_readback_run83.txt |
 
 Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's nominal extraction rules, which sign-off scales by 1.12 and 0.88 for the slow and fast corners.
 
 ## What is closed and what is open
 
-Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "Releases 1.4 and 1.5"): spare cells in the base layers, with their plan in doc/plan.rst and their count by region and type in `make buffer-report`; the restart-cause change as a patch to a copy, with a bench that reads the field after every reset and provoked restart; a metal-only ECO flow that finds the patch by signature comparison, maps it onto spare types, builds it from the routed database's spares and reroutes in metal only, with its own sign-off configuration; `make signoff` compares runs/signoff.csv, and `make signoff-record` renews it; sign-off runs beside the locked files.
+Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "Releases 1.4 and 1.5"): both releases signed off by one `make signoff` from a clean checkout (run 83); spare cells in the base layers, with their plan in doc/plan.rst and their count by region and type in `make buffer-report`; the restart-cause change as a patch to a copy, with a bench that reads the field after every reset and provoked restart; a metal-only ECO flow that finds the patch by signature comparison, maps it onto spare types, builds it from the routed database's spares and reroutes in metal only, with its own sign-off configuration; `make signoff` compares runs/signoff.csv, and `make signoff-record` renews it; sign-off runs beside the locked files.
 
 Open items and weak points, with figure and cause:
 
-- Release 1.5 is not signed off. Run 80's ECO missed setup by 0.173 ns at slow on `u_regs/acknowledge_data[12]`: the patch tapped the register file's read value on its `inv_1` driver, which went from one load of 15 fF to 55 fF and slowed the base path by 0.31 ns. Run 81 takes that value behind the buffer that follows, and its partial sign-off meets setup by 0.058 ns; the full sign-off of that method has not run.
-- runs/signoff.csv was renewed by `signoff run --record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions` (the checks that give the recorded figures): release 1.4's rows on run 80's database, and the ECO's on run 81's. `make signoff-record`, the whole sign-off with `--record`, has not run on them.
+- runs/signoff.csv was renewed in run 82 by `signoff run --record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions` (the checks that give the recorded figures), on the two databases that run 83 rebuilt byte for byte. `make signoff-record`, the whole sign-off with `--record`, has not run.
 - The bound on rerouted nets was 250 in run 80 and is now 400: the detailed router moves about 240 neighbouring nets beside the 101 whose pins change.
 - Power is 0.19 mW under its 100 mW target in release 1.4 and 0.13 mW in release 1.5. The clock gates on the banks that hold still outside the tracker (about 1.1 mW, run 64's report) were not tried. Release 1.3's record gave the fixed `buf_16` of a gated branch in `flow/clock_trunk.tcl` as the reason; that is a choice of our own script, not a limit, and the gates were not tried because the target was met without them.
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
-- The ECO's spare-buffer step for antenna misses did not run in runs 80 and 81, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` plant a working flop on a spare flop's clock tie, and both reject it.
-- The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. After the fix the flow step passed on its own (`make ci-flow`); the whole of CI was not run again.
+- The ECO's spare-buffer step for antenna misses did not run in runs 80, 81 and 83, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` plant a working flop on a spare flop's clock tie, and both reject it.
+- The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. CI passed on 685f795 after the fix. The step `flow_fails` (`make flow-check-fails`) was added in 7d43695 and ran on its own, not yet in a whole CI run.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
 
