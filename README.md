@@ -35,7 +35,7 @@ Figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81
 | Static IR drop per rail | at most 3% | 0.32% (3.84 mV) | 0.32% (3.84 mV) | 0.33% | sign-off |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off |
 | Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at their lengths; pass | 8 chains at release 1.4's lengths; pass; the six new flops are outside the chains | pass | `make scan-sim`, `tests/xprop` |
-| Hand-off views read back | every view, Liberty within 3 ps of flat timing | not delivered again | 11 of 11, Liberty arcs within 2.1 ps of flat timing (`make handoff-eco` on run 83's database) | 11 of 11, 1.9 ps | runs/handoff_readback_run83.txt |
+| Hand-off views read back | every view, Liberty within 3 ps of flat timing | 11 of 11, within 2.1 ps (`make handoff`) | 11 of 11, Liberty arcs within 2.1 ps of flat timing (`make handoff-eco` on run 83's database) | 11 of 11, 1.9 ps | runs/handoff_readback_run83.txt |
 
 Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's nominal extraction rules, which sign-off scales by 1.12 and 0.88 for the slow and fast corners.
 
@@ -51,7 +51,7 @@ Open items and weak points, with figure and cause:
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
-- The ECO's spare-buffer step for antenna misses did not run in runs 80, 81 and 83, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` plant a working flop on a spare flop's clock tie, and both reject it.
+- The ECO's spare-buffer step for antenna misses did not run in runs 80, 81 and 83, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` (on run 83's views) plant a working flop on a spare flop's clock tie, and both reject it.
 - The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. CI passed on 685f795 after the fix. The step `flow_fails` (`make flow-check-fails`) was added in 7d43695 and ran on its own, not yet in a whole CI run.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
