@@ -1,4 +1,4 @@
-Runs 75 to 83: spare cells and the restart-cause ECO
+Runs 75 to 84: spare cells and the restart-cause ECO
 ====================================================
 
 Release 1.3 (run 74) has no spare cells, so any functional change needs new base layers. Release 1.4 puts spare
@@ -278,4 +278,19 @@ every worst slack within 0.5 ps of sign-off's and the 366 Liberty arcs a corner 
     readback func slow: 58 unclocked pins, all of them clock pins of free spare flops
     readback func slow setup: 0.058 ns, sign-off 0.058 ns, difference +0.0003 ns ok
     11 passed, 0 failed
+
+Run 84: the release runs
+------------------------
+
+Run 84 is ``signoff run --release`` of both configurations on run 83's databases, in the same clean checkout beside
+the locked files, at 7 threads each (runs/signoff_run84.txt)::
+
+    SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+At a release of over 10,000 cells DRC leaves out the kit's extra rules, so it took 673 s and 610 s. Run 83's DRC ran
+them on the same GDS files and passed. Coverage and mutants count the design's own bench alone, as at every release:
+98.7% (release 1.4) and 98.8% (release 1.5) of lines, 97.8% of branches, and 29 of 30 and 19 of 20 mutants in both.
+The two survivors are those of doc/design_review.rst: the FFE's clock-gate enable stuck at 1, which only the extra
+bench with the gate probe catches, and the dropped reset of ``sum_carry``, which no test can catch.
 

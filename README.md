@@ -6,9 +6,9 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off.
 
-Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run81.png (the database of runs 81 and 83).
+Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. Run 84 is `signoff run --release` of both configurations on those databases in the same checkout, and both read SIGNOFF PASS with the same counts (runs/signoff_run84.txt). The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run81.png (the database of runs 81 and 83).
 
-Releases, by commit: releases 1.4 and 1.5 are 7d43695 (run 83, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits after 7d43695 hold records only.
+Releases, by commit: releases 1.4 and 1.5 are 7d43695 (runs 83 and 84, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits after 7d43695 hold records only.
 
 RTL freeze: the RTL (`rtl/`) is frozen as of commit 1bf4f81, and releases 1.4 and 1.5 change none of it. Release 1.5's change is a patch (`eco/restart_cause.patch`, RTL, testbench and model) that `make eco-source` applies to a copy in `build/eco/src/`. Three changes were made after the freeze, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path), proved equal to the previous commit and to release 1.0.
 
@@ -18,7 +18,7 @@ Figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81
 
 | Target | Limit | Release 1.4 (run 83) | Release 1.5 (run 83) | Release 1.3 (run 74) | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, lock compared | PASS, 30 passed | PASS, 31 passed (frozen, equiv and rtl included) | PASS, 29 passed, lock compared in its repeat | runs/signoff_run83.txt |
+| Sign-off | SIGNOFF PASS, lock compared | PASS, 30 passed; `--release` PASS (run 84) | PASS, 31 passed (frozen, equiv and rtl included); `--release` PASS (run 84) | PASS, 29 passed, lock compared in its repeat | runs/signoff_run83.txt, runs/signoff_run84.txt |
 | Power, workload at typical | at most 100 mW | 99.81 mW: SRAMs 36.05, clock 16.42, flops 27.49, logic 14.26, spares 0.000 (run 80's report) | 99.87 mW | 99.70 mW | sign-off; runs/report_run80.txt |
 | Placed cells | at most 45,000 plus the spares | 45,566: 44,766 and 800 spare cells (608 spares and their 192 ties) | 45,566, none added or removed | 44,812 | sign-off; runs/report_run80.txt |
 | Cell area | at most 753,553 um2 | 714,485 um2 | 714,485 um2 | 703,984 um2 | sign-off |
@@ -26,7 +26,7 @@ Figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81
 | Frozen base layers | no cell added, removed, moved or resized; ports, pins, pin order, outline and TopMetal layers kept | | frozen 10 of 10, 0 cells changed, 343 nets rerouted (at most 400) | | sign-off (frozen, goals) |
 | Equivalence | netlist to its synthesized RTL, and to the RTL | pass | pass, to the patched RTL | pass | sign-off (equiv, rtl) |
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | 2.0000 | 2.0000 | testbench `test=workload` |
-| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 19 of 20; 98.7%, 97.8% | the patched bench 16 of 16; 30 of 30 and 19 of 20; 98.8%, 97.8% | same as release 1.4 | sign-off |
+| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 19 of 20 (29 of 30 by the main bench alone, run 84's release run); 98.7%, 97.8% | the patched bench 16 of 16; 30 of 30 and 19 of 20 (29 of 30 at release); 98.8%, 97.8% | same as release 1.4 | sign-off |
 | Setup, slow corner with OCV | slack at least 0 | +0.058 ns (`u_tracker/u_engine/phase_hot[11]`) | +0.058 ns (the same path) | +0.023 ns | runs/paths_run83.txt |
 | Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.050 ns (fast) | +0.051 ns | sign-off |
 | Shift mode, setup and hold | slack at least 0 | +8.831, +0.051 ns | +8.832, +0.050 ns | +8.881, +0.051 ns | sign-off |
