@@ -294,3 +294,6 @@ them on the same GDS files and passed. Coverage and mutants count the design's o
 The two survivors are those of doc/design_review.rst: the FFE's clock-gate enable stuck at 1, which only the extra
 bench with the gate probe catches, and the dropped reset of ``sum_carry``, which no test can catch.
 
+A dry run of CI (``.ci/run`` with an empty HOME in a fresh clone of 5b92221) passed 15 of 15 steps, the new
+``flow_fails`` step among them.
+

@@ -83,3 +83,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 82,2026-12-23,685f795,signoff,0.058,0.00,0.050,0,0,714485,sign-off runs on run 80's release 1.4 and run 81's ECO databases (8 and 7 threads): --record --only the checks that give the recorded figures wrote release 1.4's rows and the ECO's first rows to runs/signoff.csv; the whole ECO sign-off on run 81's database then read SIGNOFF PASS wharfe_rxeq_eco (31 passed; lock and record compared); 343 nets rerouted; 99.87 mW; DRC 3685 s
 83,2026-12-23,7d43695,signoff,0.058,0.00,0.051,0,0,714485,make signoff (8 threads) from a clean checkout of 7d43695 beside the locked files; both final databases byte for byte those of runs 80 and 81; release 1.4 SIGNOFF PASS (30 passed) and release 1.5 SIGNOFF PASS (31 passed); lock and record compared in both; scripts/signoff.sh 12 of 12 steps (both sign-offs and the 5 own checks on each database); ECO setup +0.0577 and hold +0.0503; 2 h 33 min
 84,2026-12-23,7d43695,signoff,0.058,0.00,0.050,0,0,714485,signoff run --release of both configurations on run 83's final databases in its clean checkout beside the locked files (7 threads each); release 1.4 SIGNOFF PASS (30 passed) and release 1.5 SIGNOFF PASS (31 passed); lock and record compared; DRC without the kit's extra rules as at a release of over 10,000 cells (runs 82 and 83 ran them and passed)
+85,2026-12-23,5b92221,place,,,,,,,dry run of CI (.ci/run with an empty HOME in a fresh clone): 15 of 15 steps pass; flow_fails (a working flop on a spare flop's clock tie) rejected by the flow check

@@ -52,7 +52,6 @@ Open items and weak points, with figure and cause:
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
 - The ECO's spare-buffer step for antenna misses did not run in runs 80, 81 and 83, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` (on run 83's views) plant a working flop on a spare flop's clock tie, and both reject it.
-- The CI dry run with an empty HOME ran 14 steps on e41ae4b; 13 passed and the flow check failed on the spare flops' unclocked clock pins. CI passed on 685f795 after the fix. The step `flow_fails` (`make flow-check-fails`) was added in 7d43695 and ran on its own, not yet in a whole CI run.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
 
@@ -62,7 +61,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the ECO's patched copy and its bench (`make eco-source`, `make eco-source-fails`, `signoff run signoff/wharfe_rxeq_eco.toml --only design,bench`), the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
+It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, the ECO's patched copy and its bench (`make eco-source`, `make eco-source-fails`, `signoff run signoff/wharfe_rxeq_eco.toml --only design,bench`), the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks and a planted unclocked flop that the flow check must reject (`make flow-check-fails`), and `signoff run --early` on the placed database, and ends with a count of passed and failed steps.
 
 Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS), then the metal-only ECO of release 1.5: `make eco-synth` (the patched copy synthesized), `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on release 1.4's final database, then its finish and GDS). `make signoff` builds all of them from a clean checkout and runs `scripts/signoff.sh`: both configurations of the `signoff` command side by side, then the project's own checks on each final database. `make signoff-record` renews runs/signoff.csv once a release is decided, and `make handoff-eco` writes and reads back the ECO's views.
 
