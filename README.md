@@ -51,6 +51,7 @@ Open items and weak points, with figure and cause:
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
 - The patch's six new flops are outside the scan chains (doc/integration.rst), and the 58 free spare flops are unclocked, which a chip's timing check lists (the hand-off read-back accepts exactly those).
 - The bench cannot provoke `restart_cause` 4 in functional mode and provokes it in test mode (doc/design_review.rst).
+- The patch changes `rxeq_seq` and `rxeq_regs` but not their unit benches (`tests/unit/infra`), which still connect release 1.4's ports; the unit tests run on `rtl/` only, and the patched copy is covered by the top-level bench alone.
 - The ECO's spare-buffer step for antenna misses did not run in runs 80, 81 and 83, which had no miss, so it is untested. The flow check and the hand-off read-back accept the clock pins of free spare flops as unclocked and nothing else; `make flow-check-fails` (in CI) and `make handoff-readback-fails` (on run 83's views) plant a working flop on a spare flop's clock tie, and both reject it.
 - The antenna probe without diode credit was not repeated (release 1.3's record).
 - The findings of doc/design_review.rst that are marked open.
