@@ -1,4 +1,4 @@
-Runs 75 to 84: spare cells and the restart-cause ECO
+Runs 75 to 86: spare cells and the restart-cause ECO
 ====================================================
 
 Release 1.3 (run 74) has no spare cells, so any functional change needs new base layers. Release 1.4 puts spare
@@ -296,4 +296,8 @@ bench with the gate probe catches, and the dropped reset of ``sum_carry``, which
 
 A dry run of CI (``.ci/run`` with an empty HOME in a fresh clone of 5b92221) passed 15 of 15 steps, the new
 ``flow_fails`` step among them.
+
+Run 86 ran the two commands of ``make signoff-record`` side by side at 7 threads each on run 83's databases, in its
+checkout: ``SIGNOFF PASS wharfe_rxeq: 29 passed`` and ``SIGNOFF PASS wharfe_rxeq_eco: 30 passed``, with ``record``
+not applicable as it writes the file. runs/signoff.csv came out the same as the committed one, byte for byte.
 

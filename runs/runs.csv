@@ -84,3 +84,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 83,2026-12-23,7d43695,signoff,0.058,0.00,0.051,0,0,714485,make signoff (8 threads) from a clean checkout of 7d43695 beside the locked files; both final databases byte for byte those of runs 80 and 81; release 1.4 SIGNOFF PASS (30 passed) and release 1.5 SIGNOFF PASS (31 passed); lock and record compared in both; scripts/signoff.sh 12 of 12 steps (both sign-offs and the 5 own checks on each database); ECO setup +0.0577 and hold +0.0503; 2 h 33 min
 84,2026-12-23,7d43695,signoff,0.058,0.00,0.050,0,0,714485,signoff run --release of both configurations on run 83's final databases in its clean checkout beside the locked files (7 threads each); release 1.4 SIGNOFF PASS (30 passed) and release 1.5 SIGNOFF PASS (31 passed); lock and record compared; DRC without the kit's extra rules as at a release of over 10,000 cells (runs 82 and 83 ran them and passed)
 85,2026-12-23,5b92221,place,,,,,,,dry run of CI (.ci/run with an empty HOME in a fresh clone): 15 of 15 steps pass; flow_fails (a working flop on a spare flop's clock tie) rejected by the flow check
+86,2026-12-23,7d43695,signoff,0.058,0.00,0.050,0,0,714485,the two commands of make signoff-record (signoff run --record) side by side on run 83's databases (7 threads each): SIGNOFF PASS wharfe_rxeq 29 passed and wharfe_rxeq_eco 30 passed (record not applicable when written); runs/signoff.csv unchanged byte for byte

@@ -41,11 +41,10 @@ Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's no
 
 ## What is closed and what is open
 
-Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "Releases 1.4 and 1.5"): both releases signed off by one `make signoff` from a clean checkout (run 83); spare cells in the base layers, with their plan in doc/plan.rst and their count by region and type in `make buffer-report`; the restart-cause change as a patch to a copy, with a bench that reads the field after every reset and provoked restart; a metal-only ECO flow that finds the patch by signature comparison, maps it onto spare types, builds it from the routed database's spares and reroutes in metal only, with its own sign-off configuration; `make signoff` compares runs/signoff.csv, and `make signoff-record` renews it; sign-off runs beside the locked files.
+Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "Releases 1.4 and 1.5"): both releases signed off by one `make signoff` from a clean checkout (run 83); runs/signoff.csv renewed for both (run 82 with `--record --only`, then the two commands of `make signoff-record` on run 83's databases in run 86, which left it unchanged); spare cells in the base layers, with their plan in doc/plan.rst and their count by region and type in `make buffer-report`; the restart-cause change as a patch to a copy, with a bench that reads the field after every reset and provoked restart; a metal-only ECO flow that finds the patch by signature comparison, maps it onto spare types, builds it from the routed database's spares and reroutes in metal only, with its own sign-off configuration; `make signoff` compares runs/signoff.csv, and `make signoff-record` renews it; sign-off runs beside the locked files.
 
 Open items and weak points, with figure and cause:
 
-- runs/signoff.csv was renewed in run 82 by `signoff run --record --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions` (the checks that give the recorded figures), on the two databases that run 83 rebuilt byte for byte. `make signoff-record`, the whole sign-off with `--record`, has not run.
 - The bound on rerouted nets was 250 in run 80 and is now 400: the detailed router moves about 240 neighbouring nets beside the 101 whose pins change.
 - Power is 0.19 mW under its 100 mW target in release 1.4 and 0.13 mW in release 1.5. The clock gates on the banks that hold still outside the tracker (about 1.1 mW, run 64's report) were not tried. Release 1.3's record gave the fixed `buf_16` of a gated branch in `flow/clock_trunk.tcl` as the reason; that is a choice of our own script, not a limit, and the gates were not tried because the target was met without them.
 - The spares' power reads 0.000 mW: their inputs are tied and they take no clock.
