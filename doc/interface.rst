@@ -212,7 +212,9 @@ A restart returns the sequencer to clear. Its causes are listed below with the c
    * - 5
      - a write of 1 to ``CTRL.restart``
 
-A restart drops ``dec_valid`` at the next edge, and the pairs still in the pipeline are neither output as valid nor used for adaptation. Every restart increments ``STATUS.restart_count``. FFE and predictor coefficients are kept across a restart. The echo tables are cleared, because the FIFO latency can change by one cycle across a restart, and with it the alignment of the echo to the pair index.
+In clear no cause is a restart. It is neither counted nor recorded, and the clear goes on, held while ``rst_adc_n`` is asserted.
+
+A restart drops ``dec_valid`` at the next edge, and the pairs still in the pipeline are neither output as valid nor used for adaptation. The last pair output with ``dec_valid`` before a restart is still used for adaptation. No pair is read in the restart cycle. Every restart increments ``STATUS.restart_count``. FFE and predictor coefficients are kept across a restart. The echo tables are cleared, because the FIFO latency can change by one cycle across a restart, and with it the alignment of the echo to the pair index.
 
 ``STATUS.restart_cause`` holds the code of the latest restart. It reads 0 after ``rst_core_n`` until the first restart, and no other reset clears it. The code is taken in the cycle in which a cause is first seen, the cycle before the restart takes effect, and where several causes are present in that cycle it holds the lowest code. A cause that first appears in the restart cycle itself is neither a second restart nor its code. An ``rst_adc_n`` assertion also resets the write pointer, and the FIFO can look empty or above eight in the cycle in which the reset reaches the core. The field then reads 1. The reset and the pointer cross into ``clk_core`` through separate synchronizers, however, and when the pointer's synchronizer resolves a cycle before the reset's, an ``rst_adc_n`` assertion can read 3 or 4.
 
@@ -340,6 +342,6 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - ``rst_core_n``
      - All core state is reset, the control registers and coefficients included, since their only copy is in the core. ``dec_valid`` falls at once. The FIFO write side is held through a synchronized request until the start sequence releases it. The core-reset flag rises in ``hclk`` (``HSTATUS.core_reset``) through a reset synchronizer and two further ``hclk`` flops. While the flag is set, every core-register access gets ERROR. An access outstanding when the flag rises ends with ERROR and its request is withdrawn. After its reset the core ignores the request line until it has seen it low, so it never acts on a request raised before its reset.
    * - ``rst_adc_n``
-     - Capture and FIFO write side are reset. The core sees the reset through a synchronizer, drops ``dec_valid`` and holds the clear state until the reset is released, then runs the start sequence. Coefficients and control registers are kept.
+     - Capture and FIFO write side are reset. The core sees the reset through a synchronizer, drops ``dec_valid`` and holds the clear state until the reset is released, then runs the start sequence. A clear that has written its 256 words is not repeated, so fill follows once the write side reports that it is held. Coefficients and control registers are kept.
    * - ``hresetn``
      - The AHB slave is reset and a request in flight is withdrawn. The address, data and direction registers of the crossing are not reset and change only while the handshake is idle on both sides, so a write that was in flight lands whole or not at all. The core ignores requests while its synchronized copy of ``hresetn`` is asserted, and keeps its registers. The slave leaves reset two ``hclk`` edges after ``hresetn`` is released, through its reset synchronizer, so a transfer in those first two cycles is not accepted: it sees ``hreadyout`` high and OKAY and has no effect. The core-reset flag reads 1 until it has passed its flops again, so a core-register access in the third and fourth cycles gets ERROR. ``ID`` and ``HSTATUS`` answer from the third cycle.
