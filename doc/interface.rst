@@ -159,11 +159,11 @@ The block processes pairs in order. Pair m is the m-th pair read from the FIFO s
 Back channel
 ------------
 
-``bc_stb`` and ``bc_sym`` are registered at every ``clk_core`` edge. Let S(k) be the back-channel state after edge k: the history of the last 20 back-channel symbols (``hist``, newest in bit 0) and the 3-bit pair index ``p``. If the input register holds a strobe after edge k-1, then at edge k ``hist`` shifts left by one and takes ``bc_sym`` into bit 0, and ``p`` becomes 0. At every other edge ``p`` counts up by one, modulo 8. A strobe that arrives while ``p`` is not 7 is off the 8-cycle grid: it resynchronizes ``p`` and cancels the echo write-backs in flight (see below). The back-channel state runs in every sequencer state, and is reset only by ``rst_core_n``.
+``bc_stb`` and ``bc_sym`` are registered at every ``clk_core`` edge. Let S(k) be the back-channel state after edge k: the history of the last 20 back-channel symbols (``hist``, newest in bit 0) and the 3-bit pair index ``p``. If the input register holds a strobe after edge k-1, then at edge k ``hist`` shifts left by one and takes the ``bc_sym`` registered with that strobe into bit 0, and ``p`` becomes 0. At every other edge ``p`` counts up by one, modulo 8. A strobe that arrives while ``p`` is not 7 is off the 8-cycle grid: it resynchronizes ``p`` and cancels the echo write-backs in flight (see below). The back-channel state runs in every sequencer state, and is reset only by ``rst_core_n``.
 
 The echo of pair m is read at the address that S(T(m) - 6) gives. Table g (g = 0 to 3) is addressed by ``{hist[5g+4:5g], p}``.
 
-An echo write-back of pair m is made when pair m has ``dec_valid``, ``CTRL.echo_freeze`` is 0 and no off-grid strobe took effect at any edge from T(m) - 5 to T(m), which are the edges after its read address was taken and before its write. Otherwise it is dropped. The write of pair m is seen by every read of pair m + 7 and later, and by no earlier pair. Port A of an echo RAM only reads and port B only writes, and no cycle reads and writes one address.
+An echo write-back of pair m is made when pair m has ``dec_valid``, ``CTRL.echo_freeze`` is 0 and no off-grid strobe took effect at any edge from T(m) - 5 to T(m), which are the edges after its read address was taken and before its write. Otherwise it is dropped. Decisions next to an off-grid strobe can be wrong, because no table entry holds the echo of a cut or stretched back-channel symbol. The write of pair m is seen by every read of pair m + 7 and later, and by no earlier pair. Port A of an echo RAM only reads and port B only writes, and no cycle reads and writes one address.
 
 Start sequence
 --------------
