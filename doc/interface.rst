@@ -298,7 +298,7 @@ The tracker is disabled after reset. Enabled from reset, it would analyse the st
 Transfers and wait states
 -------------------------
 
-``ID`` and ``HSTATUS`` answer with no wait state. Every access to a core register crosses into ``clk_core`` through a four-phase request and acknowledge handshake and takes wait states (``hreadyout`` low) until the core has answered, about 7 to 10 ``hclk`` cycles. The write data is taken in the first data-phase cycle. An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both high). ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is asserted, and no transfer is accepted then.
+``ID`` and ``HSTATUS`` answer with no wait state. Every access to a core register crosses into ``clk_core`` through a four-phase request and acknowledge handshake and takes wait states (``hreadyout`` low) until the core has answered, so its data phase lasts about 7 to 10 ``hclk`` cycles, the last one included. The write data is taken in the first data-phase cycle. An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both high). ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is asserted, and no transfer is accepted then.
 
 The core acts on a request in one ``clk_core`` cycle. A write to ``CTRL``, ``STEP`` or ``TRACK`` takes effect from that cycle, so its first pair is not fixed against the AHB transfer. A testbench must not depend on the exact pair.
 
@@ -344,4 +344,4 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - ``rst_adc_n``
      - Capture and FIFO write side are reset. The core sees the reset through a synchronizer, drops ``dec_valid`` and holds the clear state until the reset is released, then runs the start sequence. A clear that has written its 256 words is not repeated, so fill follows once the write side reports that it is held. Coefficients and control registers are kept.
    * - ``hresetn``
-     - The AHB slave is reset and a request in flight is withdrawn. The address, data and direction registers of the crossing are not reset and change only while the handshake is idle on both sides, so a write that was in flight lands whole or not at all. The core ignores requests while its synchronized copy of ``hresetn`` is asserted, and keeps its registers. The slave leaves reset two ``hclk`` edges after ``hresetn`` is released, through its reset synchronizer, so a transfer in those first two cycles is not accepted: it sees ``hreadyout`` high and OKAY and has no effect. The core-reset flag reads 1 until it has passed its flops again, so a core-register access in the third and fourth cycles gets ERROR. ``ID`` and ``HSTATUS`` answer from the third cycle.
+     - The AHB slave is reset and a request in flight is withdrawn. The address, data and direction registers of the crossing are not reset and change only while the handshake is idle on both sides, so a write that was in flight lands whole or not at all. The core ignores requests while its copy of ``hresetn``, synchronized by two ``clk_core`` flops, is asserted, and keeps its registers. The slave leaves reset two ``hclk`` edges after ``hresetn`` is released, through its reset synchronizer, so a transfer in those first two cycles is not accepted: it sees ``hreadyout`` high and OKAY and has no effect. The core-reset flag reads 1 until it has passed its flops again, so a core-register access in the third and fourth cycles gets ERROR. ``ID`` and ``HSTATUS`` answer from the third cycle.
