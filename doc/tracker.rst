@@ -146,9 +146,9 @@ For the k held tones at omega_i = 2 pi f_i / 1024, the taps w_m must satisfy, fo
     sum_{m=0..7} w_m cos( omega_i (10 + m) ) = 1
     sum_{m=0..7} w_m sin( omega_i (10 + m) ) = 0
 
-These are 2k rows a_r with targets t_r (1 for the cosine row, 0 for the sine row). Among all solutions we take the one of minimum norm, w = A^T (A A^T)^-1 t. It is computed by modified Gram-Schmidt on the rows, which avoids forming A A^T and squaring its condition number. Row r is projected off the earlier rows q_j, and its share t_r / |q_r|^2 * q_r is added to the taps.
+These are 2k rows a_r with targets t_r (1 for the cosine row, 0 for the sine row). The rows are taken tone by tone in increasing bin order, the cosine row of each tone first. Among all solutions we take the one of minimum norm, w = A^T (A A^T)^-1 t. It is computed by modified Gram-Schmidt on the rows, which avoids forming A A^T and squaring its condition number. Row r is projected off the earlier rows q_j, and its share t_r / |q_r|^2 * q_r is added to the taps.
 
-Word lengths: the row elements v are 25 bits in Q3.21 (table value << 5), the target t is 25 bits in Q7.17 (1.0 is 2^17) and is kept as element 8 of the row, the sums are 32 bits, the norms N are in Q.21, the quotients alpha (Q6.18) and gamma (Q14.10) are 25 bits, and the taps W are 24 bits in Q10.13. For r = 0 to 2k - 1::
+Word lengths: the row elements v are 25 bits in Q3.21 (table value << 5), the target t is 25 bits in Q7.17 (1.0 is 2^17) and is kept as element 8 of the row, the sums are 32 bits, the norms N are in Q.21, the quotients alpha (Q6.18) and gamma (Q14.10) are 25 bits, and the taps W are 24 bits in Q10.13. The elements v and the sums wrap at their widths, and alpha, gamma and W saturate. For r = 0 to 2k - 1::
 
     v = a_r, v[8] = t_r
     for j = 0 .. r-1:
