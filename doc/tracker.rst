@@ -75,7 +75,7 @@ The inputs are registered first, so the pair presented in cycle c is written in 
 * A pair with ``r_valid`` low restarts the fill from its first word.
 * After its 512th pair the RAM is full. The analysis engine, when idle, takes a full RAM (H0 first) in the next cycle. The fill then continues into the other RAM, which, once full, waits until the analysis frees its RAM.
 * A RAM is freed when its analysis ends without a reseed.
-* A reseed discards both snapshots and restarts any fill in progress from its first word. Every snapshot whose fill began before a reseed is therefore stale and is never analysed.
+* A reseed discards both snapshots and restarts any fill in progress from its first word. Every snapshot whose fill began before a reseed is therefore stale and is never analysed. The first fill after a reseed begins with the pair before the one whose update the reseed replaces.
 
 Analysis
 --------
@@ -270,7 +270,7 @@ While ``enable`` is 0 the tracker's clock is gated. Nothing is filled or analyse
 Figures for the top-level testbench
 -----------------------------------
 
-* Time from enable to the first reseed, for k tones present from the start, no gaps and no freeze: 515 + A(k) + S(k) cycles (163,862 for one tone, 328,035 for four, from the unit simulation).
+* Time to the first reseed, from the first pair of the fill that the enable starts (the pair of the enable's cycle, or the first valid pair after it), for k tones present from the start, no gaps and no freeze: 515 + A(k) + S(k) cycles (163,862 for one tone, 328,035 for four, from the unit simulation).
 * A tone that appears later is seeded after one to about three analyses, because a full snapshot waits for the running analysis. The bound is about 3 A(4) + S(4) + 1,030 cycles (about 965,000 cycles, 6.4 ms). In the fifth-tone case below the new tone was seeded 261,896 cycles after it appeared.
 * Response right after a reseed, |1 - H(omega)| with H(omega) = sum_m (seed_m / 128) e^(-j omega (10 + m)), at the tone itself (model report). The residual of the tone in e is |1 - H| times its amplitude, before the LMS acts. The floor of r / 16 adds a noise of about 4.6 sqrt(sum (seed_m/128)^2) LSB rms.
 
