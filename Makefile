@@ -140,10 +140,11 @@ check-floorplan-fails: $(STAMPS)/place
 	@echo "check-floorplan-fails: every planted fault and the stale open list were detected"
 
 # The clock and lane checks read the tree's database with placement parasitics, and from make signoff the final
-# database with its extracted parasitics.
+# database with its extracted parasitics. They read the functional constraints, since the flow's written SDC holds
+# neither the lane window nor any grade but the flow's own.
 CLOCK_STAGE ?= cts_repair
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
-CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+CLOCK_SDC ?= $(CURDIR)/constraints/wharfe_rxeq_func.sdc
 CLOCK_SPEF ?=
 CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
@@ -161,7 +162,7 @@ clock-insertion-fails: $(STAMPS)/cts_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_clock_trunk \
 		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_clock_trunk.odb SLOW_CLOCK=trunk
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_bad \
-		CHECK_ODB=$(WORK_HOME)/slow_clock_trunk.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=slow
+		CHECK_ODB=$(WORK_HOME)/slow_clock_trunk.odb CHECK_SDC=$(CLOCK_SDC) CLOCK_CORNER=slow
 	grep -q "FAIL insertion" $(LOGS)/clock_insertion_bad.log
 	@echo "clock-insertion-fails: the slow trunk was rejected"
 
@@ -182,7 +183,7 @@ capture-clock-fails: $(STAMPS)/cts_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/slow_clock_trunk.tcl RUN_LOG_NAME_STEM=slow_capture_leaf \
 		CHECK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK_HOME)/slow_capture_leaf.odb SLOW_CLOCK=capture
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/capture_clock.tcl RUN_LOG_NAME_STEM=capture_clock_bad \
-		CHECK_ODB=$(WORK_HOME)/slow_capture_leaf.odb CHECK_SDC=$(RESULTS)/4_cts.sdc CLOCK_CORNER=slow
+		CHECK_ODB=$(WORK_HOME)/slow_capture_leaf.odb CHECK_SDC=$(CLOCK_SDC) CLOCK_CORNER=slow RXEQ_CORE_PERIOD=6.667
 	grep -q "FAIL clock spread" $(LOGS)/capture_clock_bad.log
 	@echo "capture-clock-fails: the slow capture leaf was rejected"
 

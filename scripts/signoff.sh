@@ -27,7 +27,7 @@ grep -E "^SIGNOFF" $out/wharfe_rxeq_160.log || true
 # OWN CHECKS
 # The clock and lane checks read the 150 MHz grade's extraction of the final database.
 parasitics=$out/wharfe_rxeq/parasitics
-final="CLOCK_STAGE=final CLOCK_ODB=$results/6_final.odb CLOCK_SDC=$results/6_final.sdc"
+final="CLOCK_STAGE=final CLOCK_ODB=$results/6_final.odb"
 final="$final CLOCK_SPEF_SLOW=$parasitics/slow_1p08V_125C.spef CLOCK_SPEF_FAST=$parasitics/fast_1p32V_m40C.spef"
 step clock_insertion make clock-insertion $final
 step capture_clock make capture-clock $final
