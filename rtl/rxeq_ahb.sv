@@ -94,11 +94,16 @@ module rxeq_ahb #(
     assign core_reset = core_reset_stages[1];
 
     // ACKNOWLEDGE
-    // The synchronized acknowledge follows the core's own reset, not hresetn, so that it
-    // shows the core side truly idle after hresetn.
+    // Reset only while both sides are in reset, as the crossing registers are. A core reset
+    // alone clears the acknowledge at its source and reaches the slave through both flops,
+    // because a reset taken here at once would reach the state, the request and the read gate
+    // by different paths within one cycle. After hresetn alone it still shows the core's
+    // acknowledge.
+    assign crossing_rst_n = rst_n | core_running;
+
     rxeq_sync2 u_acknowledge_sync (
         .clk   (hclk),
-        .rst_n (core_running),
+        .rst_n (crossing_rst_n),
         .d     (acknowledge),
         .q     (acknowledge_seen)
     );
@@ -231,7 +236,6 @@ module rxeq_ahb #(
     // CROSSING REGISTERS
     // Reset only while both sides are in reset, and loaded only while the handshake is idle
     // on both sides, so that a write in flight across either reset lands whole or not at all.
-    assign crossing_rst_n = rst_n | core_running;
     assign request_load = (state == LOAD) & ~core_reset & crossing_idle;
     assign request_enable = request_load | ~crossing_rst_n;
 

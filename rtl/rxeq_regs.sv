@@ -107,9 +107,10 @@ module rxeq_regs (
     end
 
     // COMMAND
-    // Each gate in this unit is open in reset, so that its registers take their reset even
-    // with no falling edge on rst_n. The address is decoded as it is taken, and each target's
-    // select is registered with the command, so that no decode lies on the read path.
+    // Every gate in this unit but the acknowledge data's is open in reset, so that its
+    // registers take their reset even with no falling edge on rst_n. The address is decoded
+    // as it is taken, and each target's select is registered with the command, so that no
+    // decode lies on the read path.
     assign command_load = request_seen & armed & ~acknowledge & ~command_valid & ~ahb_reset;
     assign command_enable = command_load | ~rst_n;
 
@@ -149,7 +150,10 @@ module rxeq_regs (
     end
 
     // ACKNOWLEDGE DATA
-    assign acknowledge_enable = command_valid | ~rst_n;
+    // No reset, and the gate stays closed in reset. The AHB slave can still load this word in
+    // the hclk cycles after a core reset asserts, until its flag rises, so the reset must
+    // leave it unchanged.
+    assign acknowledge_enable = command_valid;
 
     rxeq_clock_gate u_acknowledge_gate (
         .clk         (clk),
@@ -158,12 +162,8 @@ module rxeq_regs (
         .gated_clk   (acknowledge_clk)
     );
 
-    always_ff @(posedge acknowledge_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            acknowledge_data <= 32'd0;
-        end else begin
-            acknowledge_data <= read_value;
-        end
+    always_ff @(posedge acknowledge_clk) begin
+        acknowledge_data <= read_value;
     end
 
     // DECODE
