@@ -124,6 +124,45 @@ module tb_regs;
         .acknowledge_data (acknowledge_data)
     );
 
+    // LATE COPY OF THE SLAVE
+    // A second slave with the same inputs sees rst_core_n fall 0.2 ns later. When the core
+    // reset falls just before an hclk edge, this copy holds what each register of the slave
+    // takes if the reset reaches its input paths only after that edge, so any split of the
+    // edge between registers can be set up by copying some of them into u_ahb.
+    logic        rst_core_late;
+    logic [31:0] late_hrdata;
+    logic        late_hreadyout;
+    logic        late_hresp;
+    logic        late_request;
+    logic [5:0]  late_request_address;
+    logic        late_request_write;
+    logic [15:0] late_request_data;
+
+    assign #(0.2) rst_core_late = rst_core_n;
+
+    rxeq_ahb #(.FFE_TAPS(FFE_TAPS)) u_ahb_late (
+        .hclk             (hclk),
+        .rst_n            (ahb_rst_n),
+        .rst_core_n       (rst_core_late),
+        .test_mode        (test_mode),
+        .hsel             (hsel),
+        .haddr            (haddr),
+        .htrans           (htrans),
+        .hwrite           (hwrite),
+        .hsize            (hsize),
+        .hwdata           (hwdata),
+        .hready           (hreadyout),
+        .hrdata           (late_hrdata),
+        .hreadyout        (late_hreadyout),
+        .hresp            (late_hresp),
+        .request          (late_request),
+        .request_address  (late_request_address),
+        .request_write    (late_request_write),
+        .request_data     (late_request_data),
+        .acknowledge      (acknowledge),
+        .acknowledge_data (acknowledge_data)
+    );
+
     rxeq_regs u_regs (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
@@ -266,13 +305,14 @@ module tb_regs;
     // Each held word changes only at the edge that loads it: the request words as the request
     // rises, the acknowledge data as the acknowledge rises, and hrdata at the edge that ends a
     // transfer with OKAY (a core write returns the register's old value there too). A reset is
-    // the only other change in functional mode, and test_mode opens every gate.
+    // the only other change in functional mode, except for the acknowledge data, which no
+    // reset changes. test_mode opens every gate.
     logic [22:0] request_words_previous = '0;
     logic        request_rose = 1'b0;
     logic        crossing_reset_seen = 1'b1;
     logic [31:0] acknowledge_data_previous = '0;
-    logic        acknowledge_previous = 1'b0;
-    logic        core_reset_seen = 1'b1;
+    logic        acknowledge_rose = 1'b0;
+    logic        acknowledge_data_free = 1'b1;  // unknown until the first acknowledge
     logic [31:0] hrdata_previous = '0;
     logic        data_phase = 1'b0;
     logic        ahb_reset_seen = 1'b1;
@@ -286,8 +326,13 @@ module tb_regs;
         crossing_reset_seen = 1'b1;
     end
 
-    always @(negedge core_rst_n or posedge test_mode) begin
-        core_reset_seen = 1'b1;
+    // A core reset can clear the acknowledge in the cycle that raised it.
+    always @(posedge acknowledge) begin
+        acknowledge_rose = 1'b1;
+    end
+
+    always @(posedge test_mode) begin
+        acknowledge_data_free = 1'b1;
     end
 
     always @(negedge ahb_rst_n or posedge test_mode) begin
@@ -318,12 +363,12 @@ module tb_regs;
     end
 
     always @(negedge clk_core) begin
-        if (!core_reset_seen && acknowledge_data !== acknowledge_data_previous && !(acknowledge && !acknowledge_previous)) begin
+        if (!acknowledge_data_free && acknowledge_data !== acknowledge_data_previous && !acknowledge_rose) begin
             fail("acknowledge data changed without the acknowledge rising");
         end
         acknowledge_data_previous = acknowledge_data;
-        acknowledge_previous = acknowledge;
-        core_reset_seen = !core_rst_n || test_mode;
+        acknowledge_rose = 1'b0;
+        acknowledge_data_free = test_mode;
     end
 
     // AHB MASTER
@@ -778,9 +823,128 @@ module tb_regs;
         expect_read(TRACK, 32'h0500);
     endtask
 
+    // CORE RESET AT THE END OF AN ACCESS
+    // rst_core_n falls 0.1 ns before the hclk edge at which the slave, having seen the
+    // acknowledge, ends a core access. Bits of split choose which of the state register,
+    // the request and hrdata take that edge as if the reset came after it (from u_ahb_late).
+    // Whatever the split, the access ends with OKAY and its data or with ERROR, the request
+    // is low afterwards, and the first core access after the flag clears completes.
+    localparam logic [2:0] WAIT_ACKNOWLEDGE = 3'd5;
+    localparam int FIRST_ACCESS_WAITS = 20;
+
+    int end_race_okay = 0;
+    int end_race_error = 0;
+
+    task automatic recover_bus();
+        hsel = 1'b0;
+        htrans = 2'b00;
+        @(negedge hclk);
+        #(1.0);
+        hresetn = 1'b0;
+        repeat (2) @(negedge hclk);
+        hresetn = 1'b1;
+        wait_flag_clear();
+    endtask
+
+    task automatic test_core_reset_at_end(input logic write, input logic [2:0] split);
+        logic [31:0] value;
+        logic        ended;
+        string       name;
+        name = $sformatf("core reset at the end of a read, split %03b", split);
+        if (write) begin
+            name = $sformatf("core reset at the end of a write, split %03b", split);
+        end
+        value = 32'h9a5 ^ {29'd0, split};
+
+        // Both slaves start in step
+        recover_bus();
+        expect_write_ok(STEP, value);
+        checks++;
+        if ({u_ahb.state, request, hrdata} !== {u_ahb_late.state, late_request, late_hrdata}) begin
+            fail($sformatf("%s: late copy out of step before the access", name));
+        end
+
+        ended = 1'b0;
+        fork
+            begin
+                access(write, STEP, 32'h3c3, 3'b010);
+                ended = 1'b1;
+            end
+            begin
+                do begin
+                    @(negedge hclk);
+                end while (!(u_ahb.state == WAIT_ACKNOWLEDGE && u_ahb.acknowledge_seen === 1'b1));
+                #(HCLK_HALF - 0.1);
+                rst_core_n = 1'b0;
+                @(posedge hclk);
+                #(0.05);
+                checks++;
+                if ({u_ahb.state, request, hrdata} !== {u_ahb_late.state, late_request, late_hrdata}) begin
+                    fail($sformatf("%s: the edge gives state %0d, request %b, hrdata %08h, or with the reset after it %0d, %b, %08h",
+                                   name, u_ahb.state, request, hrdata, u_ahb_late.state, late_request, late_hrdata));
+                end
+                if (split[0]) force u_ahb.state = u_ahb_late.state;
+                if (split[1]) force u_ahb.request = u_ahb_late.request;
+                if (split[2]) force u_ahb.hrdata = u_ahb_late.hrdata;
+                #(0.05);
+                if (split[0]) release u_ahb.state;
+                if (split[1]) release u_ahb.request;
+                if (split[2]) release u_ahb.hrdata;
+            end
+        join_none
+        repeat (100) @(posedge hclk);
+        disable fork;
+
+        // The raced access
+        checks++;
+        if (!ended) begin
+            fail($sformatf("%s: the access did not end", name));
+            hsel = 1'b0;
+            htrans = 2'b00;
+        end else if (last_error) begin
+            end_race_error++;
+        end else begin
+            end_race_okay++;
+            if (!write) begin
+                expect_equal($sformatf("%s: OKAY read data", name), last_data, value);
+            end
+        end
+        checks++;
+        if (rst_core_n) begin
+            fail($sformatf("%s: the access ended before the reset", name));
+        end
+        checks++;
+        if (request !== 1'b0) begin
+            fail($sformatf("%s: request still high after the access", name));
+        end
+
+        // First core access after the flag clears
+        #(200.0);
+        rst_core_n = 1'b1;
+        wait_flag_clear();
+        ended = 1'b0;
+        fork
+            begin
+                read_word(STEP);
+                ended = 1'b1;
+            end
+        join_none
+        repeat (FIRST_ACCESS_WAITS + 3) @(posedge hclk);
+        disable fork;
+        checks++;
+        if (!ended) begin
+            fail($sformatf("%s: the next core read did not end within %0d wait states", name, FIRST_ACCESS_WAITS));
+        end else if (last_error) begin
+            fail($sformatf("%s: the next core read got ERROR", name));
+        end else begin
+            expect_equal($sformatf("%s: next read of STEP", name), last_data, 32'h243);
+        end
+    endtask
+
     // CLOCK GATES
-    // Each gate is open while its registers are in reset, one access opens each AHB gate at
-    // its loads only, an idle bus leaves every gate closed, and test_mode opens them all.
+    // Every gate but the acknowledge data's is open while its registers are in reset, one
+    // access opens each AHB gate at its loads only, an idle bus leaves every gate closed, and
+    // test_mode opens them all.
     int access_edges = 0;
     int read_edges = 0;
     int request_edges = 0;
@@ -836,7 +1000,7 @@ module tb_regs;
                            read_reset_edges, request_reset_edges));
         end
         checks++;
-        if (core_reset_edges[0] == 0 || core_reset_edges[1] == 0 || core_reset_edges[2] == 0) begin
+        if (core_reset_edges[0] == 0 || core_reset_edges[1] != 0 || core_reset_edges[2] == 0) begin
             fail($sformatf("gate edges in reset: command %0d, acknowledge %0d, settings %0d", core_reset_edges[0],
                            core_reset_edges[1], core_reset_edges[2]));
         end
@@ -919,7 +1083,6 @@ module tb_regs;
         repeat (2) @(negedge hclk);
         expect_equal("hrdata after reset", hrdata, 32'd0);
         expect_equal("request words after reset", {9'd0, request_address, request_write, request_data}, 32'd0);
-        expect_equal("acknowledge data after reset", acknowledge_data, 32'd0);
         test_gates_in_reset();
         wait_flag_clear();
         test_reset_values();
@@ -948,6 +1111,12 @@ module tb_regs;
             fail("core reset sweep never ended an access with ERROR");
         end
         test_stale_request();
+        for (int split = 0; split < 8; split++) begin
+            test_core_reset_at_end(1'b0, 3'(split));
+            test_core_reset_at_end(1'b1, 3'(split));
+        end
+        $display("core reset at the end of an access: %0d OKAY, %0d ERROR", end_race_okay, end_race_error);
+        recover_bus();
         test_reset_values();
         test_clock_gates();
         $display("tb_regs: %0d checks, %0d errors", checks, errors);
