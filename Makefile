@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails crossing-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE buffer-report \
 	buffer-report-fails
 all: place
@@ -208,6 +208,19 @@ xprop-fails:
 	! bash tests/xprop/run.sh $(CURDIR)/build/xprop_bad/wharfe_rxeq.sv
 	grep -q "XPROP FAIL" build/xprop/sim.log
 	@echo "xprop-fails: the undriven dec_valid was rejected"
+
+# An acknowledge synchronizer reset by the core reset alone must be rejected by the crossing check.
+crossing-fails:
+	rm -rf build/crossing_bad
+	mkdir -p build/crossing_bad/rtl
+	cp rtl/*.sv build/crossing_bad/rtl/
+	sed -i 's/\.rst_n (crossing_rst_n),/.rst_n (core_running),/' build/crossing_bad/rtl/rxeq_ahb.sv
+	grep -q '\.rst_n (core_running),' build/crossing_bad/rtl/rxeq_ahb.sv
+	! RTL=$(CURDIR)/build/crossing_bad/rtl OUT=$(CURDIR)/build/crossing_bad bash tests/crossing/run.sh --pairs rst_core_n:hclk \
+		> build/crossing_bad/check.log
+	grep -q "FOUND rst_core_n -> hclk: u_ahb.u_acknowledge_sync.meta on its asynchronous" build/crossing_bad/check.log
+	grep -q "FOUND rst_core_n -> hclk: u_ahb.state on its D" build/crossing_bad/check.log
+	@echo "crossing-fails: the acknowledge synchronizer on the core reset was rejected"
 
 # SIGN-OFF
 # The whole flow to GDS, the signoff command of both grades and the project's own checks on the final database.

@@ -25,6 +25,8 @@ step unit_infra bash tests/unit/infra/run.sh
 step unit_tracker bash tests/tracker/run.sh
 step xprop bash tests/xprop/run.sh
 step xprop_fails make xprop-fails
+step crossing bash tests/crossing/run.sh
+step crossing_fails make crossing-fails
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8
