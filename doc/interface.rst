@@ -338,7 +338,7 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - Reset alone
      - Outcome
    * - ``rst_core_n``
-     - All core state is reset, the control registers and coefficients included, since their only copy is in the core. ``dec_valid`` falls at once. The FIFO write side is held through a synchronized request until the start sequence releases it. The core-reset flag rises in ``hclk`` (``HSTATUS.core_reset``) through a reset synchronizer and two further ``hclk`` flops. While the flag is set, every core-register access gets ERROR. An access outstanding when the flag rises ends with ERROR and its request is withdrawn. After its reset the core ignores the request line until it has seen it low, so it never acts on a request raised before its reset.
+     - All core state is reset, the control registers and coefficients included, since their only copy is in the core. ``dec_valid`` falls at once. The FIFO write side is held through a synchronized request until the start sequence releases it. The core-reset flag rises in ``hclk`` (``HSTATUS.core_reset``) through a reset synchronizer and two further ``hclk`` flops. While the flag is set, every core-register access gets ERROR. An access outstanding when the flag rises ends with ERROR and its request is withdrawn. An access that the core answered before its reset can still end with OKAY, and a read then returns the value from before the reset. After its reset the core ignores the request line until it has seen it low, so it never acts on a request raised before its reset.
    * - ``rst_adc_n``
      - Capture and FIFO write side are reset. The core sees the reset through a synchronizer, drops ``dec_valid`` and holds the clear state until the reset is released, then runs the start sequence. Coefficients and control registers are kept.
    * - ``hresetn``

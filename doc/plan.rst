@@ -417,6 +417,7 @@ Crossings:
 * ADC samples reach the core through the FIFO: Gray pointers through ``rxeq_sync2``, and FIFO words read only behind the synchronized write pointer.
 * The write-side hold request and its acknowledge cross through ``rxeq_sync2``, as do the overflow flag and the core's view of ``rst_adc_n``.
 * AHB accesses cross with a four-phase handshake. The address, data and direction registers are stable whenever the request is high, and the read data whenever the acknowledge is high.
+* The assertion of one side's reset must not reach the other side's logic except through a synchronizer. The crossing registers and the slave's acknowledge synchronizer are therefore reset only while both sides are in reset, and the read data has no reset, because the slave can still load it in the cycles before the core-reset flag rises.
 * Each reset goes through its own reset synchronizer, and the core-reset flag through two further ``hclk`` flops before AHB logic reads it.
 
 Each crossing is bounded in the SDC by ``set_max_delay -ignore_clock_latency``, with the reason beside it.
