@@ -153,7 +153,7 @@ We use three methods from the reference documents:
 Datapath
 --------
 
-All arithmetic is two's complement. ``floor(a / 2^s)`` is an arithmetic shift right. ``wrapN(a)`` keeps the low N bits of a as a signed N-bit number. ``satN(a)`` clamps a to the signed N-bit range. Symbols are numbered n, pairs m, and pair m holds samples 2m (the rising-edge sample) and 2m+1.
+All arithmetic is two's complement. ``floor(a / 2^s)`` is an arithmetic shift right. ``round(a / 2^s)`` is the nearest integer, with halves rounded away from zero, and equals a for s = 0. It has no mean for an input without one, which a floor has (-1/2 LSB), so every LMS step is scaled with it. ``wrapN(a)`` keeps the low N bits of a as a signed N-bit number. ``satN(a)`` clamps a to the signed N-bit range. Symbols are numbered n, pairs m, and pair m holds samples 2m (the rising-edge sample) and 2m+1.
 
 Samples
 ~~~~~~~
@@ -191,7 +191,7 @@ The sum is never saturated, because the slicer works modulo 4096 and a clamped s
 A coefficient of 256 is a gain of 16. Tap 2 resets to 256 and the others to 0. Each tap is the top W_k bits of an accumulator a_k of W_k + 10 bits (c_k = floor(a_k / 1024)). The update of pair m uses the error e (below) scaled to 6 bits, e6[n] = floor(e[n] / 16)::
 
     g_k(m) = e6[2m] * x[2m-k] + e6[2m+1] * x[2m+1-k]
-    a_k    = sat(W_k+10)( a_k - floor( g_k(m) / 2^mu_ffe ) )
+    a_k    = sat(W_k+10)( a_k - round( g_k(m) / 2^mu_ffe ) )
 
 The update of pair m is applied only when pair m is valid and ``ffe_freeze`` is 0. The FFE is a delayed LMS: y of pair m uses the coefficients after the updates of all pairs up to m - 6, and of none later.
 
@@ -212,7 +212,7 @@ Each table is one two-port 256x32 RAM. The word at ``{hist[5g+4:5g], p}`` holds 
 
 where t_g is the entry that table g gives for that sample. The update of pair m adds the same value to all eight entries that pair m read::
 
-    delta  = floor( e[n] * 16 / 2^mu_echo )
+    delta  = round( e[n] * 16 / 2^mu_echo )
     t_g   := sat16( t_g + delta )
 
 with n = 2m for the even entries and 2m+1 for the odd ones. The write-back rules are in :doc:`interface`, section "Back channel".
@@ -243,9 +243,9 @@ Since the levels are odd multiples of 512, r[n] equals wrap10(y[n] - echo[n] - 5
 The taps w_k are 13-bit in Q6.7 (value w_k / 128, range -32 to +32). They are not trimmed by position, because a seed can put a large value (up to about 10) on any tap. Each is the top 13 bits of a 23-bit accumulator b_k (w_k = floor(b_k / 1024)). The LMS uses the final error as the 6-bit odd value e5[n] = 2 * floor(e[n] / 32) + 1, that is {e[9:5], 1}::
 
     h_k(m) = e5[2m] * r6[2m-10-k] + e5[2m+1] * r6[2m-9-k]
-    b_k    = sat23( b_k + floor( h_k(m) / 2^(mu_pred+1) ) )
+    b_k    = sat23( b_k + round( h_k(m) / 2^(mu_pred+1) ) )
 
-A bare floor(e / 32) has a mean of about -1/2 when e has none, and together with the floor of r6 it pushes every tap the same way, which pulls the predictor's DC gain (sum of w_k / 128) towards 1. The odd operand has a mean of zero, and the extra shift keeps the step size.
+A bare floor(e / 32) has a mean of about -1/2 when e has none, and together with the floor of r6 it pushes every tap the same way, which pulls the predictor's DC gain (sum of w_k / 128) towards 1. The odd operand has a mean of zero, and the extra shift keeps the step size. The step is rounded for the same reason. With a floor, each step whose product is small against the divisor falls by 1/2 LSB on average in every tap, and at mu_pred 15 the taps fall together until the link is lost.
 
 The update of pair m is applied only when pair m is valid and ``pred_freeze`` is 0. A reseed from the tracker replaces the update of that cycle: b_k takes seed_k * 1024.
 

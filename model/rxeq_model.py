@@ -32,6 +32,13 @@ def wrap(value, bits):
     return value
 
 
+def round_shift(value, shift):
+    """value / 2^shift rounded to nearest, half away from zero."""
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - (value < 0)) >> shift
+
+
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
@@ -326,12 +333,12 @@ class RxeqModel:
         if valid and not ffe_freeze:
             e6 = [e >> 4 for e in errors]
             self.ffe_pending[m] = [
-                (e6[0] * self._x(2 * m - k) + e6[1] * self._x(2 * m + 1 - k)) >> mu_ffe
+                round_shift(e6[0] * self._x(2 * m - k) + e6[1] * self._x(2 * m + 1 - k), mu_ffe)
                 for k in range(self.ffe_taps)]
 
         # echo write-back of pair m
         if valid and not echo_freeze:
-            delta = [(e * 16) >> mu_echo for e in errors]
+            delta = [round_shift(e * 16, mu_echo) for e in errors]
             words = [(sat(word[0] + delta[0], 16), sat(word[1] + delta[1], 16)) for word in read]
             self.echo_pending[m] = (addresses, words)
 
@@ -341,12 +348,13 @@ class RxeqModel:
             self.pred_acc = [wrap(seed, PRED_WIDTH) << 10 for seed in self.tracker.seeds]
         elif valid and not pred_freeze:
             # The error operand is floor(e / 32) + 1/2, doubled. A bare floor has a mean of
-            # -1/2 and pushes every tap the same way, which drags the DC gain to 1.
+            # -1/2 and pushes every tap the same way, which drags the DC gain to 1. The step is
+            # rounded for the same reason.
             e5 = [2 * (e >> 5) + 1 for e in errors]
             for k in range(PRED_TAPS):
                 h = (e5[0] * self._r6(2 * m - PRED_LAG - k)
                      + e5[1] * self._r6(2 * m + 1 - PRED_LAG - k))
-                self.pred_acc[k] = sat(self.pred_acc[k] + (h >> (mu_pred + 1)), 23)
+                self.pred_acc[k] = sat(self.pred_acc[k] + round_shift(h, mu_pred + 1), 23)
         for k in range(PRED_TAPS):
             written = self.coef_writes.pop(("pred", k, m), None)
             if written is not None:

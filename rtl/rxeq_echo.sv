@@ -192,6 +192,16 @@ module rxeq_echo (
   logic [13:0]                   fill;             // bits that take the sign
   (* keep *) logic [13:0]        sign_even;        // sign on the masked bits
   (* keep *) logic [13:0]        sign_odd;
+  logic [9:0]                    half_select;      // e bit at 2^(mu - 1) of e * 16
+  logic [9:0]                    rest_mask;        // e bits below it
+  logic                          half_next_even;
+  logic                          half_next_odd;
+  logic                          rest_next_even;
+  logic                          rest_next_odd;
+  logic [1:0]                    round_a_even;     // half and rest, tables 0 and 1
+  logic [1:0]                    round_a_odd;
+  logic [1:0]                    round_b_even;     // tables 2 and 3
+  logic [1:0]                    round_b_odd;
   logic signed [13:0]            delta_next_even;
   logic signed [13:0]            delta_next_odd;
   logic signed [13:0]            delta_a_even;     // tables 0 and 1
@@ -224,6 +234,17 @@ module rxeq_echo (
     end
   end
 
+  // Rounding
+  // The delta is rounded half away from zero. The shift keeps the floor, and the bit below the
+  // result and whether any lower bit is set are registered with it. The update adds the rounding
+  // as its carry in, since the sign is then a register.
+  assign half_select = 10'(16'b1 << mu >> 5);
+  assign rest_mask = 10'(~(16'hffff << mu) >> 5);
+  assign half_next_even = |(e_even & half_select) | (e_even[9] & (mu == 4'd15));
+  assign half_next_odd = |(e_odd & half_select) | (e_odd[9] & (mu == 4'd15));
+  assign rest_next_even = |(e_even & rest_mask);
+  assign rest_next_odd = |(e_odd & rest_mask);
+
   assign sign_even = {14{error_even[13]}} & fill;
   assign sign_odd = {14{error_odd[13]}} & fill;
   assign delta_next_even = {1'b0, magnitude_even} | sign_even;
@@ -234,9 +255,13 @@ module rxeq_echo (
     if (!rst_n) begin
       delta_a_even <= '0;
       delta_a_odd <= '0;
+      round_a_even <= '0;
+      round_a_odd <= '0;
     end else begin
       delta_a_even <= delta_next_even;
       delta_a_odd <= delta_next_odd;
+      round_a_even <= {half_next_even, rest_next_even};
+      round_a_odd <= {half_next_odd, rest_next_odd};
     end
   end
 
@@ -245,18 +270,25 @@ module rxeq_echo (
     if (!rst_n) begin
       delta_b_even <= '0;
       delta_b_odd <= '0;
+      round_b_even <= '0;
+      round_b_odd <= '0;
     end else begin
       delta_b_even <= delta_next_even;
       delta_b_odd <= delta_next_odd;
+      round_b_even <= {half_next_even, rest_next_even};
+      round_b_odd <= {half_next_odd, rest_next_odd};
     end
   end
 
   // ENTRY UPDATE
   logic [3:0][31:0] updated;
 
-  function automatic logic [15:0] saturated_sum(input logic [15:0] entry, input logic signed [13:0] delta);
-    logic signed [16:0] sum;
-    sum = $signed({entry[15], entry}) + $signed({{3{delta[13]}}, delta});
+  // The rounding enters through an extra low bit, as the adder's carry in.
+  function automatic logic [15:0] saturated_sum(input logic [15:0] entry, input logic signed [13:0] delta, input logic [1:0] rounding);
+    logic        round;
+    logic [16:0] sum;
+    round = rounding[1] & (~delta[13] | rounding[0]);
+    sum = 17'(({entry[15], entry, 1'b1} + {{3{delta[13]}}, delta, round}) >> 1);
     if (sum[16] != sum[15])
       saturated_sum = {sum[16], {15{~sum[16]}}};
     else
@@ -264,11 +296,11 @@ module rxeq_echo (
   endfunction
 
   for (genvar g = 0; g < 2; g++) begin : gen_update_a
-    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_a_odd), saturated_sum(entry_4[g][15:0], delta_a_even)};
+    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_a_odd, round_a_odd), saturated_sum(entry_4[g][15:0], delta_a_even, round_a_even)};
   end
 
   for (genvar g = 2; g < 4; g++) begin : gen_update_b
-    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_b_odd), saturated_sum(entry_4[g][15:0], delta_b_even)};
+    assign updated[g] = {saturated_sum(entry_4[g][31:16], delta_b_odd, round_b_odd), saturated_sum(entry_4[g][15:0], delta_b_even, round_b_even)};
   end
 
   // CLEAR COUNTER

@@ -158,14 +158,20 @@ module rxeq_ffe #(
     logic                             low_pass;
     logic [GRADIENT_WIDTH-1:0]        low_set;
     logic [3:0]                       step_size;
+    logic [GRADIENT_WIDTH-1:0]        below_step;  // bits below mu
+    logic                             half;
+    logic                             rest;
+    logic                             round;
 
     // The keep attribute stops synthesis from merging the taps' copies.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         step_size <= '0;
+        below_step <= '0;
       end else begin
         step_size <= mu;
+        below_step <= ~({GRADIENT_WIDTH{1'b1}} << mu);
       end
     end
 
@@ -196,13 +202,22 @@ module rxeq_ffe #(
       end
     end
 
-    // accumulator, a_k - floor(g_k / 2^mu) saturated, or the written coefficient
+    // accumulator, a_k - round(g_k / 2^mu) saturated, or the written coefficient
     // The step only reaches the low 15 bits and has the gradient's sign. The high bits and both
     // limits are therefore ready from registers for either borrow out of the low bits, and the
     // borrow only picks among them at the end of the cycle.
     assign step = gradient >>> step_size;
 
-    // low bits, a_lo + ~step + 1
+    // Rounding
+    // The shifter keeps the floor, and rounding half away from zero adds one where bit mu - 1 is
+    // set and the gradient is positive or has more bits below it. The one is taken from the
+    // subtraction's carry in. Both terms come from registers through the decoded mask, so they
+    // settle before the shifted step.
+    assign half = |(gradient & below_step & ~(below_step >> 1));
+    assign rest = |(gradient & (below_step >> 1));
+    assign round = half & (!negative | rest);
+
+    // low bits, a_lo + ~step + 1 - round
     // The keep attribute holds the group terms and the borrow as nets of their own. Without it the
     // area mapping folds the lookahead back into a ripple through all 15 bits.
     assign bit_generate = accumulator[GRADIENT_WIDTH-1:0] & ~step;
@@ -219,7 +234,7 @@ module rxeq_ffe #(
       end
     end
 
-    assign group_carry[0] = 1'b1;
+    assign group_carry[0] = !round;
 
     for (genvar group = 0; group < GROUPS; group++) begin : gen_group
       assign group_carry[group + 1] = group_generate[group] | (group_propagate[group] & group_carry[group]);

@@ -141,6 +141,15 @@ module rxeq_pred (
       scale |= {12{coarse[k]}} & (partial >> (4 * k));
   endfunction
 
+  // Bits of a carry-save pair's sum that are not all zero below the mask,
+  // found without adding. The low bits of a + b are zero up to bit i exactly
+  // when every bit up to i has a ^ b equal to the carry a | b from below.
+  function automatic logic low_nonzero(input logic [1:0][11:0] words, input logic [11:0] mask);
+    logic [11:0] difference;
+    difference = words[0] ^ words[1] ^ {(words[0][10:0] | words[1][10:0]), 1'b0};
+    low_nonzero = |(difference & mask);
+  endfunction
+
   // ERROR
   // The error and the Booth digits of e5 are registered here from the slicer's subtractor, at the
   // same edge as the slicer's error, so that r and the gradient start from local flops. e5 is
@@ -299,10 +308,17 @@ module rxeq_pred (
   // GRADIENT
   logic [7:0][11:0] step;
   logic [7:0][11:0] gradient;
+  logic [7:0]       half;            // bit mu of the sum, the first one shifted out
+  logic [7:0]       rest;            // bits below mu not all zero
+  logic [7:0]       gradient_half;
+  logic [7:0]       gradient_rest;
   logic             update;
   logic [3:0]       shift_fine;      // one-hot, mu[1:0]
   logic [3:0]       shift_coarse;    // one-hot, mu[3:2]
   logic [11:0]      shift_fill;      // bits that take the sign
+  logic [10:0]      half_select;     // one-hot, mu below 11
+  logic             half_sign;       // mu of 11 or more selects the sign
+  logic [11:0]      rest_mask;       // bits below mu
 
   // The step is shifted by mu + 1 for the doubled e5. mu is decoded here, in
   // parallel with the products, into the selects of a two-level shifter.
@@ -310,11 +326,23 @@ module rxeq_pred (
   assign shift_coarse = 4'b1 << mu[3:2];
   assign shift_fill = ~(12'hfff >> ({1'b0, mu} + 5'd2));
 
+  // Rounding
+  // The step is rounded half away from zero. The shifter keeps its floor, and
+  // the bits that decide the rounding are registered beside it. The tap adder
+  // then adds one where bit mu is set and the sum is positive or has more bits
+  // below. The zero test below bit mu works on the carry-save words beside the
+  // adder, so neither term waits for the sum's sign.
+  assign half_select = 11'(16'b1 << mu);
+  assign half_sign = mu >= 4'd11;
+  assign rest_mask = ~(12'hfff << mu);
+
   for (genvar i = 0; i < 4; i++) begin : gen_step
     logic [8:0]       error_digits_even;
     logic [8:0]       error_digits_odd;
     logic [1:0][11:0] words_even;
     logic [1:0][11:0] words_odd;
+    logic [11:0]      resolved_even;
+    logic [11:0]      resolved_odd;
 
     // The keep attribute stops synthesis from merging the pairs' copies.
     (* keep *)
@@ -330,16 +358,26 @@ module rxeq_pred (
 
     assign words_even = pair_sum(history_even[4 + i], error_digits_even, history_odd[4 + i], error_digits_odd);
     assign words_odd = pair_sum(history_odd[5 + i], error_digits_even, history_even[4 + i], error_digits_odd);
-    assign step[2 * i] = scale(resolve(words_even), shift_fine, shift_coarse, shift_fill);
-    assign step[2 * i + 1] = scale(resolve(words_odd), shift_fine, shift_coarse, shift_fill);
+    assign resolved_even = resolve(words_even);
+    assign resolved_odd = resolve(words_odd);
+    assign step[2 * i] = scale(resolved_even, shift_fine, shift_coarse, shift_fill);
+    assign step[2 * i + 1] = scale(resolved_odd, shift_fine, shift_coarse, shift_fill);
+    assign half[2 * i] = |(resolved_even[10:0] & half_select) | (resolved_even[11] & half_sign);
+    assign half[2 * i + 1] = |(resolved_odd[10:0] & half_select) | (resolved_odd[11] & half_sign);
+    assign rest[2 * i] = low_nonzero(words_even, rest_mask);
+    assign rest[2 * i + 1] = low_nonzero(words_odd, rest_mask);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gradient <= '0;
+      gradient_half <= '0;
+      gradient_rest <= '0;
       update <= 1'b0;
     end else begin
       gradient <= step;
+      gradient_half <= half;
+      gradient_rest <= rest;
       update <= adapt;
     end
   end
@@ -360,7 +398,8 @@ module rxeq_pred (
     logic        written;
     logic        load;
     logic [12:0] load_data;
-    logic [12:0] low;                // low half plus the gradient, carry in bit 12
+    logic        round;
+    logic [12:0] low;                // low half plus the rounded gradient, carry in bit 12
     logic [10:0] high_up;            // high half after a low carry
     logic [10:0] high_down;          // high half without one
     logic        at_max;
@@ -386,8 +425,11 @@ module rxeq_pred (
     // half can only stay, rise by one or fall by one. Both outcomes, their
     // saturation and the write or reseed are settled while the low half adds,
     // and the low carry then picks one. A saturated value keeps its high half
-    // and fills the low half.
-    assign low = {1'b0, value[11:0]} + {1'b0, gradient[k]};
+    // and fills the low half. The rounding enters as the adder's carry in, on
+    // an extra low bit so that it is not built as an incrementer behind the sum.
+    // A rounded step of zero from a gradient of -1 carries and keeps the value.
+    assign round = gradient_half[k] & (!gradient[k][11] | gradient_rest[k]);
+    assign low = 13'(({1'b0, value[11:0], 1'b1} + {1'b0, gradient[k], round}) >> 1);
     assign at_max = value[22:12] == 11'h3ff;
     assign at_min = value[22:12] == 11'h400;
     assign negative = gradient[k][11];

@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from channel import Channel, generate  # noqa: E402
-from rxeq_model import MAIN_TAP, MAIN_TAP_RESET, RxeqModel, ffe_width, sat, wrap  # noqa: E402
+from rxeq_model import MAIN_TAP, MAIN_TAP_RESET, RxeqModel, ffe_width, round_shift, sat, wrap  # noqa: E402
 
 FIELDS = ("rst_n", "test_mode", "present", "x_even", "x_odd", "adapt", "e_even", "e_odd", "mu",
           "coef_write", "coef_index", "coef_data", "check_y", "y_even", "y_odd", "check_coef", "coef_read",
@@ -97,7 +97,7 @@ class Reference:
                 self.counts["writes"] += 1
                 self.counts["overwritten"] += gradient is not None
             elif gradient is not None:
-                exact = self.acc[k] - (gradient[k] >> v["mu"])
+                exact = self.acc[k] - round_shift(gradient[k], v["mu"])
                 self.acc[k] = sat(exact, width + 10)
                 self.counts["clipped"] += self.acc[k] != exact
                 if self.acc[k] != exact:
