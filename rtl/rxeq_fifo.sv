@@ -72,12 +72,11 @@ module rxeq_fifo (
     end
 
     // STORAGE
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
-            for (int i = 0; i < 8; i++) begin
-                entries[i] <= '0;
-            end
-        end else if (wr_enable) begin
+    // No reset. The read register loads entries in clk_core, so a clear at the asynchronous
+    // assertion of rst_adc_n could change a word while it is being read. Only written entries
+    // are read, behind the synchronized write pointer.
+    always_ff @(posedge wr_clk) begin
+        if (wr_enable) begin
             entries[wr_binary[2:0]] <= wr_data;
         end
     end

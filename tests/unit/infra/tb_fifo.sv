@@ -113,25 +113,22 @@ module tb_fifo;
         $display("FAIL %0t ns: %s", $time, text);
     endtask
 
-    // Each entry changes only at the write edge that addresses it, and holds between.
+    // Each entry changes only at the write edge that addresses it, and holds between, through
+    // rst_adc_n too. Entries never written are not compared, since they have no reset value.
     logic [17:0] entry_model [8];
+    logic [7:0]  entry_written = 8'd0;
 
     always @(posedge adc_fclk) begin
-        if (!rst_adc_n) begin
-            for (int i = 0; i < 8; i++) begin
-                entry_model[i] <= '0;
-            end
-        end else if (u_fifo.wr_enable) begin
+        if (rst_adc_n && u_fifo.wr_enable) begin
             entry_model[u_fifo.wr_binary[2:0]] <= pair_data;
+            entry_written[u_fifo.wr_binary[2:0]] <= 1'b1;
         end
     end
 
     always @(negedge adc_fclk) begin
-        if (rst_adc_n) begin
-            for (int i = 0; i < 8; i++) begin
-                if (u_fifo.entries[i] !== entry_model[i]) begin
-                    fail($sformatf("entry %0d holds %05h, expected %05h", i, u_fifo.entries[i], entry_model[i]));
-                end
+        for (int i = 0; i < 8; i++) begin
+            if (entry_written[i] && u_fifo.entries[i] !== entry_model[i]) begin
+                fail($sformatf("entry %0d holds %05h, expected %05h", i, u_fifo.entries[i], entry_model[i]));
             end
         end
     end
