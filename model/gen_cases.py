@@ -9,11 +9,12 @@ from channel import back_channel_lines, generate, reference_channel
 from rxeq_model import STEP_RESET, RxeqModel
 
 PAIRS = 6000
-TAIL_PAIRS = 8                  # decisions and updates the stop restart may drop
+TAIL_PAIRS = 8                  # pairs that only fill the pipeline before adc_fclk stops
+STOP_PAIRS = 5                  # updates the stop restart may drop
 FIRST_STROBE = 2
 OFF_GRID_LINE = 3005
 CTRL = 0x0
-SEEDS = range(1, 201)
+SEED = 7                        # channel of the exact run
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -50,7 +51,7 @@ def make(seed, ffe_taps):
     strobe, symbol = back_channel_lines(PAIRS, first=FIRST_STROBE, off_grid=(OFF_GRID_LINE,))
     stimulus = generate(reference_channel(seed), PAIRS, strobe, symbol)
     decisions, registers, ovr_count = run(stimulus, strobe, symbol, ffe_taps)
-    if any(state != registers[-1] for state in registers):
+    if any(state != registers[-1] for state in registers[-(STOP_PAIRS + 1):]):
         return None
 
     # no checked value may depend on the samples or the index before pair 0
@@ -92,7 +93,7 @@ def hex_files(seed, ffe_taps, stimulus, strobe, symbol, decisions, registers, ov
 
     coef = [first, run_note,
             "// FFE_COEF[0] to FFE_COEF[%d], then PRED_TAP[0] to PRED_TAP[7], as read over AHB after the run." % (ffe_taps - 1),
-            "// The values hold whether or not the updates of the last %d pairs land before the restart." % TAIL_PAIRS]
+            "// The values hold whether or not the updates of the last %d pairs land before the restart." % STOP_PAIRS]
     coef += ["%08x" % (value & 0xFFFFFFFF) for value in registers]
 
     return {"exact_stim.hex": stim, "exact_bc.hex": bc, "exact_expect.hex": expect, "exact_coef.hex": coef}
@@ -107,14 +108,13 @@ def main():
     args = parser.parse_args()
 
     # The registers are read after adc_fclk stops, and the restart that follows
-    # drops the pairs in flight. Take the first channel seed whose registers
-    # hold still over the last pairs, so the count dropped does not matter.
-    for seed in SEEDS:
-        made = make(seed, args.ffe_taps)
-        if made is not None:
-            break
-    else:
-        sys.exit("no channel seed gives steady registers over the last %d pairs" % TAIL_PAIRS)
+    # drops the updates of up to STOP_PAIRS pairs (the exact run sees pairs 16 to
+    # 5994 valid). The channel must keep its registers still over those pairs, so
+    # that the count dropped does not matter.
+    seed = SEED
+    made = make(seed, args.ffe_taps)
+    if made is None:
+        sys.exit("channel seed %d: the registers move over the last %d pairs" % (seed, STOP_PAIRS))
 
     files = hex_files(seed, args.ffe_taps, *made)
     status = 0
