@@ -138,6 +138,52 @@ foreach inverter $inverters {
   if {![llength [$inverted getITerms]]} { odb::dbNet_destroy $inverted }
 }
 
+# ORDINARY TREE
+# The rest of adc_fclk (FIFO write side, pointer and reset synchronizers) gets two levels of its own below the root:
+# a buf_4 for each group of at most 8 registers and a buf_8 for each group of at most 8 of those. The tree builder
+# gave these registers five levels of three to five loads, 0.6 ns behind the capture flops, and port skew counts from
+# the mean arrival of the whole clock.
+proc leaf_groups {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [leaf_groups [lrange $sorted $half end] $size]]
+}
+
+proc leaf_drive {master name items} {
+  lassign [trunk_centre $items] x y
+  set cell [leaf_cell $master $name $x $y]
+  set net [leaf_net ${name}_net]
+  [$cell findITerm X] connect $net
+  foreach item $items {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+  }
+  return [list [$cell findITerm A] $x $y]
+}
+
+set ::capture_tree_nets [list [$::capture_tree_net getName]]
+set ordinary [trunk_sinks $::capture_tree_net]
+set leaves {}
+foreach group [leaf_groups $ordinary 8] {
+  lappend leaves [leaf_drive sg13g2_buf_4 adc_fclk_leaf_[llength $leaves] $group]
+  lappend ::capture_tree_nets adc_fclk_leaf_[expr {[llength $leaves] - 1}]_net
+}
+set branches {}
+foreach group [leaf_groups $leaves 8] {
+  lappend branches [leaf_drive sg13g2_buf_8 adc_fclk_branch_[llength $branches] $group]
+  lappend ::capture_tree_nets adc_fclk_branch_[expr {[llength $branches] - 1}]_net
+}
+foreach branch $branches {
+  [lindex $branch 0] connect $::capture_tree_net
+}
+if {[llength $branches] > 8} { error "capture leaf: [llength $branches] branches of the ordinary tree, more than 8" }
+puts "capture leaf: ordinary tree of [llength $ordinary] registers, [llength $leaves] leaf and [llength $branches] branch buffers"
+
 # INVERTER SIZE
 # An inverter is one stage against the buffer's two, so its size is chosen by the measured latency: the one that
 # brings the falling-edge flops closest to the rising-edge flops at the slow corner.

@@ -526,16 +526,18 @@ foreach inst $gates {
 }
 
 # OTHER CLOCKS
-# The clock gates on hclk and on adc_fclk's tree are sinks of those trees. The nets behind them are listed as well,
-# since the tree builder grows a tree only under the nets it is given. They are renamed first, because the tree
-# builder does not find a listed name with escaped brackets (CTS-0056 on the FIFO's entry gates).
-set other_roots [list [$::capture_tree_net getName] [[[$block findBTerm hclk] getNet] getName]]
+# hclk's tree is left to the tree builder, and adc_fclk's is built with the capture leaf. A clock gate on either is a
+# sink of that tree, and the net behind it is listed as well, since the tree builder grows a tree only under the nets
+# it is given. Such a net is renamed first, because the tree builder does not find a listed name with escaped
+# brackets (CTS-0056).
+set other_roots [list [[[$block findBTerm hclk] getNet] getName]]
 lappend ::clock_tap_nets {*}$other_roots
+set gate_roots [concat $other_roots $::capture_tree_nets]
 set other_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL" || [[[$inst findITerm CLK] getNet] getName] ni $other_roots} continue
+  if {$gated eq "NULL" || [[[$inst findITerm CLK] getNet] getName] ni $gate_roots} continue
   set name [$gated getName]
   $gated rename clk_gated_other_[incr other_count]
   lappend ::clock_tap_nets [$gated getName]

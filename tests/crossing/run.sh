@@ -16,7 +16,7 @@ done
 # FLATTENED NETLIST
 # Kit cells and macros are read from Liberty as black boxes. Memories are mapped to
 # registers so that every register is a flop cell.
-if ! yosys -q -m slang -l "$out/yosys.log" -p "
+if ! yosys -q -l "$out/yosys.log" -p "
     read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
     read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
