@@ -37,11 +37,15 @@ class ScriptedTracker:
 # tap writes of the saturation pairs, at and next to both limits
 LIMIT_VALUES = (-4096, 4095, -4095, 4094)
 
+# taps written at the start of the quiet pairs
+QUIET_TAPS = (40, -24, 16, -8, 8, -4, 4, 0)
+QUIET_MU = (10, 11, 12, 13, 14, 15)
+
 FIELDS = ("y_even", "y_odd", "echo_even", "echo_odd", "valid", "adapt", "mu", "r_present",
           "reseed", *[f"seed{k}" for k in range(8)], "tap_write", "tap_index", "tap_data",
           "check_pred", "pred_even", "pred_odd", "check_slice", "code_even", "code_odd",
           "e_even", "e_odd", "check_r", "r_even", "r_odd", "dec_data", "dec_valid",
-          "check_tap", "tap_read", *[f"accumulator{k}" for k in range(8)])
+          "check_tap", "tap_read", *[f"accumulator{k}" for k in range(8)], "quiet")
 MASKS = {f"accumulator{k}": 0x7FFFFF for k in range(8)}
 
 
@@ -54,7 +58,7 @@ class Saturations:
     """
 
     def __init__(self):
-        self.counts = {phase: [[0] * 8, [0] * 8] for phase in ("random", "saturation")}
+        self.counts = {phase: [[0] * 8, [0] * 8] for phase in ("random", "saturation", "quiet")}
         self.calls = []
         self.plain = model.sat
 
@@ -79,7 +83,7 @@ class Saturations:
         self.calls = []
 
 
-def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
+def build(seed, pairs, saturation_pairs, quiet_pairs, saturations, write_spacing=24):
     rng = random.Random(seed)
     reseed_pairs = set(rng.sample(range(20, pairs - 20), pairs // 500))
     tracker = ScriptedTracker(rng, reseed_pairs)
@@ -106,12 +110,15 @@ def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
 
     t0 = 10
     tone = rng.uniform(0.2, 1.4)
-    for m in range(pairs + saturation_pairs):
+    quiet_start = pairs + saturation_pairs
+    total = quiet_start + quiet_pairs
+    for m in range(total):
         t = t0 + m
-        saturating = m >= pairs
+        saturating = pairs <= m < quiet_start
+        quiet = m >= quiet_start
 
         # random pairs
-        if not saturating:
+        if m < pairs:
             if rng.random() < 0.004:
                 ctrl ^= 0b100
             if rng.random() < 0.004:
@@ -126,20 +133,30 @@ def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
         # saturation pairs
         # Each tap in turn is written at or next to a limit, and the updates
         # of the next pairs at the largest step carry it over.
-        else:
+        elif saturating:
             ctrl = 0b001
             mu = 0
             if (m - pairs) % write_spacing == 0:
                 turn = (m - pairs) // write_spacing
                 write_tap(turn % 8, LIMIT_VALUES[(turn // 8) % len(LIMIT_VALUES)], m)
+
+        # quiet pairs
+        # Small taps are written, then the predictor adapts at mu 10 to 15 with no tone in the
+        # samples. A floored step at these mu is -1 or 0, so it would pull every tap down.
+        else:
+            ctrl = 0b001
+            mu = QUIET_MU[(m - quiet_start) * len(QUIET_MU) // quiet_pairs]
+            if m - quiet_start < 8:
+                write_tap(m - quiet_start, QUIET_TAPS[m - quiet_start], m)
         rxeq.ctrl = ctrl
         rxeq.step_reg = 0x043 | (mu << 8)
 
-        # an ingress tone on a random signal keeps r correlated
-        samples = [max(-128, min(127, rng.randrange(-96, 96) + round(30 * math.sin(tone * (2 * m + i)))))
+        # an ingress tone on a random signal keeps r correlated, except in the quiet pairs
+        ingress = 0 if quiet else 30
+        samples = [max(-128, min(127, rng.randrange(-96, 96) + round(ingress * math.sin(tone * (2 * m + i)))))
                    for i in range(2)]
         result = rxeq.step(*samples)
-        saturations.step("saturation" if saturating else "random", writes.get(m, ()))
+        saturations.step("quiet" if quiet else "saturation" if saturating else "random", writes.get(m, ()))
         pred_freeze = (ctrl >> 2) & 1
         taps_after.append(rxeq.pred_taps())
         accumulators_after.append(list(rxeq.pred_acc))
@@ -171,7 +188,8 @@ def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
     # The update, reseed or write of pair m is in the taps from cycle t0 + m + 6. A write cycle
     # reads the tap that it writes, and the other cycles read the taps in turn. Every check
     # compares all eight accumulators.
-    for m in range(pairs + saturation_pairs):
+    # The bench bounds the accumulators' movement over the quiet pairs after the tap writes.
+    for m in range(total):
         entry = at(t0 + m + 6)
         k = entry["tap_index"] if entry["tap_write"] else m % 8
         entry["tap_index"] = k
@@ -179,8 +197,9 @@ def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
         entry["tap_read"] = taps_after[m][k]
         for j in range(8):
             entry[f"accumulator{j}"] = accumulators_after[m][j]
+        entry["quiet"] = int(m >= quiet_start + 8)
 
-    end = t0 + pairs + saturation_pairs + 8
+    end = t0 + total + 8
     for k in range(8):
         entry = at(end + k)
         entry["tap_index"] = k
@@ -189,7 +208,10 @@ def build(seed, pairs, saturation_pairs, saturations, write_spacing=24):
         for j in range(8):
             entry[f"accumulator{j}"] = rxeq.pred_acc[j]
     at(end + 10)
-    return cycles, len(reseed_pairs)
+    quiet = [accumulators_after[m] for m in range(quiet_start + 8, total)]
+    movement = [quiet[-1][k] - quiet[0][k] for k in range(8)]
+    excursion = max(abs(row[k] - quiet[0][k]) for row in quiet for k in range(8))
+    return cycles, len(reseed_pairs), sum(movement) / 8, excursion
 
 
 def main():
@@ -197,16 +219,20 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pairs", type=int, default=6000)
     parser.add_argument("--saturation-pairs", type=int, default=1536)
+    parser.add_argument("--quiet-pairs", type=int, default=3000)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
     with Saturations() as saturations:
-        cycles, reseeds = build(args.seed, args.pairs, args.saturation_pairs, saturations)
+        cycles, reseeds, mean, excursion = build(args.seed, args.pairs, args.saturation_pairs, args.quiet_pairs,
+                                                 saturations)
     args.out.mkdir(parents=True, exist_ok=True)
     with open(args.out / "pred_stim.txt", "w") as f:
         for entry in cycles:
             f.write(" ".join(f"{entry[name] & MASKS.get(name, 0xFFFF):x}" for name in FIELDS) + "\n")
-    print(f"{len(cycles)} cycles, {args.pairs} random and {args.saturation_pairs} saturation pairs, {reseeds} reseeds")
+    print(f"{len(cycles)} cycles, {args.pairs} random, {args.saturation_pairs} saturation and {args.quiet_pairs} quiet "
+          f"pairs, {reseeds} reseeds")
+    print(f"quiet pairs in the model: mean accumulator movement {mean:.1f}, largest excursion {excursion}")
     for phase, (low, high) in saturations.counts.items():
         print(f"{phase} pairs: taps 0 to 7 clipped at the lower limit {low} times, at the upper limit {high} times")
 

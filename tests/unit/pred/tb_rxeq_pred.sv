@@ -74,7 +74,16 @@ module tb_rxeq_pred;
   integer cycle;
   integer errors;
   integer checks;
-  logic [22:0] field [43];
+  logic [22:0] field [44];
+
+  // Movement of the accumulators over the quiet pairs, in accumulator LSB (1024 to a tap LSB)
+  localparam int QUIET_MEAN_LIMIT = 128;
+  localparam int QUIET_EXCURSION_LIMIT = 512;
+  integer quiet_cycles;
+  integer quiet_first [8];
+  integer quiet_offset [8];
+  integer quiet_total;
+  integer quiet_excursion;
 
   task automatic compare(input string name, input logic [22:0] actual, input logic [22:0] expected, input logic [22:0] mask);
     checks = checks + 1;
@@ -94,6 +103,8 @@ module tb_rxeq_pred;
     errors = 0;
     checks = 0;
     cycle = 0;
+    quiet_cycles = 0;
+    quiet_excursion = 0;
     rst_n = 1'b0;
     y_even = '0;
     y_odd = '0;
@@ -112,7 +123,7 @@ module tb_rxeq_pred;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
     while ($fscanf(stim, "%h", field[0]) == 1) begin
-      for (int i = 1; i < 43; i++) begin
+      for (int i = 1; i < 44; i++) begin
         status = $fscanf(stim, "%h", field[i]);
         if (status != 1)
           $fatal(1, "bad stimulus line at cycle %0d", cycle);
@@ -154,11 +165,40 @@ module tb_rxeq_pred;
         for (int k = 0; k < 8; k++)
           compare($sformatf("accumulator %0d", k), u_pred.accumulator[k], field[35 + k], 23'h7fffff);
       end
+      if (field[43][0]) begin
+        for (int k = 0; k < 8; k++) begin
+          if (quiet_cycles == 0)
+            quiet_first[k] = $signed(u_pred.accumulator[k]);
+          quiet_offset[k] = $signed(u_pred.accumulator[k]) - quiet_first[k];
+          if (quiet_offset[k] > quiet_excursion)
+            quiet_excursion = quiet_offset[k];
+          if (-quiet_offset[k] > quiet_excursion)
+            quiet_excursion = -quiet_offset[k];
+        end
+        quiet_cycles = quiet_cycles + 1;
+      end
       @(posedge clk);
       #1;
       cycle = cycle + 1;
     end
     $fclose(stim);
+
+    // The floor of a small step is -1 or 0, so it moves every tap down together.
+    if (quiet_cycles == 0) begin
+      errors = errors + 1;
+      $display("ERROR no quiet pairs in the stimulus");
+    end else begin
+      quiet_total = 0;
+      for (int k = 0; k < 8; k++)
+        quiet_total = quiet_total + quiet_offset[k];
+      $display("quiet pairs: %0d cycles, mean accumulator movement %0.1f, largest excursion %0d (limits %0d, %0d)",
+               quiet_cycles, quiet_total / 8.0, quiet_excursion, QUIET_MEAN_LIMIT, QUIET_EXCURSION_LIMIT);
+      if (quiet_total > 8 * QUIET_MEAN_LIMIT || -quiet_total > 8 * QUIET_MEAN_LIMIT
+          || quiet_excursion > QUIET_EXCURSION_LIMIT) begin
+        errors = errors + 1;
+        $display("ERROR quiet pairs: the accumulators moved beyond the limits");
+      end
+    end
     $display("cycles %0d, checks %0d, mismatches %0d", cycle, checks, errors);
     if (errors != 0 || checks == 0)
       $fatal(1, "FAIL");
