@@ -12,11 +12,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from channel import Channel, generate  # noqa: E402
-from rxeq_model import MAIN_TAP, MAIN_TAP_RESET, RxeqModel, ffe_width, round_shift, sat, wrap  # noqa: E402
+from rxeq_model import FFE_DELAY, MAIN_TAP, MAIN_TAP_RESET, RxeqModel, ffe_width, round_shift, sat, wrap  # noqa: E402
 
 FIELDS = ("rst_n", "test_mode", "present", "x_even", "x_odd", "adapt", "e_even", "e_odd", "mu",
           "coef_write", "coef_index", "coef_data", "check_y", "y_even", "y_odd", "check_coef", "coef_read",
-          "check_accumulator", "accumulator")
+          "check_accumulator", "accumulator", "quiet")
 WIDTHS = {"x_even": 8, "x_odd": 8, "e_even": 10, "e_odd": 10, "mu": 4, "coef_index": 4, "coef_data": 12,
           "y_even": 12, "y_odd": 12, "coef_read": 12, "accumulator": 22}
 PIPELINE = 3            # y of the pair in the input register at t is registered at t + 3
@@ -316,21 +316,72 @@ def model_cycles(taps, seed, pairs, mu):
     return cycles, early, late
 
 
+# QUIET VECTORS
+
+QUIET_MU = (10, 11, 12, 13, 14, 15)
+
+
+def quiet_cycles(taps, seed, settle_pairs, quiet_pairs, settle_mu):
+    """The model loop settled at settle_mu, then held at mu 10 to 15 with no ingress.
+
+    The bench bounds the accumulators' movement in the quiet cycles, which start with the
+    last update at settle_mu. A floored step at these mu is +1 or 0 on a coefficient, so it
+    would move every coefficient up together.
+    """
+    pairs = settle_pairs + quiet_pairs
+    channel = Channel(echo=None, tones=(), seed=seed)
+    zeros = np.zeros(pairs, dtype=int)
+    stimulus = generate(channel, pairs, zeros, zeros)
+    model = RxeqModel(ffe_taps=taps, ctrl=0x6, step=0x240 | settle_mu)
+
+    first = 5
+    cycles = [{name: 0 for name in FIELDS} for _ in range(first + pairs + 8)]
+    for c, v in enumerate(cycles):
+        v.update(rst_n=int(c >= 3), mu=settle_mu)
+    trace = []
+    for m in range(pairs):
+        mu = settle_mu if m < settle_pairs else QUIET_MU[(m - settle_pairs) * len(QUIET_MU) // quiet_pairs]
+        model.step_reg = 0x240 | mu
+        x_even, x_odd = int(stimulus.x[2 * m]), int(stimulus.x[2 * m + 1])
+        result = model.step(x_even, x_odd)
+        if m >= settle_pairs + FFE_DELAY - 1:
+            trace.append(list(model.ffe_acc))
+        t = first + m
+        cycles[t - 1].update(x_even=x_even, x_odd=x_odd)
+        cycles[t].update(present=1, check_coef=1, coef_index=m % taps,
+                         coef_read=model.ffe_coef()[m % taps] & 0xFFF,
+                         check_accumulator=1, accumulator=model.ffe_acc[m % taps])
+        cycles[t + PIPELINE].update(check_y=1, y_even=result.y[0], y_odd=result.y[1])
+        # the update of pair m takes the mu of cycle t + 5
+        cycles[t + ERROR_DELAY + 1]["mu"] = mu
+        if result.valid and m + 3 < pairs:
+            cycles[t + ERROR_DELAY].update(adapt=1, e_even=result.e[0], e_odd=result.e[1])
+    for c in range(first + settle_pairs + ERROR_DELAY + 1, len(cycles)):
+        cycles[c]["quiet"] = 1
+    movement = [trace[-1][k] - trace[0][k] for k in range(taps)]
+    excursion = max(abs(row[k] - trace[0][k]) for row in trace for k in range(taps))
+    return cycles, sum(movement) / taps, excursion
+
+
 # MAIN
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--kind", choices=("directed", "model", "bad_expect", "bad_adapt"), default="directed")
+    parser.add_argument("--kind", choices=("directed", "model", "quiet", "bad_expect", "bad_adapt"), default="directed")
     parser.add_argument("--pairs", type=int, default=3000)
     parser.add_argument("--mu", type=int, default=3)
+    parser.add_argument("--quiet-pairs", type=int, default=3000)
     parser.add_argument("output")
     args = parser.parse_args()
 
     if args.kind == "model":
         cycles, early, late = model_cycles(args.taps, args.seed, args.pairs, args.mu)
         print(f"model loop: mean e^2 {early:.0f} over pairs 16 to 215, {late:.0f} over the 200 pairs before the first write")
+    elif args.kind == "quiet":
+        cycles, mean, excursion = quiet_cycles(args.taps, args.seed, args.pairs, args.quiet_pairs, args.mu)
+        print(f"quiet loop in the model: mean accumulator movement {mean:.1f}, largest excursion {excursion}")
     else:
         cycles = expected_directed(args.taps, directed_cycles(args.taps, args.seed))
         if args.kind == "bad_expect":

@@ -50,8 +50,12 @@ run_vectors() {
     else
         vvp -n "$out/icarus_$taps.vvp" +vectors="$out/${kind}_$taps.vec" > "$log" 2>&1
     fi
-    if grep -q "^PASS tb_rxeq_ffe" "$log" && ! grep -qE "^FAIL|Assertion failed|%Error" "$log"; then
+    # The quiet vectors pass only with the bench's line on the accumulators' movement.
+    if [ "$kind" = quiet ] && ! grep -q "^quiet cycles:" "$log"; then
+        fail "$simulator, TAPS $taps, $kind: no movement line, see $log"
+    elif grep -q "^PASS tb_rxeq_ffe" "$log" && ! grep -qE "^FAIL|Assertion failed|%Error" "$log"; then
         echo "PASS $simulator, TAPS $taps, $kind: $(grep '^PASS' "$log" | cut -d: -f2)"
+        grep "^quiet cycles:" "$log" || true
     else
         fail "$simulator, TAPS $taps, $kind, see $log"
         grep -E "^FAIL|Assertion failed|%Error" "$log" | head -5
@@ -62,15 +66,18 @@ run_vectors() {
 for taps in 6 8 10; do
     "$python" "$here/gen_vectors.py" --taps $taps --seed $taps --kind directed "$out/directed_$taps.vec" || fail "vectors, TAPS $taps"
     "$python" "$here/gen_vectors.py" --taps $taps --seed $taps --kind model "$out/model_$taps.vec" || fail "model vectors, TAPS $taps"
+    "$python" "$here/gen_vectors.py" --taps $taps --seed $taps --kind quiet "$out/quiet_$taps.vec" || fail "quiet vectors, TAPS $taps"
     if build_verilator $taps; then
         run_vectors verilator $taps directed
         run_vectors verilator $taps model
+        run_vectors verilator $taps quiet
     else
         fail "Verilator build, TAPS $taps, see $out/verilator_$taps.build.log"
     fi
     if build_icarus $taps; then
         run_vectors icarus $taps directed
         run_vectors icarus $taps model
+        run_vectors icarus $taps quiet
     else
         fail "Icarus build, TAPS $taps, see $out/icarus_$taps.build.log"
     fi

@@ -71,6 +71,16 @@ module tb_rxeq_ffe;
   logic [11:0] expect_coef;
   logic        check_accumulator;
   logic [21:0] expect_accumulator;
+  logic        quiet;
+
+  // Movement of the accumulators over the quiet cycles, in accumulator LSB (1024 to a coefficient LSB)
+  localparam int QUIET_MEAN_LIMIT = 128;
+  localparam int QUIET_EXCURSION_LIMIT = 512;
+  integer      quiet_cycles;
+  integer      quiet_first [TAPS];
+  integer      quiet_offset [TAPS];
+  integer      quiet_total;
+  integer      quiet_excursion;
 
   // rst_n starts high so that the first vector gives the asynchronous reset a falling edge.
   initial begin
@@ -89,6 +99,8 @@ module tb_rxeq_ffe;
     cycle = 0;
     checks = 0;
     errors = 0;
+    quiet_cycles = 0;
+    quiet_excursion = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $display("FAIL tb_rxeq_ffe: no +vectors= file given");
       $finish;
@@ -100,11 +112,11 @@ module tb_rxeq_ffe;
     end
     #1;
     forever begin
-      count = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      count = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                       rst_n, test_mode, present, x_even, x_odd, adapt, e_even, e_odd, mu,
                       coef_write, coef_index, coef_data, check_y, expect_even, expect_odd, check_coef, expect_coef,
-                      check_accumulator, expect_accumulator);
-      if (count != 19) begin
+                      check_accumulator, expect_accumulator, quiet);
+      if (count != 20) begin
         break;
       end
       #3;
@@ -136,11 +148,41 @@ module tb_rxeq_ffe;
           end
         end
       end
+      if (quiet) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (quiet_cycles == 0) begin
+            quiet_first[tap] = $signed(accumulator[tap]);
+          end
+          quiet_offset[tap] = $signed(accumulator[tap]) - quiet_first[tap];
+          if (quiet_offset[tap] > quiet_excursion) begin
+            quiet_excursion = quiet_offset[tap];
+          end
+          if (-quiet_offset[tap] > quiet_excursion) begin
+            quiet_excursion = -quiet_offset[tap];
+          end
+        end
+        quiet_cycles = quiet_cycles + 1;
+      end
       @(posedge clk);
       #1;
       cycle = cycle + 1;
     end
     $fclose(file);
+
+    // The floor of a small step is +1 or 0 on a coefficient, so it moves every coefficient up together.
+    if (quiet_cycles != 0) begin
+      quiet_total = 0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        quiet_total = quiet_total + quiet_offset[tap];
+      end
+      $display("quiet cycles: %0d, mean accumulator movement %0.1f, largest excursion %0d (limits %0d, %0d)",
+               quiet_cycles, quiet_total / real'(TAPS), quiet_excursion, QUIET_MEAN_LIMIT, QUIET_EXCURSION_LIMIT);
+      if (quiet_total > TAPS * QUIET_MEAN_LIMIT || -quiet_total > TAPS * QUIET_MEAN_LIMIT
+          || quiet_excursion > QUIET_EXCURSION_LIMIT) begin
+        errors = errors + 1;
+        $display("FAIL quiet cycles: the accumulators moved beyond the limits");
+      end
+    end
     if (cycle == 0 || checks == 0) begin
       $display("FAIL tb_rxeq_ffe: no vectors read from %s", path);
     end else if (errors != 0) begin
