@@ -459,17 +459,19 @@ ir-tm2-fails:
 # of the upper half stayed unproven. From an arbitrary state the Booth controls can select a product wider than 32
 # bits, which the old design wrapped; a chunk that came through the operand register cannot. The tracker's proof took
 # 16 minutes on one build host and ran past 30 on another, so it is given 90; the others take about 5. Release 1.0 is commit 1c57c2e, named by its hash since a tag does not travel with every
-# copy of the repository.
+# copy of the repository. The LMS steps of the FFE and the echo were rounded after that release, so the same
+# rounding is patched into both old units (tests/equiv/*_rounding.patch) before the proof.
 EQUIV_BASE ?= 1c57c2e
 equiv-units:
-	bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
+	EQUIV_PATCH=tests/equiv/ffe_rounding.patch \
+	  bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
 	EQUIV_RENAME=tests/equiv/pred_rename.txt EQUIV_STRUCT=1 \
 	  bash tests/equiv/equiv.sh rxeq_pred $(EQUIV_BASE) rxeq_pred.sv rxeq_clock_gate.sv
 	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt \
 	  EQUIV_SIMPLE_SEQ=1 EQUIV_SEQ=3 EQUIV_TIMEOUT=5400 \
 	  bash tests/equiv/equiv.sh rxeq_tracker $(EQUIV_BASE) rxeq_tracker.sv rxeq_tracker_engine.sv \
 	  rxeq_tracker_table.sv rxeq_clock_gate.sv
-	bash tests/equiv/equiv.sh rxeq_echo $(EQUIV_BASE) rxeq_echo.sv
+	EQUIV_PATCH=tests/equiv/echo_rounding.patch bash tests/equiv/equiv.sh rxeq_echo $(EQUIV_BASE) rxeq_echo.sv
 
 # An FFE whose tap copies of mu are one larger must be rejected.
 equiv-fails:
@@ -477,7 +479,7 @@ equiv-fails:
 	cp rtl/*.sv build/equiv_bad/
 	sed -i 's/step_size <= mu;/step_size <= mu + 4'"'"'d1;/' build/equiv_bad/rxeq_ffe.sv
 	grep -q "step_size <= mu + 4'd1;" build/equiv_bad/rxeq_ffe.sv
-	! EQUIV_GATE=build/equiv_bad EQUIV_BUILD=build/equiv_bad/proof \
+	! EQUIV_GATE=build/equiv_bad EQUIV_BUILD=build/equiv_bad/proof EQUIV_PATCH=tests/equiv/ffe_rounding.patch \
 	  bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv \
 	  > build/equiv_bad/proof.log
 	grep -q "FAIL rxeq_ffe differs" build/equiv_bad/proof.log

@@ -74,6 +74,19 @@ for file in "$@"; do
   gate_files="$gate_files $gate/$file"
 done
 
+# A change made on purpose since the base is applied to the old unit as EQUIV_PATCH.
+if [ -n "${EQUIV_PATCH:-}" ]; then
+  if [ ! -f "$EQUIV_PATCH" ]; then
+    echo "FAIL missing $EQUIV_PATCH"
+    exit 2
+  fi
+  if ! patch -s -d "$build/gold" -p1 < "$EQUIV_PATCH" > "$build/patch.log" 2>&1; then
+    cat "$build/patch.log"
+    echo "FAIL $EQUIV_PATCH does not apply to $base"
+    exit 2
+  fi
+fi
+
 # PROOF
 # Async resets become synchronous muxes, so that the SAT passes can unroll the reset like any other input.
 cat > "$build/equiv.ys" <<SCRIPT
