@@ -168,10 +168,8 @@ module rxeq_ffe #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         step_size <= '0;
-        below_step <= '0;
       end else begin
         step_size <= mu;
-        below_step <= ~({GRADIENT_WIDTH{1'b1}} << mu);
       end
     end
 
@@ -207,6 +205,7 @@ module rxeq_ffe #(
     // limits are therefore ready from registers for either borrow out of the low bits, and the
     // borrow only picks among them at the end of the cycle.
     assign step = gradient >>> step_size;
+    assign below_step = ~({GRADIENT_WIDTH{1'b1}} << step_size);
 
     // Rounding
     // The shifter keeps the floor, and rounding half away from zero adds one where bit mu - 1 is

@@ -141,15 +141,6 @@ module rxeq_pred (
       scale |= {12{coarse[k]}} & (partial >> (4 * k));
   endfunction
 
-  // Bits of a carry-save pair's sum that are not all zero below the mask,
-  // found without adding. The low bits of a + b are zero up to bit i exactly
-  // when every bit up to i has a ^ b equal to the carry a | b from below.
-  function automatic logic low_nonzero(input logic [1:0][11:0] words, input logic [11:0] mask);
-    logic [11:0] difference;
-    difference = words[0] ^ words[1] ^ {(words[0][10:0] | words[1][10:0]), 1'b0};
-    low_nonzero = |(difference & mask);
-  endfunction
-
   // ERROR
   // The error and the Booth digits of e5 are registered here from the slicer's subtractor, at the
   // same edge as the slicer's error, so that r and the gradient start from local flops. e5 is
@@ -328,10 +319,9 @@ module rxeq_pred (
 
   // Rounding
   // The step is rounded half away from zero. The shifter keeps its floor, and
-  // the bits that decide the rounding are registered beside it. The tap adder
-  // then adds one where bit mu is set and the sum is positive or has more bits
-  // below. The zero test below bit mu works on the carry-save words beside the
-  // adder, so neither term waits for the sum's sign.
+  // the bits that decide the rounding are taken from the resolved sum beside
+  // it and registered with the gradient. The tap adder then adds one where bit
+  // mu is set and the sum is positive or has more bits below.
   assign half_select = 11'(16'b1 << mu);
   assign half_sign = mu >= 4'd11;
   assign rest_mask = ~(12'hfff << mu);
@@ -364,8 +354,8 @@ module rxeq_pred (
     assign step[2 * i + 1] = scale(resolved_odd, shift_fine, shift_coarse, shift_fill);
     assign half[2 * i] = |(resolved_even[10:0] & half_select) | (resolved_even[11] & half_sign);
     assign half[2 * i + 1] = |(resolved_odd[10:0] & half_select) | (resolved_odd[11] & half_sign);
-    assign rest[2 * i] = low_nonzero(words_even, rest_mask);
-    assign rest[2 * i + 1] = low_nonzero(words_odd, rest_mask);
+    assign rest[2 * i] = |(resolved_even & rest_mask);
+    assign rest[2 * i + 1] = |(resolved_odd & rest_mask);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
