@@ -498,6 +498,8 @@ The tree builder uses ``sg13g2_buf_8`` (``CTS_BUF_LIST``). Left to choose, it ma
 
 The 18 capture flops hang on a hand-built ``adc_fclk`` leaf at the pins. The input buffer drives five loads: two buffers for the rising-edge flops (5 and 4), two inverters for the falling-edge flops (5 and 4), and the root of the ordinary tree for the rest of ``adc_fclk``. The inverters are sized to match the buffers within about 0.05 ns, so the 18 arrivals spread less than 0.15 ns.
 
+Port skew counts from the mean arrival of all of ``adc_fclk``'s registers, and 166 of the 184 are on the ordinary tree (FIFO write side, pointer and reset synchronizers). That tree is built with the leaf (``flow/capture_leaf.tcl``), not by the tree builder: a ``buf_4`` for each group of at most eight registers and a ``buf_8`` for each group of at most eight of those, found by halving the group across its longer side, all below a ``buf_16`` root. The tree builder gave these registers five levels of three to five loads, and their mean arrival sat about 0.6 ns after the capture flops at slow, over the 0.5 ns limit. With two levels it sits about 0.3 ns after them (0.556 ns against 0.27 to 0.30 ns on placement parasitics).
+
 ADC lane window
 ~~~~~~~~~~~~~~~
 
@@ -737,7 +739,7 @@ The floorplan's utilization counts the synthesized cells with their scan flops, 
 Power recovery
 ~~~~~~~~~~~~~~
 
-Power is recovered before the push, because any closure cell uses up the 0.13 mW. In the workload about 260 flops outside the tracker hold still (register file and AHB slave, 1.07 mW of flop power in run 80's report). Each such bank gets a clock gate behind ``rxeq_clock_gate``, like the predictor's taps, and each of its bits loses its hold multiplexer where the whole bank loads at once, which also frees area. Six gates serve 189 flops. The FIFO entries, each written once in eight cycles, are not gated at present: with a gate on each entry the 144 entry flops sat behind the gates' trees and ``adc_fclk``'s mean arrival was 0.888 ns against 0.262 ns at the capture flops (run 92). Ungated, the mean is 0.805 ns and port skew still misses its 0.5 ns (run 93), so the FIFO's gates, worth 1.14 mW, can return once the ``adc_fclk`` tree is balanced against the capture leaf. A gate's branch buffer is sized to its load (``flow/clock_trunk.tcl``): ``buf_4`` for up to eight registers, ``buf_8`` for one cluster that the tree builder splits, and ``buf_16`` only for legs to several clusters.
+Power is recovered before the push, because any closure cell uses up the 0.13 mW. In the workload about 260 flops outside the tracker hold still (register file and AHB slave, 1.07 mW of flop power in run 80's report). Each such bank gets a clock gate behind ``rxeq_clock_gate``, like the predictor's taps, and each of its bits loses its hold multiplexer where the whole bank loads at once, which also frees area. Six gates serve 189 flops. The FIFO entries, each written once in eight cycles, are not gated. Gates on them were worth 1.14 mW (runs 92 and 93), but behind the tree builder's ``adc_fclk`` tree they put port skew further over its limit, and they were taken out before the ordinary tree was built by hand. A gate's branch buffer is sized to its load (``flow/clock_trunk.tcl``): ``buf_4`` for up to eight registers, ``buf_8`` for one cluster that the tree builder splits, and ``buf_16`` only for legs to several clusters.
 
 Failing paths at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,6 +63,7 @@ run_vectors() {
 }
 
 # RUNS
+# The long quiet run is simulated in Verilator alone, since Icarus takes minutes for it.
 for taps in 6 8 10; do
     "$python" "$here/gen_vectors.py" --taps $taps --seed $taps --kind directed "$out/directed_$taps.vec" || fail "vectors, TAPS $taps"
     "$python" "$here/gen_vectors.py" --taps $taps --seed $taps --kind model "$out/model_$taps.vec" || fail "model vectors, TAPS $taps"
@@ -77,7 +78,6 @@ for taps in 6 8 10; do
     if build_icarus $taps; then
         run_vectors icarus $taps directed
         run_vectors icarus $taps model
-        run_vectors icarus $taps quiet
     else
         fail "Icarus build, TAPS $taps, see $out/icarus_$taps.build.log"
     fi
