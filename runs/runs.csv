@@ -93,3 +93,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 92,2026-12-23,03e66c7,signoff,0.053,0.00,0.041,0,,,every change so far (gates on the AHB slave, register file and FIFO; FFE, echo, tracker and predictor logic) to GDS at 6.25 ns (8 threads) and both sign-offs (6 threads each): 53.90% at the floorplan; after tree repair +0.059; global route -0.225 on 8 endpoints (tracker 4, predictor 2, FFE 2); routed -0.245; ECO +0.053; sign-off setup +0.470 ns at 150 MHz and +0.053 ns at 160 MHz (slack 42 of 42 at both), hold +0.041 ns; power 97.80 mW at 150 MHz; both fail clocks on port skew of adc_fclk (0.626 ns against 0.5: the gated FIFO entries pulled the domain's mean arrival to 0.888 ns); the 160 MHz power check fails since its workload ran at 6.667 ns
 93,2026-12-23,c68fccc,signoff,0.052,0.00,0.053,0,,,run 92 with the FIFO entries ungated, to GDS (8 threads) and signoff --only clocks,slack,power,ir of both grades (4 threads each): after tree repair +0.086; global route -0.143; routed -0.444; ECO +0.052; sign-off setup +0.469 ns at 150 MHz and +0.052 ns at 160 MHz, hold +0.053 ns; 98.94 mW at 150 MHz; port skew of adc_fclk 0.526 ns against 0.5 at both (mean arrival 0.805 ns, capture flops 0.28 ns); the 160 MHz workload at 6.25 ns drops dec_valid on the final netlist because the bench's ADC clock runs at 6.252 ns on its 1 ps grid; with the workload at 6.252 ns the 160 MHz power check passes at 105.51 mW; --only ir of the 160 MHz grade then passed both rails and failed only on its stale pending row, which is removed
 94,2026-12-23,436b000,place,,,,,,,dry run of CI (.ci/run with an empty HOME in a fresh clone): 14 of 14 steps pass, among them both grades' lock and design and both early sign-offs
+95,2026-12-24,8d73dfc,cts,,,,,,,rebuild of the last database on a new build machine through the tree (8 threads) to trace adc_fclk's port skew: the tree builder gave the 166 ordinary adc_fclk registers five levels of three to five loads behind the capture leaf's root and they arrived at about 0.9 ns against 0.27 to 0.31 ns at the capture flops (mean 1.006 ns on placement parasitics); the hand-built ordinary tree (a buf_4 for each group of 8 registers and a buf_8 for each 8 of those) on the same placement gave a mean of 0.556 ns
+96,2026-12-24,8600d27,signoff,-0.199,-1.47,0.045,0,,,the LMS rounding and the AHB and FIFO reset repairs with the hand-built adc_fclk tree to GDS (8 threads): 54.85% at the floorplan; after tree repair -0.110; global route -0.552 (tracker state_offset); ECO -0.199 on the flow's estimate; signoff --only slack,clocks,power,goals of the 150 MHz grade (4 threads): setup +0.218 ns hold +0.045 ns; port skew 0.276 ns (run 93: 0.526); 102.01 mW against 100
+97,2026-12-24,15ab130,signoff,0.035,0.00,0.032,0,,,run 96's RTL with the FFE's rounding mask decoded instead of registered (90 flops fewer) and the predictor's low-bit test on the resolved sum (6 threads): 54.44% at the floorplan; after tree repair -0.018; ECO +0.035 on the flow's estimate; sign-off of both grades (7 threads each) without drc (not ended): slack 42 of 42 at both (setup +0.452 ns at 150 MHz and +0.035 ns at 160 MHz; hold +0.032 ns); clocks 22 of 22 at both; 99.24 mW at 150 MHz and 105.83 mW at 160 MHz; lvs and ir pass; the bench's exact run and gatesim on it fail on the bench's own floored LMS replay
