@@ -6,7 +6,7 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off, and release 1.5 is the signed-off release.
 
-Release 2.0 is in progress on this branch: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Release 2.0 is not signed off yet; its runs start at run 87 (runs/runs.csv, runs/19_grades.rst). Its first full build, run 92 (03e66c7), met setup at both grades on sign-off's extraction (+0.470 ns at 150 MHz, +0.053 ns at 160 MHz, hold +0.041 ns at fast) at 97.80 mW, and failed `clocks` at both grades on the port skew of `adc_fclk` (0.626 ns against 0.5), Run 93 (c68fccc) ungated the FIFO entries, kept setup at both grades (+0.469 and +0.052 ns) at 98.94 mW, and still misses that port skew (0.526 ns), so it stands in signoff/pending with the record rows. At 160 MHz the drop check passes on both rails (run 93). The 160 MHz grade's workload draws 105.51 mW, run at 6.252 ns because at 6.25 ns the bench's ADC clock falls on a 6.252 ns grid and the FIFO restarts (runs/19_grades.rst). The picture of run 92 is runs/routed_run92.png.
+Release 2.0 is in progress on this branch: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL now rounds the three LMS steps half away from zero (doc/plan.rst, "Notation"), keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion, and builds `adc_fclk`'s ordinary tree by hand (runs/20_lms_rounding.rst). Run 97 (15ab130) is its latest build. Its sign-off passes slack at both grades (setup +0.452 ns at 150 MHz and +0.035 ns at 160 MHz, hold +0.032 ns), clocks (port skew of `adc_fclk` 0.276 ns in run 96), power (99.24 mW at 150 MHz, 105.83 mW at 160 MHz), LVS and IR drop (runs/signoff_run97.txt). DRC had not ended and the project's own checks did not run on that database when the session stopped. Release 2.0 is not signed off: the testbench's run `test=exact` replays the LMS updates with the floor that the specification no longer uses, so that run, gatesim on it, coverage and mutants stand in signoff/pending, and the floorplan's utilization (54.44%) is listed as open in `flow/floorplan_open.txt`.
 
 Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. Run 84 is `signoff run --release` of both configurations on those databases in the same checkout, and both read SIGNOFF PASS with the same counts (runs/signoff_run84.txt). The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run83.png (the database of runs 81 and 83), and runs/18_eco_reroute.rst traces the nets that its router moved.
 
@@ -65,9 +65,9 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/wharfe_rxeq_160.toml --only lock,design`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks and a planted unclocked flop that the flow check must reject (`make flow-check-fails`), and `signoff run --early` of both grades on the placed database, and ends with a count of passed and failed steps.
 
-Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
+Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
 
-The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain) and `tests/xprop/run.sh` (four-state simulation). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). No item is listed now; the utilization at the floorplan was, up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the units changed after release 1.0 equal to it (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
+The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). No item is listed now; the utilization at the floorplan was, up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the units changed after release 1.0 equal to it (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
 `make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics, with the functional constraints and no driving cell on the inputs), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, compares every arc of the Liberty views with flat timing of the netlist within 3 ps (`make handoff-liberty-compare-fails` plants a moved arc), and reads each view back with the tool that would consume it (runs/handoff_readback_run74.txt, on run 74's database). doc/integration.rst gives what chip integration needs from them.
 
