@@ -42,6 +42,58 @@ module tb_rxeq_echo;
   logic [11:0] expected_even;
   logic [11:0] expected_odd;
   logic [3:0] expected_done;
+  logic [3:0] drift_in;
+
+  // DRIFT STRETCH
+  // In the cycles marked drift the bench bounds every table entry's movement from its value in the
+  // first such cycle, in entry LSB (1/16 of an echo LSB). The generator gives the bound from the
+  // arithmetic of its stretch (+drift_limit). Every word written in the stretch is compared with
+  // the tables' contents at its start, entry by entry, and the contents at the end of the run too.
+  logic        drift;
+  logic        drift_started;
+  integer      drift_limit;
+  integer      drift_cycles;
+  integer      drift_writes;
+  integer      drift_excursion;
+  integer      drift_moved;
+  integer      drift_total;
+  integer      drift_end_excursion;
+  integer      drift_offset;
+  logic [31:0] drift_start [4][256];
+  logic [31:0] drift_word;
+
+  function automatic logic [31:0] table_word(input int g, input int a);
+    case (g)
+      0: table_word = dut.u_ram0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
+      1: table_word = dut.u_ram1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
+      2: table_word = dut.u_ram2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
+      default: table_word = dut.u_ram3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
+    endcase
+  endfunction
+
+  // Movement of the larger-moving entry of a word from the same word at the start.
+  function automatic integer word_movement(input logic [31:0] word, input logic [31:0] start);
+    integer even;
+    integer odd;
+    even = $signed(word[15:0]) - $signed(start[15:0]);
+    odd = $signed(word[31:16]) - $signed(start[31:16]);
+    if (even < 0)
+      even = -even;
+    if (odd < 0)
+      odd = -odd;
+    word_movement = (even > odd) ? even : odd;
+  endfunction
+
+  // Each word written at an edge in the stretch.
+  always @(posedge clk) begin
+    if (rst_n && drift && drift_started && dut.write_enable) begin
+      for (int g = 0; g < 4; g++) begin
+        drift_writes = drift_writes + 1;
+        if (word_movement(dut.write_data[g], drift_start[g][dut.write_address[g]]) > drift_excursion)
+          drift_excursion = word_movement(dut.write_data[g], drift_start[g][dut.write_address[g]]);
+      end
+    end
+  end
 
   // Port A and port B of one table at one address in one cycle.
   always @(posedge clk) begin
@@ -67,6 +119,13 @@ module tb_rxeq_echo;
     echo_checks = 0;
     collisions = 0;
     cycle = 0;
+    drift = 1'b0;
+    drift_started = 1'b0;
+    drift_cycles = 0;
+    drift_writes = 0;
+    drift_excursion = 0;
+    if (!$value$plusargs("drift_limit=%d", drift_limit))
+      drift_limit = -1;
     rst_n = 1'b0;
     bc_sym = 1'b0;
     bc_stb = 1'b0;
@@ -79,9 +138,10 @@ module tb_rxeq_echo;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
     while (!$feof(stim)) begin
-      status = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h\n", strobe_pin, symbol_pin, read_in, clear_in,
-                       writeback_in, e_even_in, e_odd_in, mu_in, check_echo, expected_even, expected_odd, expected_done);
-      if (status != 12)
+      status = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", strobe_pin, symbol_pin, read_in, clear_in,
+                       writeback_in, e_even_in, e_odd_in, mu_in, check_echo, expected_even, expected_odd, expected_done,
+                       drift_in);
+      if (status != 13)
         $fatal(1, "bad stimulus line at cycle %0d", cycle);
       bc_stb = strobe_pin[0];
       bc_sym = symbol_pin[0];
@@ -91,6 +151,13 @@ module tb_rxeq_echo;
       e_even = e_even_in[9:0];
       e_odd = e_odd_in[9:0];
       mu = mu_in;
+      drift = drift_in[0];
+      if (drift && !drift_started) begin
+        for (int g = 0; g < 4; g++)
+          for (int a = 0; a < 256; a++)
+            drift_start[g][a] = table_word(g, a);
+        drift_started = 1'b1;
+      end
       #2;
       if (check_echo[0]) begin
         echo_checks = echo_checks + 1;
@@ -107,6 +174,8 @@ module tb_rxeq_echo;
       end
       @(posedge clk);
       #1;
+      if (drift)
+        drift_cycles = drift_cycles + 1;
       cycle = cycle + 1;
     end
     $fclose(stim);
@@ -120,12 +189,7 @@ module tb_rxeq_echo;
         logic [31:0] expected_word;
         logic [31:0] word;
         status = $fscanf(stim, "%h\n", expected_word);
-        case (g)
-          0: word = dut.u_ram0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
-          1: word = dut.u_ram1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
-          2: word = dut.u_ram2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
-          default: word = dut.u_ram3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a];
-        endcase
+        word = table_word(g, a);
         if (word !== expected_word) begin
           errors = errors + 1;
           if (errors < 40)
@@ -136,6 +200,43 @@ module tb_rxeq_echo;
     $fclose(stim);
 
     $display("cycles %0d, echo checks %0d, mismatches %0d, collisions %0d", cycle, echo_checks, errors, collisions);
+
+    // The bound is reported on its own line, apart from the comparison with the reference.
+    if (drift_cycles != 0) begin
+      drift_moved = 0;
+      drift_total = 0;
+      drift_end_excursion = 0;
+      for (int g = 0; g < 4; g++) begin
+        for (int a = 0; a < 256; a++) begin
+          drift_word = table_word(g, a);
+          for (int half = 0; half < 2; half++) begin
+            drift_offset = $signed(drift_word[16 * half +: 16]) - $signed(drift_start[g][a][16 * half +: 16]);
+            if (drift_offset != 0) begin
+              drift_moved = drift_moved + 1;
+              drift_total = drift_total + drift_offset;
+            end
+          end
+          if (word_movement(drift_word, drift_start[g][a]) > drift_end_excursion)
+            drift_end_excursion = word_movement(drift_word, drift_start[g][a]);
+        end
+      end
+      $display("drift: %0d cycles, %0d words written, largest entry movement %0d (limit %0d); at the end %0d entries moved, by %0.1f on average, %0d at most",
+               drift_cycles, drift_writes, drift_excursion, drift_limit, drift_moved,
+               (drift_moved == 0) ? 0.0 : drift_total / real'(drift_moved), drift_end_excursion);
+      if (drift_limit < 0) begin
+        errors = errors + 1;
+        $display("FAIL drift bound: no +drift_limit given");
+      end else if (drift_writes == 0) begin
+        errors = errors + 1;
+        $display("FAIL drift bound: no word written in the drift cycles");
+      end else if (drift_excursion > drift_limit || drift_end_excursion > drift_limit) begin
+        errors = errors + 1;
+        $display("FAIL drift bound: an entry moved %0d from its start, over the limit %0d",
+                 (drift_excursion > drift_end_excursion) ? drift_excursion : drift_end_excursion, drift_limit);
+      end else begin
+        $display("PASS drift bound: largest entry movement %0d within the limit %0d", drift_excursion, drift_limit);
+      end
+    end
     if (errors != 0 || collisions != 0 || echo_checks == 0)
       $fatal(1, "FAIL");
     $display("PASS");
