@@ -3,12 +3,16 @@ Wharfe-RXEQ integration notes
 
 Wharfe-RXEQ is delivered as one hard block, ``wharfe_rxeq``, of 1,760.64 x 1,254.96 um in IHP SG13G2. Its signals route on Metal2 to Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. These notes give what the chip needs to place, power, clock, constrain and test the block. Ports and registers are described in :doc:`interface`, and the clocking and floorplan in :doc:`plan`.
 
-Release 1.4 has the same pins, outline and clock plan as release 1.3 and adds the spare cells below, and its sign-off figures are in the README. Its views and those of release 1.5 were written from run 83's final databases and read back 11 of 11, with the Liberty arcs within 2.1 ps of flat timing (runs/handoff_readback_run83.txt); the tables below keep run 74's figures where a row does not name another run. Every figure below names the run that made it. They are from run 74, the ``make signoff`` of a clean checkout of 61379ad, and its sign-off output, except where a row names another run. The views themselves were written on run 73's final database, which is byte for byte run 74's (same ODB, DEF and netlist). ``make handoff`` writes the views, the lane and clock reports and the read-back, and ``scripts/pin_table.py`` rewrites the pin tables from the LEF.
+Release 2.0 is built on new base layers. Its RTL carries release 1.5's ``restart_cause`` field, rounds the three LMS steps half away from zero, and lets no register take another domain's reset assertion except through a synchronizer. One layout serves two grades, 150 MHz and 160 MHz, which differ in the period of ``clk_core`` and ``adc_fclk`` and in the ADC lane window (:doc:`plan`, "Speed grades"). Outline, pins and supply straps are those of release 1.5, and the pin tables below are unchanged from it.
+
+Release 2.0 is not signed off. The locked testbench replays the LMS updates with the floor that the specification no longer uses, so the bench's exact run and gate-level simulation of that run fail, and coverage and mutants give no figure. Release 1.5 remains the signed-off release, with its own views written from run 83's final database.
+
+The views of release 2.0 were written by ``make handoff`` from run 97's final database (built from 15ab130), and every figure below is from run 97 unless a row names another run. Run 97's sign-off of both grades passed slack, clocks, power, LVS and IR drop. Of the project's own checks, the clock insertion and the lane report ran within ``make handoff``, and the floorplan check, scan shift and four-state simulation did not run on this database. The slow and fast parasitics are the kit's nominal extraction with capacitance scaled by 1.12 and 0.88, and every corner figure below rests on that scaling.
 
 Views
 -----
 
-``make handoff`` writes the views to ``build/handoff/``. They are built, never committed.
+``make handoff`` writes the views to ``build/handoff/``. They are built, never committed. ``scripts/pin_table.py`` rewrites the pin tables below from the abstract LEF.
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +24,13 @@ Views
      - abstract: outline, pins, obstructions on Metal1 to TopMetal1 over the whole outline
      - OpenROAD ``write_abstract_lef -bloat_occupied_layers``
    * - ``wharfe_rxeq_slow.lib``, ``wharfe_rxeq_fast.lib``
-     - timing views at 1.08 V and 125 C, and at 1.32 V and -40 C, each written in a session of its own on that corner's SPEF with the functional constraints and without driving cells on the inputs, so that every arc starts at the pin. Every arc is compared with flat timing of the netlist within 3 ps (``make handoff-liberty-compare``)
+     - timing views at 1.08 V and 125 C, and at 1.32 V and -40 C, each written in a session of its own on that corner's SPEF with the functional constraints and without driving cells on the inputs, so that every arc starts at the pin. The views carry no clock period, so one pair serves both grades. Every arc is compared with flat timing of the netlist within 3 ps (``make handoff-liberty-compare``)
      - OpenROAD ``write_timing_model`` (``scripts/handoff_liberty.tcl``)
    * - ``wharfe_rxeq.gds``
      - layout with metal fill, SRAM cells included
      - the flow's final stage
    * - ``wharfe_rxeq.v``, ``wharfe_rxeq.pg.v``
-     - netlist without and with supply pins. Fill and tap cells are left out, and the antenna diodes are kept.
+     - netlist without and with supply pins. Fill and tap cells are left out, and the antenna diodes and spare cells are kept.
      - ``scripts/handoff_netlist.tcl``
    * - ``wharfe_rxeq_slow.spef``, ``wharfe_rxeq_fast.spef``
      - sign-off's extraction of each corner, capacitance scaled by 1.12 and 0.88 (``*C_UNIT``)
@@ -35,13 +39,15 @@ Views
      - stand-alone constraints of both modes, described under "Constraints"
      - ``scripts/handoff_sdc.tcl``
    * - ``lane_report.txt``, ``clock_report.txt``
-     - ADC lanes and ``clk_core`` insertion at both corners
+     - ADC lanes at both grades' periods, and ``clk_core`` insertion, at both corners
      - ``make lane-report``, ``make handoff-clocks``
    * - ``readback.txt``
      - each view read back by the tool that consumes it
      - ``make handoff-readback``
 
-The read-back reads the LEF with the kit's technology, cell and SRAM LEFs and the block's Liberty views in OpenROAD, and compares pins and directions between LEF, Liberty and netlist. It reads the netlist with each delivered SDC and SPEF in OpenSTA at both corners, checks the annotation and ``check_setup``, and compares the worst setup and hold slack with sign-off's. It also compares the GDS with the LEF outline and every pin shape and label in KLayout. A missing view or any mismatch fails it, and ``make handoff-readback-fails`` shows it rejecting a moved pin, a missing pin, a sourced sign-off SDC script, a missing SPEF and a working flop on a spare flop's clock tie. Excerpts of the read-back of runs 30, 36, 38, 52, 59, 63 and 74 are kept with the run records. On run 74 every worst slack agreed with sign-off's within 0.5 ps, the longest clock-to-output of the Liberty views was 3.910 ns at slow, and the views' 366 arcs a corner agreed with flat timing within 1.9 ps (runs/handoff_readback_run74.txt). ``make handoff-liberty-compare-fails`` shows the comparison rejecting a lane's setup moved by 0.1 ns.
+The read-back reads the LEF with the kit's technology, cell and SRAM LEFs and the block's Liberty views in OpenROAD, and compares pins and directions between LEF, Liberty and netlist. It reads the netlist with each delivered SDC and SPEF in OpenSTA at both corners, checks the annotation and ``check_setup``, and compares the worst setup and hold slack with sign-off's. It also compares the GDS with the LEF outline and every pin shape and label in KLayout. A missing view or any mismatch fails it, and ``make handoff-readback-fails`` shows it rejecting a moved pin, a missing pin, a sourced sign-off SDC script, a missing SPEF and a working flop on a spare flop's clock tie.
+
+Both SPEF files of run 97 are sign-off's own. In run 97 the 366 arcs of each Liberty view agreed with flat timing within 1.46 ps at slow and 1.14 ps at fast, the largest difference in both being the clock-to-output of ``hrdata[15]``. The views give ``clk_core`` a clock tree path of 0.873 to 2.471 ns at slow and 0.404 to 1.124 ns at fast, the same as flat timing. ``make handoff-liberty-compare-fails`` shows the comparison rejecting a lane's setup moved by 0.1 ns.
 
 Pins
 ----
@@ -50,9 +56,9 @@ The signal pins sit on the block's edges, 0.72 um deep, on Metal2 (north and sou
 
 .. pin table start
 
-.. Generated by scripts/pin_table.py from the abstract LEF of run 74; do not edit by hand.
+.. Generated by scripts/pin_table.py from the abstract LEF of run 97; do not edit by hand.
 
-.. list-table:: Signal pins of run 74, generated from its abstract LEF (positions in um at the pin centre, from the block's lower-left corner)
+.. list-table:: Signal pins of run 97, generated from its abstract LEF (positions in um at the pin centre, from the block's lower-left corner)
    :header-rows: 1
 
    * - Edge
@@ -191,7 +197,7 @@ The signal pins sit on the block's edges, 0.72 um deep, on Metal2 (north and sou
      - Metal3
      - y 626.22
 
-.. list-table:: Supply pins of run 74, generated from its abstract LEF (um)
+.. list-table:: Supply pins of run 97, generated from its abstract LEF (um)
    :header-rows: 1
 
    * - Net
@@ -234,40 +240,42 @@ Clocks
      - Insertion, slow (ns)
      - Insertion, fast (ns)
    * - ``clk_core``
-     - 6.667 ns
+     - 6.667 ns (150 MHz grade), 6.25 ns (160 MHz grade)
      - south, x 1,680.00
-     - 3,833 registers, 10 SRAM clock pins
-     - registers 2.274 to 2.661, mean 2.297; SRAMs 1.052 to 1.867
-     - registers 0.990 to 1.168, mean 1.019; SRAMs 0.478 to 0.853
+     - 3,896 registers, 10 SRAM clock pins
+     - registers 2.415 to 2.653 (mean 2.413), SRAMs 0.974 to 2.041
+     - registers 1.068 to 1.201 (mean 1.073), SRAMs 0.445 to 0.939
    * - ``adc_fclk``, capture leaf
-     - 6.667 ns
+     - that of ``clk_core``
      - west, y 626.22
      - 18 capture flops
-     - 0.308 to 0.339 (rising edge, or falling edge less half a period)
-     - 0.124 to 0.136
-   * - ``adc_fclk``, other registers
-     - 6.667 ns
+     - 0.280 to 0.291 (rising edge, or falling edge less half a period)
+     - 0.116 to 0.124
+   * - ``adc_fclk``, whole domain
+     - that of ``clk_core``
      - west
-     - FIFO write side, reset synchronizer
-     - mean 0.737
-     - mean 0.315
+     - capture flops, FIFO write side, reset synchronizer
+     - mean 0.564
+     - mean 0.241
    * - ``hclk``
      - 10 ns
      - north, x 469.92
      - AHB slave
-     - mean 0.451
-     - mean 0.190
+     - mean 0.777
+     - mean 0.326
 
-The ranges are late arrivals with the 5% derate, from run 74's database with sign-off's parasitics (``make handoff-clocks`` and ``make lane-report``). The means are sign-off's own figures of run 74, midway between early and late arrival, and the port budgets count from them.
+The ranges are late arrivals with the 5% derate, from run 97's database with sign-off's parasitics (``make handoff-clocks`` and ``make lane-report``). The means are taken over every register of the domain, midway between early and late arrival, as the hand-off SDC records them for run 97, and the port budgets count from them. The insertion is the same at both grades.
 
-``clk_core`` is the one clock to balance against the deframer. The decision and back-channel budgets count from the mean arrival at the block's registers, so the chip's tree should clock the deframer's registers at that same time, which is the arrival at the block's ``clk_core`` pin plus 2.297 ns at slow and 1.019 ns at fast (run 74). The plan caps the insertion at 2.7 ns, and the register skew in run 74 was 0.386 ns at slow (limit 0.6 ns). The SRAMs are clocked 0.5 to 1.4 ns ahead of the registers on purpose, to meet their input hold with few delay cells (:doc:`plan`, "Memories"), so the Liberty views' minimum clock tree path of ``clk_core`` (0.947 ns at slow, 0.436 ns at fast) is an SRAM clock pin. The chip balances against the registers' mean arrival above, not against that minimum. The predictor's tap registers are clocked about 0.12 ns after the others on purpose, which is most of that skew (:doc:`plan`, "Clock tree").
+``clk_core`` is the one clock to balance against the deframer. The decision and back-channel budgets count from the mean arrival at the block's registers, so the chip's tree should clock the deframer's registers at that same time, which is the arrival at the block's ``clk_core`` pin plus the registers' mean insertion in the table above. The plan caps the insertion at 2.7 ns, and the register skew in run 97 was 0.238 ns at slow and 0.133 ns at fast (limit 0.6 ns). The latest register is a tap of the predictor, whose leg is clocked late on purpose (:doc:`plan`, "Clock tree").
 
-``adc_fclk`` reaches the 18 capture flops through a hand-built leaf next to the west pins. Its arrivals spread by 0.031 ns at slow and 0.012 ns at fast (limit 0.15 ns), and the rest of ``adc_fclk`` hangs on an ordinary tree below the same input buffer. ``hclk`` has no phase relation to the other two clocks, and no balancing is needed on it beyond the AHB budgets.
+The SRAMs are clocked 0.4 to 1.4 ns ahead of the registers' mean at slow on purpose, to meet their input hold with few delay cells (:doc:`plan`, "Memories"). The Liberty views' minimum clock tree path of ``clk_core`` (0.873 ns at slow, 0.404 ns at fast) therefore lies with the SRAM clock pins, far below every register. The chip balances against the registers' mean arrival above, not against that minimum.
+
+``adc_fclk`` reaches the 18 capture flops through a hand-built leaf next to the west pins. Their arrivals spread by 0.010 ns at slow and 0.008 ns at fast (limit 0.15 ns). The rest of ``adc_fclk`` hangs below the same input buffer on an ordinary tree of two levels, which the flow also builds by hand, and sign-off's port skew check of ``adc_fclk`` passes at both grades. ``hclk`` has no phase relation to the other two clocks, and no balancing is needed on it beyond the AHB budgets.
 
 ADC lane window
 ---------------
 
-Each of the nine lanes (``adc_data[7:0]``, ``adc_ovr``) is valid from 1.15 ns before to 1.15 ns after every edge of ``adc_fclk`` at the block's pins, and is captured on both edges. The block holds the data delay d from the lane's pin to its flop against the clock delay c to that flop within 0.4 ns, so it uses at most 0.4 ns of each side plus the flop's setup (or hold) time and the 0.2 ns setup and 0.05 ns hold uncertainty. The rest of each side, and everything outside the block's pins (the ADC's output skew, board and package), belongs to the chip and the front end.
+Each of the nine lanes (``adc_data[7:0]``, ``adc_ovr``) is captured on both edges of ``adc_fclk``. At the block's pins a lane is valid for 1.15 ns before and after every edge in the 150 MHz grade, and for 1.046 ns in the 160 MHz grade. The block holds the data delay d from the lane's pin to its flop against the clock delay c to that flop within 0.4 ns, so it uses at most 0.4 ns of each side plus the flop's setup (or hold) time and the 0.2 ns setup and 0.05 ns hold uncertainty. The rest of each side, and everything outside the block's pins (the ADC's output skew, board and package), belongs to the chip and the front end.
 
 .. list-table::
    :header-rows: 1
@@ -276,22 +284,28 @@ Each of the nine lanes (``adc_data[7:0]``, ``adc_ovr``) is valid from 1.15 ns be
      - d (ns)
      - c (ns)
      - d - c (ns)
-     - Setup slack (ns)
-     - Hold slack (ns)
+     - Setup slack, 150 MHz (ns)
+     - Hold slack, 150 MHz (ns)
+     - Setup slack, 160 MHz (ns)
+     - Hold slack, 160 MHz (ns)
    * - slow
-     - 0.115 to 0.215
-     - 0.254 to 0.344
-     - -0.211 to -0.066
-     - 0.774 to 0.959
-     - 0.881 to 1.055
+     - 0.104 to 0.343
+     - 0.254 to 0.291
+     - -0.167 to 0.060
+     - 0.583 to 0.908
+     - 0.945 to 1.208
+     - 0.478 to 0.804
+     - 0.841 to 1.104
    * - fast
-     - 0.046 to 0.079
-     - 0.104 to 0.139
-     - -0.085 to -0.036
-     - 0.896 to 0.952
-     - 1.021 to 1.074
+     - 0.043 to 0.123
+     - 0.105 to 0.124
+     - -0.074 to 0.003
+     - 0.846 to 0.938
+     - 1.039 to 1.111
+     - 0.742 to 0.834
+     - 0.935 to 1.007
 
-These are run 74's lane report (``make lane-report``), over all 18 rows of each corner, with sign-off's parasitics. The slacks are against the 1.15 ns window, so the chip may spend them on skew between the lanes and ``adc_fclk`` up to the block's pins. The report fails on any row over the budget, any negative slack, a clock spread over 0.15 ns or a row it can't compute, and ``make lane-report-fails`` shows it failing with the budget tightened to 0.1 ns.
+These are run 97's lane report (``make lane-report``), over all 18 rows of each corner at each grade's period, with sign-off's parasitics. The delays do not depend on the grade, and the slacks are against each grade's window, so the chip may spend them on skew between the lanes and ``adc_fclk`` up to the block's pins. The report fails on any row over the budget, any negative slack, a clock spread over 0.15 ns or a row it can't compute, and ``make lane-report-fails`` shows it failing with the budget tightened to 0.1 ns.
 
 Constraints
 -----------
@@ -307,7 +321,7 @@ The delivered SDCs are the project's constraints without the sign-off's SDC scri
      - Output, outside's requirement (ns)
    * - ``adc_data[7:0]``, ``adc_ovr``
      - ``adc_fclk``, both edges, at the pin
-     - 1.15 min, 2.183 max
+     - 1.15 min and 2.183 max at 150 MHz, 1.046 min and 2.079 max at 160 MHz
      - 
    * - ``bc_sym``, ``bc_stb``
      - ``clk_core``
@@ -334,7 +348,29 @@ The delivered SDCs are the project's constraints without the sign-off's SDC scri
      - bounded by one period of their domain (``set_max_delay -ignore_clock_latency``), no hold check
      - 
 
-The resets have no input delay, so in func ``check_setup`` names them and nothing else, as it does at sign-off. Every budget except the ADC lanes' counts from the reference register of its clock. In run 74 these were ``u_pred/product_even[58]`` for ``clk_core`` (2.298 ns at slow, 1.018 ns at fast), ``u_ahb/state[0]`` for ``hclk`` (0.452, 0.190) and ``u_fifo/entries[10]`` for ``adc_fclk`` (0.773, 0.332). Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. In shift mode every clock runs at 40 ns, and every port has 10 ns on each side against its domain's clock.
+Every budget except the ADC lanes' counts from the reference register of its clock. The resets have no input delay, so in func ``check_setup`` names them as unconstrained. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. In shift mode every clock runs at 40 ns, and every port has 10 ns on each side against its domain's clock. The reference registers of run 97's SDCs are these, each within 5 ps of its domain's mean arrival (arrivals at the clock pin, with sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Arrival, slow (ns)
+     - Arrival, fast (ns)
+   * - ``clk_core``
+     - ``u_ffe/gen_tap[0].gradient[3]$_DFF_PN0_``
+     - 2.411
+     - 1.075
+   * - ``hclk``
+     - ``u_ahb/hrdata[5]$_DFF_PN0_``
+     - 0.778
+     - 0.326
+   * - ``adc_fclk``
+     - ``u_fifo/entries[4][10]$_DFFE_PP_``
+     - 0.568
+     - 0.246
+
+``wharfe_rxeq_func.sdc`` takes the period of ``clk_core`` and ``adc_fclk`` from the environment variable ``RXEQ_CORE_PERIOD`` and uses 6.667 ns, the 150 MHz grade, when it is not set. For the 160 MHz grade the chip sets ``RXEQ_CORE_PERIOD`` to 6.25 before the SDC is read, as sign-off's 160 MHz configuration does. The lane window (half a period less the ADC's 1.033 ns, centred on each edge) and the bounds on the resets and clock crossings all follow from that period. A tool that reads the SDC without Tcl's environment sets ``core_period`` to 6.25 at the head of the file instead. The SDC accepts periods from 6.0 to 6.667 ns only. ``hclk`` stays at 10 ns, and ``wharfe_rxeq_shift.sdc`` is the same for both grades.
 
 Power
 -----
@@ -346,24 +382,28 @@ The chip must feed the block from TopMetal2 straps that run horizontally across 
 .. list-table::
    :header-rows: 1
 
-   * - Net
+   * - Rail, grade
      - Static drop
      - Fed at
      - Load
-   * - worse rail, sign-off
-     - 3.99 mV (0.33%)
+   * - VSS (worse rail), 150 MHz
+     - 3.05 mV (0.25%)
      - every TopMetal1 strap along its whole length (23 VDD, 24 VSS)
-     - 99.7 mW at typical, the testbench workload's activity (run 74)
-   * - VDD, own solver
-     - 3.53 mV (0.29%)
-     - TopMetal2 crossings only (276 points)
+     - 99.24 mW
+   * - VSS (worse rail), 160 MHz
+     - 3.25 mV (0.27%)
      - as above
-   * - VSS, own solver
-     - 4.27 mV (0.36%)
-     - TopMetal2 crossings only (288 points)
+     - 105.83 mW
+   * - VDD, 150 MHz and 160 MHz
+     - 2.29 mV (0.19%), 2.44 mV (0.20%)
      - as above
+     - as above
+   * - VDD and VSS, fed at TopMetal2 crossings only
+     - not measured on run 97
+     - 276 points on VDD, 288 on VSS
+     - 
 
-The first row is run 74's sign-off (run 63 read 4.11 mV at 111.7 mW). The others are ``make ir-tm2`` on run 38's database, which assumes TopMetal2 straps of 10 um with each net every 100 um (VDD from y = 50 um), as the plan derives, and leaves out TopMetal2's own resistance, so they are estimates. Fed over every TopMetal1 pin, the same script gives sign-off's figures to the hundredth of a millivolt (3.46 mV on VDD, 4.21 mV on VSS). All are under the limit of 3% on each rail.
+The first three rows are run 97's sign-off. The load is the testbench workload at the typical corner, run at the grade's period (6.252 ns for the 160 MHz grade), and both load and drop are estimates from sign-off's typical-corner power, which leaves glitch power out. The SRAMs draw 36.07 mW of the load at 150 MHz and 38.46 mW at 160 MHz. ``make ir-tm2`` gives the drop with the block fed only at the crossings of TopMetal2 straps of 10 um, each net every 100 um (VDD from y = 50 um), as the plan derives, and leaves out TopMetal2's own resistance. It was not run on release 2.0. On run 38's database, with the same grid, it read 3.53 mV on VDD and 4.27 mV on VSS (estimates). All of these are under the limit of 3% on each rail.
 
 Resets
 ------
@@ -401,7 +441,7 @@ Test mode and scan
    * - 0 to 5
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
-     - 638, 639, 639, 639, 639, 639
+     - 649, 649, 650, 649, 649, 650
    * - 6
      - ``hclk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -411,7 +451,7 @@ Test mode and scan
      - ``scan_in[7]``, ``scan_out[7]``
      - 166
 
-The chains are stitched after placement, so the RTL ties ``scan_out`` low and leaves ``scan_en`` unread. Each chain runs on one clock. The 18 capture flops are in no chain, and neither are the SRAMs. Run 59's final netlist shifted a pattern through every chain at exactly the lengths above (``make scan-sim``), and its shift mode met setup by 8.861 ns and hold by 0.051 ns at sign-off.
+The chains are stitched after placement, so the RTL ties ``scan_out`` low and leaves ``scan_en`` unread. Each chain runs on one clock. The 18 capture flops are in no chain, and neither are the SRAMs nor the spare flops. The lengths are those of run 97's scan stitching. ``make scan-sim`` did not run on run 97's netlist, so no pattern has been shifted through release 2.0's chains. Run 97's shift mode met setup by 8.845 ns at slow and hold by 0.032 ns at fast at sign-off, the same at both grades.
 
 SRAM test pins
 --------------
@@ -434,27 +474,22 @@ The six SRAMs have their BIST ports, but the block brings none of them out, so t
    * - two-port RAMs: ``A_WEN``, ``A_DIN``, ``B_REN``
      - 0, since port A only reads and port B only writes
 
-Spare cells and release 1.5
----------------------------
+Spare cells
+-----------
 
-From release 1.4 the base layers hold 32 spare clusters on a 240 um grid: 608 spare cells (NAND, NOR, inverters, AND-OR-invert, XOR, XNOR, multiplexers, buffers and 64 scan flops with reset) and 192 tie cells of their own (:doc:`plan`, "Spare cells and metal-only changes"). They are in the netlist and the GDS, with inputs tied low and outputs open, and take no clock. The spare flops are in no scan chain.
+The base layers hold 32 spare clusters on a 240 um grid, placed after global placement: 608 spare cells (NAND, NOR, inverters, AND-OR-invert, XOR, XNOR, multiplexers, buffers and 64 scan flops with reset) and 192 tie cells of their own (:doc:`plan`, "Spare cells and metal-only changes"). All 800 are in run 97's netlist and GDS, with inputs tied low and outputs open, and they take no clock. The spare flops are in no scan chain, and their clock pins sit on tie cells, so a chip's ``check_setup`` lists those 64 clock pins as unclocked. Their power in the workload is below 0.001 mW (run 97).
 
-Release 1.5 is release 1.4 with one functional change made in metal only: ``STATUS`` bits 30:28 read ``restart_cause`` (:doc:`interface`, "Start sequence"). Release 1.4 and earlier read 0 there. For the chip:
-
-* The base layers are those of release 1.4, cell for cell and place for place. The ECO's sign-off holds that with its ``[frozen]`` table against release 1.4's final database. Metal1 to Metal5 and their vias change, with the metal fill on them redone over the block. TopMetal1 and TopMetal2 are unchanged.
-* Ports, pins, pin order and outline are unchanged, so the abstract LEF is the same. The netlist, SPEF, Liberty views and SDC are delivered again from the ECO's database (``make handoff-eco``).
-* The patch takes 40 spare gates and 6 spare flops in the north-west quarter, by the sequencer and the register file. The new flops hold ``restart_cause[2:0]`` and ``acknowledge_data[29:27]`` of the register crossing, and keep their spares' instance names (``spare_18_flop_0`` and so on) with output nets named after the RTL registers. In runs 81 and 83 (the same database) they took clock leaves 10 to 172 um away (the nearest with room), and clk_core's insertion was 2.333 to 2.657 ns at slow and 1.012 to 1.175 ns at fast.
-* The six new flops are not scanned: their scan pins stay tied low, and the eight chains keep release 1.4's lengths. Stuck-at coverage of the restart-cause logic from the chains is therefore lower, which the chip's test plan must allow for.
-* The 58 spare flops that stay free have their clock tied low, so a chip's ``check_setup`` lists their clock pins as unclocked. Nothing else is unclocked.
-* Each new flop takes the nearest leaf of the ``clk_core`` tree with room for one more load and the nearest leaf of the core reset tree. Insertion and skew are checked again on the ECO's database (``make clock-insertion``).
-* Releases 1.4 and 1.5 are both signed off, by one ``make signoff`` from a clean checkout (run 83). Against release 1.4, release 1.5 has setup +0.058 ns at slow and hold +0.050 ns at fast (0.8 ps and 0.5 ps less), 99.87 mW at the typical workload (0.06 mW more), 2.052 m of wire (9.5 mm more) and 343 nets rerouted, with the same cells, area, drop (0.32%) and lane figures.
+No spare is in use in release 2.0. Release 1.5's ``restart_cause`` (``STATUS`` bits 30:28, :doc:`interface`, "Start sequence") is in the RTL, so its registers are ordinary scan flops on the ``clk_core`` tree and sit in the chains above. A later change in metal only would take its cells from the spares, and its views would be written again from that change's database (``make handoff-eco``).
 
 What is open
 ------------
 
-* Run 83 meets every sign-off target of both releases with +0.058 ns of setup slack at slow and 0.13 mW of power margin in release 1.5, small margins. The README gives the sign-off verdicts.
-* The Liberty views are timed with the functional constraints only, so they carry no arc of shift mode. A view's clock-to-output table holds the latest arrival only, and the earliest arrival at ``hreadyout`` is about 63 ps below it at slow (run 64), so a chip-level hold check on that output from the view is optimistic by that much.
-* The delivered SDC uses one reference register per clock at both corners, where sign-off chooses one per corner. On run 74 the worst slacks differed from sign-off's by 0.5 ps at most.
-* The drop at the chip's TopMetal2 crossings rests on an assumed pitch and on our own solver, which reads more than sign-off.
+* Besides the bench's exact run, gate-level simulation of that run, coverage and mutants, sign-off's DRC of run 97 had not ended when its results were taken.
+* The floorplan's utilization is 54.44% (run 97), over the plan's 52 +/- 2%.
+* The bench runs at the 150 MHz period at both grades, and only the power workload runs at the 160 MHz grade's period (6.252 ns), so the function is not simulated at 6.25 ns.
+* The 160 MHz grade meets setup at slow by +0.035 ns (run 97), a small margin. The 150 MHz grade has +0.452 ns, and hold is +0.032 ns at fast in both.
+* The Liberty views are timed with the functional constraints only, so they carry no arc of shift mode. A view's clock-to-output table holds the latest arrival only, so a chip-level hold check on an output from the view is optimistic by the spread between its earliest and latest arrival. That spread was not measured on run 97's views.
+* The delivered SDC uses one reference register per clock at both corners, where sign-off chooses one per corner. In run 97 the two choices differ in arrival by 2 ps at most.
+* The drop at the chip's TopMetal2 crossings rests on an assumed pitch and on our own solver, and was not measured on release 2.0.
 * The SRAMs have no test access from the chip, and the capture mode of scan (``test_mode`` at 1, ``scan_en`` at 0) has no timing constraints.
-* In the SPEF, drivers without parasitics are the 17 AHB inputs that the slave does not read and the unused port B outputs of the two-port RAMs, none of which drive anything (425 in runs 59 and 63 with the tree's dummy loads, which run 74 does not have; not counted again on run 74).
+* Drivers without parasitics in the SPEF were not counted on run 97's views. In earlier releases they were the 17 AHB inputs that the slave does not read and the unused port B outputs of the two-port RAMs, none of which drive anything.
