@@ -489,7 +489,7 @@ What is open
 * The bench runs at the 150 MHz period at both grades, and only the power workload runs at the 160 MHz grade's period (6.252 ns), so the function is not simulated at 6.25 ns.
 * The 160 MHz grade meets setup at slow by +0.035 ns (run 97), a small margin. The 150 MHz grade has +0.452 ns, and hold is +0.032 ns at fast in both.
 * The Liberty views are timed with the functional constraints only, so they carry no arc of shift mode. A view's clock-to-output table holds the latest arrival only, so a chip-level hold check on an output from the view is optimistic by the spread between its earliest and latest arrival. That spread was not measured on run 97's views.
-* The read-back and the Liberty comparison take the functional SDC at its default period, so the delivered SDC has been read back at 6.667 ns only. The 160 MHz grade was timed at 6.25 ns by sign-off, with the project's own SDC.
+* The read-back and the Liberty comparison take the functional SDC at its default period, so the delivered SDC is read back at 6.667 ns only. The 160 MHz grade was timed at 6.25 ns by sign-off, with the project's own SDC.
 * The delivered SDC uses one reference register per clock at both corners, where sign-off chooses one per corner. In run 97 the two choices differ in arrival by 2 ps at most.
 * The drop at the chip's TopMetal2 crossings rests on an assumed pitch and on our own solver, and was not measured on release 2.0.
 * The SRAMs have no test access from the chip, and the capture mode of scan (``test_mode`` at 1, ``scan_en`` at 0) has no timing constraints.
