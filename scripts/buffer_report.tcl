@@ -17,8 +17,8 @@ set name_classes {
   {^(rebuffer|split|eco_drive_buffer)[0-9]+$} setup
   {^hold[0-9]+$} hold
   {^(input|output)[0-9]+$} port
-  {^(clkbuf_.*|clkload[0-9]+)$} clock_tree
-  {^(clk_trunk_[0-9]+|clk_pad_[0-9]+|clk_gate_buffer_[0-9]+|adc_fclk_(input|root|rise_[0-9]+|fall_[0-9]+))$} clock_built
+  {^(clkbuf_.*|clkload[0-9]+|delaybuf_[0-9]+_)$} clock_tree
+  {^(clk_trunk_[0-9]+|clk_pad_[0-9]+|clk_gate_buffer_[0-9]+|adc_fclk_(input|root|(rise|fall|leaf|branch)_[0-9]+))$} clock_built
   {^scan_(in|out)_buffer_[0-9]+$} scan
   {^reset_tree_\w+_[0-9]+_[0-9]+$} reset
   {^scan_enable_tree_\w+_[0-9]+_[0-9]+$} scan_enable
