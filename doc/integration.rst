@@ -5,9 +5,9 @@ Wharfe-RXEQ is delivered as one hard block, ``wharfe_rxeq``, of 1,760.64 x 1,254
 
 Release 2.0 is built on new base layers. Its RTL carries release 1.5's ``restart_cause`` field, rounds the three LMS steps half away from zero, and lets no register take another domain's reset assertion except through a synchronizer. One layout serves two grades, 150 MHz and 160 MHz, which differ in the period of ``clk_core`` and ``adc_fclk`` and in the ADC lane window (:doc:`plan`, "Speed grades"). Outline, pins and supply straps are those of release 1.5, and the pin tables below are unchanged from it.
 
-Release 2.0 is not signed off. The locked testbench replays the LMS updates with the floor that the specification no longer uses, so the bench's exact run and gate-level simulation of that run fail, and coverage and mutants give no figure. Release 1.5 remains the signed-off release, with its own views written from run 83's final database.
+Release 2.0 is not signed off. The testbench replays the LMS updates with the floor that the specification no longer uses, so the bench's exact run and gate-level simulation of that run fail, and coverage and mutants give no figure. Release 1.5 remains the signed-off release, with its own views written from run 83's final database.
 
-The views of release 2.0 were written by ``make handoff`` from run 97's final database (built from 15ab130), and every figure below is from run 97 unless a row names another run. Run 97's sign-off of both grades passed slack, clocks, power, LVS and IR drop. Of the project's own checks, the clock insertion and the lane report ran within ``make handoff``, and the floorplan check, scan shift and four-state simulation did not run on this database. The slow and fast parasitics are the kit's nominal extraction with capacitance scaled by 1.12 and 0.88, and every corner figure below rests on that scaling.
+The views of release 2.0 were written by ``make handoff`` from run 97's final database (built from 15ab130), and every figure below is from run 97 unless a row names another run. Its sign-off at both grades (run 98) passed slack, clocks, power, DRC, LVS, IR drop and equivalence, and the project's own checks passed on it, with the floorplan's utilization listed as a miss. The README gives the verdicts and what stays open. The slow and fast parasitics are the kit's nominal extraction with capacitance scaled by 1.12 and 0.88, and every corner figure below rests on that scaling.
 
 Views
 -----
@@ -451,7 +451,7 @@ Test mode and scan
      - ``scan_in[7]``, ``scan_out[7]``
      - 166
 
-The chains are stitched after placement, so the RTL ties ``scan_out`` low and leaves ``scan_en`` unread. Each chain runs on one clock. The 18 capture flops are in no chain, and neither are the SRAMs nor the spare flops. The lengths are those of run 97's scan stitching. ``make scan-sim`` did not run on run 97's netlist, so no pattern has been shifted through release 2.0's chains. Run 97's shift mode met setup by 8.845 ns at slow and hold by 0.032 ns at fast at sign-off, the same at both grades.
+The chains are stitched after placement, so the RTL ties ``scan_out`` low and leaves ``scan_en`` unread. Each chain runs on one clock. The 18 capture flops are in no chain, and neither are the SRAMs nor the spare flops. The lengths are those of run 97's scan stitching. Run 97's final netlist shifted a pattern through every chain at exactly these lengths (``make scan-sim`` in run 98). Run 97's shift mode met setup by 8.845 ns at slow and hold by 0.032 ns at fast at sign-off, the same at both grades.
 
 SRAM test pins
 --------------
@@ -484,7 +484,7 @@ No spare is in use in release 2.0. Release 1.5's ``restart_cause`` (``STATUS`` b
 What is open
 ------------
 
-* Besides the bench's exact run, gate-level simulation of that run, coverage and mutants, sign-off's DRC of run 97 had not ended when its results were taken.
+* Release 2.0 is not signed off. Besides the bench's exact run, gate-level simulation of that run, coverage and mutants, the layout has 47,574 placed cells against its goal of 46,500 (run 98).
 * The floorplan's utilization is 54.44% (run 97), over the plan's 52 +/- 2%.
 * The bench runs at the 150 MHz period at both grades, and only the power workload runs at the 160 MHz grade's period (6.252 ns), so the function is not simulated at 6.25 ns.
 * The 160 MHz grade meets setup at slow by +0.035 ns (run 97), a small margin. The 150 MHz grade has +0.452 ns, and hold is +0.032 ns at fast in both.

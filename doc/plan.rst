@@ -708,7 +708,7 @@ The schedule of the pipeline table is the same at both grades. The echo write-ba
 Room
 ~~~~
 
-Release 1.5 (run 83) leaves little room. These are the limits that the push works within.
+Release 1.5 (run 83) leaves little room. These are the limits that the push works within, and where release 2.0 ends (run 97's database, signed off in run 98).
 
 .. list-table::
    :header-rows: 1
@@ -717,22 +717,27 @@ Release 1.5 (run 83) leaves little room. These are the limits that the push work
      - Limit
      - Release 1.5
      - Room
+     - Release 2.0
    * - Utilization at the floorplan
      - 54% (52 +/- 2)
      - 53.73%, 53.74% with the restart-cause registers (run 89)
      - about 5,400 um2 of cells
+     - 54.44%, missed
    * - Cell area after routing
      - 753,553 um2
      - 714,485 um2
      - 39,000 um2, of which the repair at 6.25 ns took 6,700 by global route (run 89)
+     - 734,146 um2
    * - Placed cells, spares included
      - 46,500
      - 45,566
      - 934
+     - 47,574, missed
    * - Workload power at 150 MHz
      - 100 mW
      - 99.87 mW
      - 0.13 mW
+     - 99.24 mW
 
 The floorplan's utilization counts the synthesized cells with their scan flops, so RTL that adds logic uses the first row, and repair cells use the second. Dynamic power follows the clock, so the 160 MHz figure is about 16/15 of the 150 MHz one (about 106.5 mW for release 1.5, an estimate).
 

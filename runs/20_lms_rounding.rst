@@ -1,4 +1,4 @@
-Runs 95 to 97: rounded LMS steps, reset repairs and adc_fclk's ordinary tree
+Runs 95 to 98: rounded LMS steps, reset repairs and adc_fclk's ordinary tree
 ============================================================================
 
 Three defects were repaired in one change of the RTL and the flow, and laid out once more:
@@ -65,14 +65,63 @@ step-size copy each tap already has, and tests the predictor's low bits on the r
      - 99.24 mW
 
 Run 97's sign-off of both grades (runs/signoff_run97.txt) passed slack, clocks, power, lvs, ir, equiv and every
-other check that ended, except those below. DRC had not ended when the session stopped, and the project's own checks
-of ``scripts/signoff.sh`` did not run on run 97's database.
+other check that ended, except those below. DRC had not ended when that run was stopped.
+
+Run 98: the whole sign-off
+--------------------------
+
+Run 98 is ``make signoff`` at db10a0a in the checkout that built run 97 from an empty build folder. Every stage read
+``inputs unchanged``, so it signed off run 97's database at both grades and ran the own checks on it
+(runs/signoff_run98.txt)::
+
+    PASS  drc          3 of 3 items passed, 6198 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail placed_cells: 47574 (at most 46500)
+    SIGNOFF FAIL wharfe_rxeq (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim, record
+    PASS floorplan
+    failed: signoff signoff_160
+    5 passed, 2 failed
+
+The 160 MHz grade reads the same, with DRC in 6,372 s. The own checks passed: clk_core's insertion 2.415 to 2.653 ns
+and skew 0.238 ns at slow, the capture clock spread 0.010 ns at slow at both grades' lane windows, all eight chains
+shifted, the four-state simulation, and the floorplan check with its one listed miss. ``make handoff`` then wrote the
+views and read them back 11 of 11, the Liberty arcs within 1.5 ps of flat timing. The record check compared release
+1.5's figures, and ``signoff run --record --only`` of the checks that give them wrote run 97's for both grades.
+
+``make buffer-report`` needed two more name classes for this database, the hand-built ``adc_fclk`` leaves and
+branches and the tree builder's delay buffers. Its counts against release 1.4 (run 80) locate the placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 80
+     - Run 97
+   * - Logic, with the synthesis inverters
+     - 34,045
+     - 35,596 (predictor 11,405, FFE 12,320)
+   * - Flops
+     - 4,110
+     - 4,173
+   * - Repair buffers
+     - 3,497
+     - 3,770
+   * - Clock tree, flow-built clock cells, chain ends
+     - 2,740
+     - 2,851
+   * - Spare cells and their ties
+     - 800
+     - 800
+   * - Placed cells
+     - 45,566
+     - 47,574
 
 What stays open
 ---------------
 
-* The locked testbench replays the LMS updates with a floor in its run ``test=exact``, so that run fails (56 of
-  8192 replayed decisions differ), gatesim fails on the same run, and coverage and mutants stop without a figure. The
+* The testbench replays the LMS updates with a floor in its run ``test=exact``, so that run fails (56 of 8192
+  replayed decisions differ), gatesim fails on the same run, and coverage and mutants stop without a figure. The
   exact comparison in that run passes (5979 pairs, 0 differ). These stand in signoff/pending.
+* 47,574 placed cells against the goal of 46,500. The predictor's logic grew by 1,193 cells with its 6.25 ns rework
+  and the rounding. No change to recover them has been tried, and the goal stands in signoff/pending.
 * The floorplan's utilization is 54.44%, over our 52 +/- 2%, and is listed in ``flow/floorplan_open.txt``.
-* The placed-cell count against its 46,500 has not been read, since the goals check ends only with the full run.
