@@ -97,3 +97,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 96,2026-12-24,8600d27,signoff,-0.199,-1.47,0.045,0,,,the LMS rounding and the AHB and FIFO reset repairs with the hand-built adc_fclk tree to GDS (8 threads): 54.85% at the floorplan; after tree repair -0.110; global route -0.552 (tracker state_offset); ECO -0.199 on the flow's estimate; signoff --only slack,clocks,power,goals of the 150 MHz grade (4 threads): setup +0.218 ns hold +0.045 ns; port skew 0.276 ns (run 93: 0.526); 102.01 mW against 100
 97,2026-12-24,15ab130,signoff,0.035,0.00,0.032,0,,,run 96's RTL with the FFE's rounding mask decoded instead of registered (90 flops fewer) and the predictor's low-bit test on the resolved sum (6 threads): 54.44% at the floorplan; after tree repair -0.018; ECO +0.035 on the flow's estimate; sign-off of both grades (7 threads each) without drc (not ended): slack 42 of 42 at both (setup +0.452 ns at 150 MHz and +0.035 ns at 160 MHz; hold +0.032 ns); clocks 22 of 22 at both; 99.24 mW at 150 MHz and 105.83 mW at 160 MHz; lvs and ir pass; the bench's exact run and gatesim on it fail on the bench's own floored LMS replay
 98,2026-12-24,db10a0a,signoff,0.035,0.00,0.032,0,0,734146,make signoff on run 97's database (every stage unchanged) with both grades side by side (6 threads each): 24 checks pass at each grade with drc (6198 and 6372 s); goals fail on 47574 placed cells against 46500; bench test=exact, gatesim on it, coverage, mutants and record open; own checks 5 of 5 (floorplan with its listed utilization); make handoff reads back 11 of 11
+99,2026-12-24,db1bab9,signoff,0.035,0.00,0.032,0,,734146,signoff run --only of the checks that give the recorded figures with goals and record (3 threads each grade) on run 97's database after the record was renewed and the placed-cell goal listed: record 15 of 15 at both grades; goals open on placed cells only; bench open on test=exact only; SIGNOFF PARTIAL
