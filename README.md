@@ -20,7 +20,7 @@ Release 2.0's figures are from run 98, the sign-off of run 97's database at both
 
 | Target | Limit | 150 MHz grade | 160 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, lock compared | FAIL: 24 passed; goals failed; bench, coverage, mutants, gatesim and record open | the same | runs/signoff_run98.txt |
+| Sign-off | SIGNOFF PASS, lock compared | FAIL in run 98: 24 passed; goals failed; bench, coverage, mutants, gatesim and record open. Run 99: record passes, goals open on their listed item | the same | runs/signoff_run98.txt, runs/signoff_run99.txt |
 | Power, workload at typical | at most 100 mW at 150 MHz, reported at 160 MHz | 99.24 mW: SRAMs 36.07, clock 15.55, flops 27.21, logic 14.71, repair 5.34 | 105.83 mW (workload at 6.252 ns; SRAMs 38.46) | sign-off; `make buffer-report` |
 | Placed cells | at most 46,500 with the spares | 47,574, missed: 46,774 and 800 spare cells | the same layout | sign-off (goals) |
 | Cell area | at most 753,553 um2 | 734,146 um2 | the same | sign-off (goals) |
