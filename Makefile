@@ -452,20 +452,28 @@ ir-tm2-fails:
 	@echo "ir-tm2-fails: the unknown instance and the technology LEF without Metal1's resistance were rejected"
 
 # EQUIVALENCE OF THE TIMING CHANGES
-# The units changed after run 38 (registers copied beside their loads, the tracker's product kept in carry-save
-# form) equal the units of release 1.0 at every port and shared register (tests/equiv/equiv.sh). The tracker's
-# accumulator halves and carry are not paired, since the carry-save addition splits the same sum differently between
-# them; the resolved accumulator is paired. Its induction takes three steps: with two, and the halves paired, bit 15
-# of the upper half stayed unproven. From an arbitrary state the Booth controls can select a product wider than 32
-# bits, which the old design wrapped; a chunk that came through the operand register cannot. The tracker's proof took
-# 16 minutes on one build host and ran past 30 on another, so it is given 90; the others take about 5. Release 1.0 is commit 1c57c2e, named by its hash since a tag does not travel with every
-# copy of the repository. The LMS steps of the FFE and the echo were rounded after that release, so the same
-# rounding is patched into both old units (tests/equiv/*_rounding.patch) before the proof.
+# The FFE, predictor, tracker and echo of the current RTL equal the same units of release 1.0 at every port and
+# shared register (tests/equiv/equiv.sh), each in one direct proof against the release, so every timing change made
+# to them since is covered, the 6.25 ns reworks of the tracker (a29ba3b) and the predictor (03e66c7) among them.
+# Release 1.0 is commit 1c57c2e, named by its hash since a tag does not travel with every copy of the repository.
+# The LMS steps of the predictor, FFE and echo were rounded after that release (fa17c4e, 15ab130), so the same
+# rounding is patched into the three old units (tests/equiv/*_rounding.patch) before the proof: the proofs show that
+# the timing changes keep the function with the rounding added, and the unit benches test the rounding against the
+# model.
+# The predictor's merged copies of its Booth digits are paired by name (tests/equiv/pred_rename.txt), its patch names
+# the pair sums as the RTL does, and logic that both designs build alike is merged (EQUIV_MERGE); tried with
+# equiv_struct (EQUIV_STRUCT), and without it and without the names and the merge, it ran past its 30 minutes.
+# The tracker's accumulator halves and carry are not paired, since the carry-save addition splits the same sum
+# differently between them; the resolved accumulator is paired. Its induction takes three steps: with two, and the
+# halves paired, bit 15 of the upper half stayed unproven. From an arbitrary state the Booth controls can select a
+# product wider than 32 bits, which the old design wrapped; a chunk that came through the operand register cannot.
+# The tracker's proof has taken 16 to 32 minutes and twice ran past a 30-minute limit, so it is given 90; on
+# 24 Dec 2026 the others took 4 minutes (FFE), 14 (predictor) and 3 seconds (echo), within the default 30.
 EQUIV_BASE ?= 1c57c2e
 equiv-units:
 	EQUIV_PATCH=tests/equiv/ffe_rounding.patch \
 	  bash tests/equiv/equiv.sh rxeq_ffe $(EQUIV_BASE) rxeq_ffe.sv rxeq_ffe_dot.sv rxeq_clock_gate.sv
-	EQUIV_RENAME=tests/equiv/pred_rename.txt EQUIV_STRUCT=1 \
+	EQUIV_PATCH=tests/equiv/pred_rounding.patch EQUIV_RENAME=tests/equiv/pred_rename.txt EQUIV_MERGE=1 \
 	  bash tests/equiv/equiv.sh rxeq_pred $(EQUIV_BASE) rxeq_pred.sv rxeq_clock_gate.sv
 	EQUIV_RENAME=tests/equiv/tracker_rename.txt EQUIV_BLACKLIST=tests/equiv/tracker_accumulator.txt \
 	  EQUIV_SIMPLE_SEQ=1 EQUIV_SEQ=3 EQUIV_TIMEOUT=5400 \

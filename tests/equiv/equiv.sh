@@ -7,11 +7,19 @@
 # shared name must still be equal. Copies of a register that the RTL keeps apart with the keep attribute are merged
 # in both designs (opt_dff turns a hold multiplexer into an enable, then opt_merge joins identical cells), and
 # EQUIV_RENAME names a file of lines 'gate-name gold-name' that
-# give such a merged copy its old name, so that it is paired. EQUIV_SEQ is the number of steps unrolled (5),
+# give such a merged copy its old name, so that it is paired. A line of one name, 'gate-name', makes that copy's
+# name private, so that the merged register cannot keep it. opt_clean names a merged register after any one of its
+# copies, and equiv_make moves the gate's readers onto the paired signal only where the paired name is the one that
+# opt_clean kept; readers left on another copy read a register that is not paired, which the proof must unroll.
+# EQUIV_SEQ is the number of steps unrolled (5),
 # EQUIV_SIMPLE_SEQ the same for the first pass, which proves one signal at a time. EQUIV_TIMEOUT bounds the proof in
 # seconds (1800); a proof that runs past it fails.
 # With EQUIV_STRUCT=1, cells of equal type whose inputs are already paired are paired first (equiv_struct -fwd
-# -icells); each such pair is one more cell to prove. Yosys's SAT model takes every
+# -icells); each such pair is one more cell to prove, and where the two designs are built differently such a pair
+# can be false although the outputs are equal. With EQUIV_MERGE=1, combinational cells of the two designs that have
+# the same type, parameters and input signals are merged after the pairing (opt_merge, with no register or $equiv
+# cell selected), so that the solver sees logic that both designs share once; this adds and removes no $equiv
+# cell. Yosys's SAT model takes every
 # register to load at every step, in both designs alike, so the proof covers the next-state and output functions
 # and not which clock loads a register; a change of a register's clock is outside what it shows.
 set -eu
@@ -32,6 +40,12 @@ struct=""
 if [ "${EQUIV_STRUCT:-0}" = 1 ]; then
   struct="equiv_struct -fwd -icells"
 fi
+merge=""
+if [ "${EQUIV_MERGE:-0}" = 1 ]; then
+  merge='select -set merge equiv/c:* equiv/t:$equiv %d equiv/t:$*ff* %d equiv/t:$*dlatch* %d equiv/t:$_DLATCH* %d equiv/t:$_SR_* %d
+opt_merge @merge
+select -clear'
+fi
 renames=""
 keeps=""
 if [ -n "${EQUIV_RENAME:-}" ]; then
@@ -39,10 +53,10 @@ if [ -n "${EQUIV_RENAME:-}" ]; then
     echo "FAIL missing $EQUIV_RENAME"
     exit 2
   fi
-  renames=$(awk 'NF == 2 { printf "rename \\%s \\%s\nsetattr -set keep 1 w:%s\n", $1, $2, $2; next } NF { print "FAIL"; exit }' "$EQUIV_RENAME")
+  renames=$(awk 'NF == 2 { printf "rename \\%s \\%s\nsetattr -set keep 1 w:%s\n", $1, $2, $2; next } NF == 1 { printf "select -assert-count 1 w:%s\nrename -hide w:%s\n", $1, $1; next } NF { print "FAIL"; exit }' "$EQUIV_RENAME")
   keeps=$(awk 'NF == 2 { printf "setattr -set keep 1 w:%s\n", $2 }' "$EQUIV_RENAME")
   if echo "$renames" | grep -q FAIL; then
-    echo "FAIL $EQUIV_RENAME: a line is not 'gate-name gold-name'"
+    echo "FAIL $EQUIV_RENAME: a line is neither 'gate-name gold-name' nor 'gate-name'"
     exit 2
   fi
 fi
@@ -128,6 +142,7 @@ async2sync
 opt_clean
 equiv_make $blacklist gold gate equiv
 hierarchy -top equiv
+$merge
 $struct
 equiv_simple -seq $simple_seq
 equiv_induct -seq $seq
