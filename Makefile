@@ -467,8 +467,8 @@ ir-tm2-fails:
 # differently between them; the resolved accumulator is paired. Its induction takes three steps: with two, and the
 # halves paired, bit 15 of the upper half stayed unproven. From an arbitrary state the Booth controls can select a
 # product wider than 32 bits, which the old design wrapped; a chunk that came through the operand register cannot.
-# The tracker's proof has taken 16 to 32 minutes and twice ran past a 30-minute limit, so it is given 90; on
-# 24 Dec 2026 the others took 4 minutes (FFE), 14 (predictor) and 3 seconds (echo), within the default 30.
+# The tracker's proof has taken 16 to 32 minutes and twice ran past a 30-minute limit, so it is given 90. The others
+# take about 4 minutes (FFE), 14 (predictor) and 3 seconds (echo), within the default 30.
 EQUIV_BASE ?= 1c57c2e
 equiv-units:
 	EQUIV_PATCH=tests/equiv/ffe_rounding.patch \

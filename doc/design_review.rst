@@ -496,17 +496,37 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - run 87; the 160 MHz configuration's power check
    * - Run 92: a clock gate on each FIFO entry put 144 of ``adc_fclk``'s registers behind the gates' trees, so the domain's mean arrival moved to 0.888 ns against 0.262 ns at the capture flops, and port skew failed at both grades (0.626 ns against 0.5).
      - high
-     - open: with the FIFO entries ungated the skew is 0.526 ns (run 93), so the ordinary ``adc_fclk`` tree is most of the gap, and the FIFO's gates were worth 1.14 mW
-     - runs 92 and 93 (clocks at both grades); listed in signoff/pending
+     - fixed: the FIFO entries are ungated, and the flow builds the ordinary ``adc_fclk`` tree by hand in two levels of at most eight loads (``flow/capture_leaf.tcl``), which gives 0.276 ns (run 96). The FIFO's gates, worth 1.14 mW, are not used
+     - runs 92, 93 and 96; clocks 22 of 22 at both grades in run 98
    * - The predictor's new logic (carry-select taps, carry-save gradients and products) was not proved equal to the previous RTL: two proofs against 7881695 ran past their time limits of 26 and 48 minutes.
      - medium
-     - open: the change stands on the predictor's unit bench (143,256 checks against its model, with every tap driven to both saturation limits) and the top-level bench
-     - ``tests/unit/pred/run.sh``, the bench at both sign-offs
+     - fixed: proved equal to release 1.0 with the rounding of the LMS steps patched into the old unit (1,474 equiv cells, 14 minutes). The proof pairs the merged copies of the Booth digits by name and merges logic that both designs build alike; with ``equiv_struct``, or without the names, it ran past its 30 minutes
+     - ``make equiv-units``; ``tests/unit/pred/run.sh``
    * - Mutants 103 (``u_ahb.request_load`` stuck at 1), 105 (a bit of the predictor's negative saturation value) and 110 (the FFE's upper saturation test stuck at 0) survive the top-level bench, which never holds a word or saturates a tap. The unit benches catch each one.
      - low
      - open: the bars pass (mutants 2 of 2); the top-level bench is the specification's locked one, and sign-off counts only benches of the top
      - ``tests/unit/infra``, ``tests/unit/pred`` and ``tests/unit/ffe`` on planted copies of the RTL
    * - The tracker's engine gained an output (``reseed_due``), so the engine-only proof (``tests/tracker/equiv.sh``) stops on an unmatched port.
      - low
-     - none needed: the proof of the whole tracker covers the engine at every port (3,570 equiv cells, against 7881695)
+     - none needed: the proof of the whole tracker covers the engine at every port (3,570 equiv cells against 7881695, and 3,069 against release 1.0 in 32 minutes)
      - ``make equiv-units``
+   * - The LMS updates of the predictor, FFE and echo were scaled with a floor, whose mean of -1/2 LSB moves every coefficient the same way at a large step. With no ingress and ``mu_pred`` 15 the taps fell by 1/128 every 2,000 pairs and 363,067 of 800,284 decisions went wrong, and with ``mu_ffe`` 15 every FFE coefficient rose by about one LSB every 2,000 pairs.
+     - high
+     - fixed: the three steps round half away from zero in the plan, the model and the RTL, and the odd error operand e5 stays. The exact vectors' coefficients are regenerated, and the stimulus is unchanged
+     - ``tests/model/test_lms_rounding.py``; the quiet stretches of the predictor, FFE and echo unit benches, each failing on the floored RTL; ``make equiv-units`` with the rounding patched into release 1.0
+   * - The testbench's run ``test=exact`` replays the LMS updates with the floor, so with the rounding RTL 56 of 8192 replayed decisions differ, while the run's exact comparison passes (5979 pairs, 0 differ).
+     - high
+     - open: the replay must round as the model's ``round_shift`` does. Until then that run, gatesim on it, coverage and mutants stand in signoff/pending at both grades
+     - sign-off's bench in runs 97 to 99
+   * - A core reset asserted as a core-register access completed could leave ``request`` high with the AHB slave idle, after which every later core-register access waited until ``hresetn``. The slave's acknowledge synchronizer took the core reset's assertion and fed three registers through different logic, and the register file's acknowledge data was cleared by the core reset while the slave could load it.
+     - high
+     - fixed: the acknowledge synchronizer is reset only while both sides are in reset, and the acknowledge data has no reset. The same fault was found in the FIFO, whose entries were cleared by ``rst_adc_n`` while ``clk_core`` read them, and its entries have no reset now
+     - ``tests/unit/infra`` (tb_regs forces all eight splits of the raced edge); ``tests/crossing/run.sh`` with ``make crossing-fails``
+   * - ``make capture-clock`` read the flow's written SDC, which keeps no Tcl variable, so the check stopped on every database and could not judge either grade's lane window, and ``make capture-clock-fails`` could not reach its failure.
+     - medium
+     - fixed: the check reads the functional constraints at each grade's period, and the planted slow capture leaf fails on the clock spread itself (0.547 ns, run 96)
+     - ``make capture-clock`` in ``make signoff`` (run 98); ``make capture-clock-fails``
+   * - Release 2.0 has 47,574 placed cells against its goal of 46,500 and 54.44% utilization at the floorplan against 52 +/- 2%. The predictor's logic grew by 1,193 cells with its 6.25 ns rework and the rounding.
+     - medium
+     - open: no change to recover them has been tried. Both stand listed, the first in signoff/pending and the second in ``flow/floorplan_open.txt``
+     - sign-off's goals and ``make check-floorplan`` in run 98; ``make buffer-report``

@@ -12,7 +12,7 @@ Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the
 
 Releases, by commit: releases 1.4 and 1.5 are 7d43695 (runs 83 and 84, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits from 7d43695 to 1ecd99f hold records only, and releases 1.4 and 1.5 are built from 7d43695 with its own `make signoff`, since later commits drop the ECO's patch and configuration.
 
-RTL freeze: the RTL (`rtl/`) was frozen as of commit 1bf4f81, and releases 1.4 and 1.5 change none of it. Release 2.0 opens it for new base layers: commit 7881695 applies release 1.5's change to `rtl/`, `model/` and `tb/`, because software asked for the field and the new layers carry it, and the timing changes of the 160 MHz grade follow, each proved or tested as doc/plan.rst, "Speed grades", states. Release 1.5's change is a patch (`eco/restart_cause.patch`, RTL, testbench and model) that `make eco-source` applies to a copy in `build/eco/src/`. Three changes were made after the freeze, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree are copied beside their loads (run 38's worst paths); `make equiv-units` proves the three units equal to release 1.0. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path), proved equal to the previous commit and to release 1.0.
+RTL freeze: the RTL (`rtl/`) was frozen as of commit 1bf4f81, and releases 1.4 and 1.5 change none of it. Release 2.0 opens it for new base layers: commit 7881695 applies release 1.5's change to `rtl/`, `model/` and `tb/`, because software asked for the field and the new layers carry it, and the timing changes of the 160 MHz grade follow, each proved or tested as doc/plan.rst, "Speed grades", states. Release 1.5's change is a patch (`eco/restart_cause.patch`, RTL, testbench and model) that `make eco-source` applies to a copy in `build/eco/src/`. Three changes were made after the freeze, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree are copied beside their loads (run 38's worst paths); `make equiv-units` proves the FFE, predictor, tracker and echo of the current RTL equal to release 1.0, with the later rounding of the LMS steps patched into the old units, so the 6.25 ns reworks of the tracker and the predictor are covered too. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path), proved equal to the previous commit and to release 1.0.
 
 ## Targets and results
 
@@ -97,7 +97,7 @@ It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,
 
 Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
 
-The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). The utilization at the floorplan is listed now (54.44% in run 97), as it was up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the units changed after release 1.0 equal to it (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
+The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). The utilization at the floorplan is listed now (54.44% in run 97), as it was up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the four units changed since release 1.0 equal to it, with the rounding of the LMS steps patched into the old units (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
 `make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics, with the functional constraints and no driving cell on the inputs), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, compares every arc of the Liberty views with flat timing of the netlist within 3 ps (`make handoff-liberty-compare-fails` plants a moved arc), and reads each view back with the tool that would consume it (runs/handoff_readback_run74.txt, on run 74's database). doc/integration.rst gives what chip integration needs from them.
 
