@@ -917,6 +917,17 @@ module wharfe_rxeq_tb;
     return wrap_bits(sum >>> 4, 12);
   endfunction
 
+  // Step scaling, rounded half away from zero
+  function automatic longint round_shift(input longint value, input int shift);
+    longint half;
+    if (shift == 0)
+      return value;
+    half = longint'(1) << (shift - 1);
+    if (value >= 0)
+      return (value + half) >>> shift;
+    return -((half - value) >>> shift);
+  endfunction
+
   function automatic int replay_mismatches(input longint base, input int pairs, input bit ffe_adapts, input int mu_ffe,
                                            input int mu_pred);
     localparam int WRING = 16;
@@ -995,7 +1006,7 @@ module wharfe_rxeq_tb;
       for (int k = 0; k < 8; k++) begin
         h = longint'(e5[0]) * longint'(r6[(n - 10 - k) & (PROBE_RING - 1)])
           + longint'(e5[1]) * longint'(r6[(n - 9 - k) & (PROBE_RING - 1)]);
-        accumulator[k] = accumulator[k] + (h >>> (mu_pred + 1));
+        accumulator[k] = accumulator[k] + round_shift(h, mu_pred + 1);
         if (accumulator[k] > (longint'(1) << 22) - 1)
           accumulator[k] = (longint'(1) << 22) - 1;
         if (accumulator[k] < -(longint'(1) << 22))
@@ -1004,7 +1015,7 @@ module wharfe_rxeq_tb;
       for (int k = 0; k < ffe_taps; k++) begin
         h = longint'(e6[0]) * longint'(probe_x_all[(n - k) & SENT_MASK])
           + longint'(e6[1]) * longint'(probe_x_all[(n + 1 - k) & SENT_MASK]);
-        ffe_update[j % WRING][k] = h >>> mu_ffe;
+        ffe_update[j % WRING][k] = round_shift(h, mu_ffe);
       end
     end
     return mismatches;
