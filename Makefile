@@ -36,9 +36,9 @@ $(STAMPS)/$(1): $(if $(2),$(STAMPS)/$(2)) FORCE
 	 fi
 endef
 
-YOSYS_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
+YOSYS_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/lcu_wide.v
 SDC_INPUTS = flow/wharfe_rxeq.sdc constraints/wharfe_rxeq_func.sdc
-FLOORPLAN_INPUTS = $(DIE_FILE) flow/tracks.tcl flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(DIE_FILE) flow/tracks.tcl flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/tie_share.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(SCAN_REPLACE_TCL)
 CTS_INPUTS = flow/plan.tcl flow/clock_trunk.tcl flow/capture_leaf.tcl
 

@@ -38,6 +38,10 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 6250
 export REMOVE_ABC_BUFFERS = 1
+# Adders of 18 bits and more keep the platform's Kogge-Stone lookahead, the rest take Yosys's Brent-Kung
+# (flow/lcu_wide.v). In the synthesized netlist of run 97's RTL that is 984 cells fewer, with 0.06 ns less slack at the
+# tracker's state offset before wires; all adders Brent-Kung would be 1,448 fewer, but the state offset loses 0.55 ns.
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_DIR)/lcu_wide.v
 
 # FLOORPLAN
 # The die is computed once from the synthesized area by scripts/die_area.tcl.

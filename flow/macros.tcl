@@ -35,3 +35,8 @@ foreach lower $sites {
     }
   }
 }
+
+# TIE CELLS
+# The SRAM pins' tie cells are shared here, so that the floorplan holds the tie cells that the layout keeps.
+set tie_macro_pins_only 1
+source [file join [file dirname [info script]] tie_share.tcl]
