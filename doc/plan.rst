@@ -527,8 +527,9 @@ Implementation flow
 
 The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a database and redone only when the content of its inputs changes (``Makefile``). In order:
 
-* synthesis (hierarchical, ``ABC_AREA``), floorplan with pins, macros, rows, the power grid and scan flops; a flop whose output feeds an inverter takes the scan flop with ``Q_N``, which drives the inverter's loads in its place (``flow/scan_replace.tcl``);
-* placement, chain stitching by placement, the reset and scan enable trees (``flow/reset_tree.tcl``), shared tie cells (``flow/tie_share.tcl``) and the placer's fanout repair;
+* synthesis (hierarchical, ``ABC_AREA``), with adders of 18 bits and more on the platform's Kogge-Stone lookahead and the narrower ones on Yosys's Brent-Kung lookahead (``flow/lcu_wide.v``), since the shorter adders have room for the deeper carry and it takes about half the cells;
+* floorplan with pins, macros, rows, the power grid and scan flops; a flop whose output feeds an inverter takes the scan flop with ``Q_N``, which drives the inverter's loads in its place (``flow/scan_replace.tcl``); the SRAM pins' tie cells, one a pin from the floorplan step, are shared once the macros are placed (``flow/tie_share.tcl``);
+* placement, chain stitching by placement, the reset and scan enable trees (``flow/reset_tree.tcl``), tie cells shared again over all their loads and the placer's fanout repair;
 * the clock trunk with the SRAMs' own legs, the capture leaf and the tree builder's last levels, then its leaf buffers sized down and leg balancing;
 * repair after the tree (``flow/cts_repair.tcl``), with the constraints read again so that port budgets count from the built tree, setup repaired with the resizer's rebuffer chains removed, and hold repaired at both corners;
 * global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
@@ -572,9 +573,11 @@ Cuts are 20 ohms, as in the technology LEF. Placement estimates have no layers, 
 Resets
 ~~~~~~
 
-Each reset that leaves a synchronizer is distributed as a tree of ``sg13g2_buf_8``, built after global placement. Its loads are split by location into groups of at most eight, each group gets a buffer at its centre, and the buffers are grouped again until the synchronizer drives at most eight. The core reset (3,634 loads) has three levels and 584 buffers. The resizer's own fanout repair had built chains of up to nine ``buf_1`` on this net, and the echo canceller's registers missed recovery by 0.105 ns in run 30.
+Each reset that leaves a synchronizer is distributed as a tree of ``sg13g2_buf_8``, built after global placement. Its loads are split by location into groups of eight, each cut dividing them in proportion to the groups on either side, each group gets a buffer at its centre, and the buffers are grouped again until the synchronizer drives at most eight. The core reset (3,667 loads) has three levels and 525 buffers. The resizer's own fanout repair had built chains of up to nine ``buf_1`` on this net, and the echo canceller's registers missed recovery by 0.105 ns in run 30.
 
-The scan enable (4,092 loads) is built the same way, with ``sg13g2_buf_4`` beside its loads and ``sg13g2_buf_8`` above them: 584 buffers, where the resizer's fanout repair had used 738 (run 67). Its value changes only in test.
+The scan enable (4,155 loads) is built the same way, with ``sg13g2_buf_4`` beside its loads and ``sg13g2_buf_8`` above them: 596 buffers in four levels. Its value changes only in test.
+
+Tied pins share tie cells in the same way, at most eight pins to a cell and within 80 um, and the spare clusters keep their own.
 
 Every register keeps its reset. The kit has no flip-flop without a reset pin, so a register without one would take a tied reset input instead of a reset buffer, for the same number of cells, and the reset trees draw no power in the workload, since the resets do not toggle there.
 
