@@ -22,6 +22,11 @@ files = ["tb/wharfe_rxeq_tb.sv", "tb/wharfe_rxeq_tb_gate_probe.sv"]
 inc = ["tb"]
 plusargs = ["+test=regs +gate_probe"]
 
+[[extra_bench]]
+top = "wharfe_rxeq_directed_tb"
+files = ["tests/bench/wharfe_rxeq_directed_tb.sv"]
+plusargs = ["+test=ffe_limits", "+test=pred_limits", "+test=held_transfers"]
+
 # Power on the typical workload binds at this grade.
 [[goal]]
 figure = "power_mw"

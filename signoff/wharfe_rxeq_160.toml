@@ -29,3 +29,8 @@ top = "wharfe_rxeq_tb"
 files = ["tb/wharfe_rxeq_tb.sv", "tb/wharfe_rxeq_tb_gate_probe.sv"]
 inc = ["tb"]
 plusargs = ["+test=regs +gate_probe"]
+
+[[extra_bench]]
+top = "wharfe_rxeq_directed_tb"
+files = ["tests/bench/wharfe_rxeq_directed_tb.sv"]
+plusargs = ["+test=ffe_limits", "+test=pred_limits", "+test=held_transfers"]
