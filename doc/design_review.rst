@@ -502,10 +502,10 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - medium
      - fixed: proved equal to release 1.0 with the rounding of the LMS steps patched into the old unit (1,474 equiv cells, 14 minutes). The proof pairs the merged copies of the Booth digits by name and merges logic that both designs build alike; with ``equiv_struct``, or without the names, it ran past its 30 minutes
      - ``make equiv-units``; ``tests/unit/pred/run.sh``
-   * - Mutants 103 (``u_ahb.request_load`` stuck at 1), 105 (a bit of the predictor's negative saturation value) and 110 (the FFE's upper saturation test stuck at 0) survive the top-level bench, which never holds a word or saturates a tap. The unit benches catch each one.
+   * - Three mutants survive the locked top-level bench, which never saturates a tap or holds a word: a bit of the predictor's value at its lower limit (tap 3), the FFE's upper limit test stuck at 0 (tap 5), and ``u_ahb.request_load`` stuck at 1.
      - low
-     - open: the bars pass (mutants 2 of 2); the top-level bench is the specification's locked one, and sign-off counts only benches of the top
-     - ``tests/unit/infra``, ``tests/unit/pred`` and ``tests/unit/ffe`` on planted copies of the RTL
+     - fixed for the first two by the directed bench (``tests/bench/wharfe_rxeq_directed_tb.sv``), an extra bench of the top: ``test=pred_limits`` and ``test=ffe_limits`` hold every tap but one at a limit while a constant sample pushes each step towards it, and read back that they stay there. ``request_load`` stuck at 1 stays open: the slave's request registers load only from its own address and data registers, which change only when a transfer is accepted, so the mutant differs at the ports only when ``hresetn`` meets a write that the core has not yet taken, where :doc:`interface` allows the write to land or not. The directed bench's ``test=held_transfers`` moves the bus in every wait state and asserts ``hresetn`` at 48 points of a write without telling the two apart
+     - ``signoff run --only design,bench,mutants`` on 4d49356: both caught (30 of 30 and 18 of 20, 29 of 30 and 16 of 20 by the locked bench alone); the directed bench fails on hand-made copies of the RTL with each mutant
    * - The tracker's engine gained an output (``reseed_due``), so the engine-only proof (``tests/tracker/equiv.sh``) stops on an unmatched port.
      - low
      - none needed: the proof of the whole tracker covers the engine at every port (3,570 equiv cells against 7881695, and 3,069 against release 1.0 in 32 minutes)
@@ -516,8 +516,8 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - ``tests/model/test_lms_rounding.py``; the quiet stretches of the predictor, FFE and echo unit benches, each failing on the floored RTL; ``make equiv-units`` with the rounding patched into release 1.0
    * - The testbench's run ``test=exact`` replays the LMS updates with the floor, so with the rounding RTL 56 of 8192 replayed decisions differ, while the run's exact comparison passes (5979 pairs, 0 differ).
      - high
-     - open: the replay must round as the model's ``round_shift`` does. Until then that run, gatesim on it, coverage and mutants stand in signoff/pending at both grades
-     - sign-off's bench in runs 97 to 99
+     - fixed: the locked testbench's replay now rounds each step half away from zero, and its exact vectors are locked again. The run passes with 0 of 8192 replayed decisions different
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on 3f358b5: every run of the bench passes, as do coverage (98.9% of lines, 97.9% of branches) and mutants (29 of 30, 16 of 20), each failing only on its pending row, since removed
    * - A core reset asserted as a core-register access completed could leave ``request`` high with the AHB slave idle, after which every later core-register access waited until ``hresetn``. The slave's acknowledge synchronizer took the core reset's assertion and fed three registers through different logic, and the register file's acknowledge data was cleared by the core reset while the slave could load it.
      - high
      - fixed: the acknowledge synchronizer is reset only while both sides are in reset, and the acknowledge data has no reset. The same fault was found in the FIFO, whose entries were cleared by ``rst_adc_n`` while ``clk_core`` read them, and its entries have no reset now
