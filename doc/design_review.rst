@@ -526,7 +526,7 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - medium
      - fixed: the check reads the functional constraints at each grade's period, and the planted slow capture leaf fails on the clock spread itself (0.547 ns, run 96)
      - ``make capture-clock`` in ``make signoff`` (run 98); ``make capture-clock-fails``
-   * - Release 2.0 has 47,574 placed cells against its goal of 46,500 and 54.44% utilization at the floorplan against 52 +/- 2%. The predictor's logic grew by 1,193 cells with its 6.25 ns rework and the rounding.
+   * - Release 2.0 had 47,574 placed cells against its goal of 46,500 and 54.44% utilization at the floorplan against 52 +/- 2% (run 97). The predictor's logic grew by 1,193 cells with its 6.25 ns rework and the rounding.
      - medium
-     - open: no change to recover them has been tried. Both stand listed, the first in signoff/pending and the second in ``flow/floorplan_open.txt``
-     - sign-off's goals and ``make check-floorplan`` in run 98; ``make buffer-report``
+     - fixed in the flow, with the RTL unchanged: adders under 18 bits take Brent-Kung lookahead (984 synthesized cells fewer; the tracker's 18-bit and wider adders keep Kogge-Stone, which its ``state_offset`` path needs at 160 MHz), the SRAM pins' tie cells are shared at macro placement instead of after global placement, and the reset, scan enable and tie trees are cut at full fanout (179 buffers fewer). Run 100 has 46,396 placed cells and 53.87% at the floorplan
+     - sign-off's goals and ``make check-floorplan`` with nothing listed (run 100); ``make buffer-report``; runs/21_area_recovery.rst
