@@ -119,6 +119,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 
+# POWER RECOVERY
+# Cells on paths with slack are sized down on the routed database (flow/eco_power.tcl), all such paths.
+export ECO_RECOVER_POWER = 100
+
 # FINISH
 export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

@@ -95,9 +95,9 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/wharfe_rxeq_160.toml --only lock,design`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks and a planted unclocked flop that the flow check must reject (`make flow-check-fails`), and `signoff run --early` of both grades on the placed database, and ends with a count of passed and failed steps.
 
-Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
+Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make power` (cells sized down on paths with slack, on the routed database), `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
 
-The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). The utilization at the floorplan is listed now (54.44% in run 97), as it was up to run 54. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the four units changed since release 1.0 equal to it, with the rounding of the LMS steps patched into the old units (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
+The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). Nothing is listed now. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the four units changed since release 1.0 equal to it, with the rounding of the LMS steps patched into the old units (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
 `make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics, with the functional constraints and no driving cell on the inputs), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, compares every arc of the Liberty views with flat timing of the netlist within 3 ps (`make handoff-liberty-compare-fails` plants a moved arc), and reads each view back with the tool that would consume it (runs/handoff_readback_run74.txt, on run 74's database). doc/integration.rst gives what chip integration needs from them.
 
