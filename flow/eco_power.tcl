@@ -34,11 +34,12 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set before [masters]
 remove_fillers
 global_route -start_incremental
-repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_POWER_SLACK)
 read_corners
 set recovered [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "eco_power: setup %.3f ns before, %.3f ns after downsizing on the extraction" $setup $recovered]
-if {$recovered < 0.0} {
+# Paths under ECO_POWER_SLACK keep their cells, so the worst slack must not move.
+if {$recovered < $setup - 0.005} {
   error "eco_power: downsizing left setup at $recovered ns"
 }
 
