@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts grt route eco power final signoff handoff xprop-fails crossing-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails crossing-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE buffer-report \
 	buffer-report-fails
 all: place
@@ -64,17 +64,14 @@ $(eval $(call stage,eco,route,ECO,flow/eco_extract.tcl flow/eco.tcl flow/repair_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT=5_3_fillcell && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT=5_4_eco && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco))
-$(eval $(call stage,power,eco,POWER RECOVERY,flow/eco_power.tcl flow/repair_cells.tcl flow/repair.tcl flow/parasitics.tcl, \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_6_power ECO_INPUT=5_5_eco ECO_OUTPUT=5_route))
-$(eval $(call stage,final,power,FINISH,flow/net_names.tcl,$(ORFS) do-finish do-gds))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco ECO_OUTPUT=5_route))
+$(eval $(call stage,final,eco,FINISH,flow/net_names.tcl,$(ORFS) do-finish do-gds))
 
 synth: $(STAMPS)/synth
 cts: $(STAMPS)/cts_repair
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
-power: $(STAMPS)/power
 final: $(STAMPS)/final
 floorplan: $(STAMPS)/floorplan
 gplace: $(STAMPS)/gplace

@@ -7,7 +7,7 @@ Release 2.0 is built on new base layers. Its RTL carries release 1.5's ``restart
 
 Release 2.0 is not signed off. The testbench replays the LMS updates with the floor that the specification no longer uses, so the bench's exact run and gate-level simulation of that run fail, and coverage and mutants give no figure. Release 1.5 remains the signed-off release, with its own views written from run 83's final database.
 
-The views of release 2.0 were written by ``make handoff`` from run 97's final database (built from 15ab130), and every figure below is from run 97 unless a row names another run. Its sign-off at both grades (run 98) passed slack, clocks, power, DRC, LVS, IR drop and equivalence, and the project's own checks passed on it, with the floorplan's utilization listed as a miss. The README gives the verdicts and what stays open. The slow and fast parasitics are the kit's nominal extraction with capacitance scaled by 1.12 and 0.88, and every corner figure below rests on that scaling.
+The views below were written by ``make handoff`` from run 97's final database (built from 15ab130), and every figure below is from run 97 unless a row names another run. Run 100's database, the current layout of release 2.0, has the same pins, ports and constraints but other placement and routing, and its views are not written here yet, so its own figures are those of the README. Its sign-off at both grades (run 98) passed slack, clocks, power, DRC, LVS, IR drop and equivalence, and the project's own checks passed on it, with the floorplan's utilization listed as a miss. The README gives the verdicts and what stays open. The slow and fast parasitics are the kit's nominal extraction with capacitance scaled by 1.12 and 0.88, and every corner figure below rests on that scaling.
 
 Views
 -----
@@ -485,7 +485,7 @@ What is open
 ------------
 
 * Release 2.0 is not signed off. Besides the bench's exact run, gate-level simulation of that run, coverage and mutants, the layout has 47,574 placed cells against its goal of 46,500 (run 98).
-* The floorplan's utilization is 54.44% (run 97), over the plan's 52 +/- 2%.
+* The floorplan's utilization is 53.87% in run 100 (54.44% in run 97).
 * The bench runs at the 150 MHz period at both grades, and only the power workload runs at the 160 MHz grade's period (6.252 ns), so the function is not simulated at 6.25 ns.
 * The 160 MHz grade meets setup at slow by +0.035 ns (run 97), a small margin. The 150 MHz grade has +0.452 ns, and hold is +0.032 ns at fast in both.
 * The Liberty views are timed with the functional constraints only, so they carry no arc of shift mode. A view's clock-to-output table holds the latest arrival only, so a chip-level hold check on an output from the view is optimistic by the spread between its earliest and latest arrival. That spread was not measured on run 97's views.

@@ -535,7 +535,6 @@ The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a
 * global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
 * detailed routing with antenna repair, filler cells;
 * the ECO stage on the routed database, in two rounds. Each round extracts in a session of its own (``flow/eco_extract.tcl``) and repairs on those parasitics (``flow/eco.tcl``), by sizing, and by buffers for misses of Liberty's limits. Where sizing leaves a path short, the gates on it with the slowest output slews (over 0.35 ns, else 0.30 or 0.25 ns) get the next drive strength of their kind, or a buffer beside them where the kit has no stronger one (``o21ai_1``, ``xor2_1``), because on the routed database the resizer does not buffer a net with one load, and in run 53 it stopped at the first path that it could not improve. Sizing runs in passes, each timed on the extraction read back, since the resizer times every net that it changes with no wire; pin swaps are not used, because a swapped pin no longer fits its extracted wire. Each drive pass is legalized before it is timed, because a buffer timed at its driver's site and legalized 15 um away cost run 60 0.060 ns once routed. A net that the repair creates or reconnects, or that a legalized cell moved, gets the placement estimate, and only the nets of changed cells are routed again. A round whose result has worse setup keeps its input database;
-* power recovery on the routed database (``flow/eco_power.tcl``): cells on paths with slack are sized down on the extraction, hold is repaired, and the nets on changed cells are routed again. A smaller cell keeps its origin and fits its old site;
 * metal fill, the final report and GDS.
 
 The flow's constraints (``flow/wharfe_rxeq.sdc``) are the functional ones with ``scan_en`` and ``test_mode`` left free, so that shift paths get hold repair. Because these two inputs and the reset ports (through the synchronizers' bypass) reach every register in test mode, where the clocks run at 40 ns, their paths are bounded at 30 ns there. Without that bound they read -7.6 ns after the tree and drew repair away from functional paths. Sign-off reads each mode's own constraints in ``constraints/``.

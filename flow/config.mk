@@ -119,13 +119,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 
-# POWER RECOVERY
-# Cells are sized down on the routed database (flow/eco_power.tcl) on the 30% of paths with the most slack. At 100%,
-# 1,334 cells sized down left +0.026 ns before routing and -0.051 ns once their nets were routed again (run 101), on
-# the tracker's state offset, the predictor's taps and the echo deltas; its -setup_margin did not hold those paths.
-export ECO_RECOVER_POWER = 30
-export ECO_POWER_SLACK = 0.5
-
 # FINISH
 export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl

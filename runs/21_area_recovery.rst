@@ -123,3 +123,55 @@ violation and no overflow.
    * - Placed cells, final
      - 47,574
      - 46,396
+
+Power at 150 MHz
+----------------
+
+``signoff run --record --only`` of the checks that give the recorded figures, on run 100's database, renewed
+runs/signoff.csv at both grades and failed one goal::
+
+    FAIL  goals        4 of 6 items passed, 0 s
+            fail power_mw: 100.11 (at most 100)
+
+``make buffer-report`` with sign-off's instance power puts the difference in the clock. The tree builder's buffers
+rose from 1,106 to 1,190 and the flow-built clock cells from 399 to 430 with the new placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Run 97
+     - Run 100
+   * - SRAMs
+     - 36.07
+     - 36.06
+   * - Clock
+     - 15.55
+     - 16.66
+   * - Flops
+     - 27.21
+     - 27.23
+   * - Logic
+     - 14.71
+     - 14.66
+   * - Repair
+     - 5.34
+     - 5.32
+   * - Total
+     - 99.24
+     - 100.11
+
+Runs 101 and 102 size cells down on the routed database (``flow/eco_power.tcl``), with ``repair_timing
+-recover_power``, then repair hold and route the nets on changed cells again. At 100% of the paths with slack (run
+101) it sized down 1,334 cells, 767 of them ``buf_8`` to ``buf_4``, and the OpenROAD estimate of power at slow with
+default activity fell from 338 to 335 mW. Its ``-setup_margin`` did not hold the critical paths: setup read +0.026
+ns before routing and -0.051 ns after, at 6.25 ns::
+
+    eco_power: setup 0.051 ns before, 0.026 ns after downsizing on the extraction
+    eco_power: 1334 cells sized down, 1 cells added, 2569 nets cleared for routing
+    STAGE after power recovery
+    worst slack max -0.051
+
+At 30% of the paths (run 102) it sized down 94 cells and left +0.049 ns.
+``signoff run --only power`` of the 150 MHz grade on run 102's database read 100.11 mW again, so the stage stays
+out of the build; it runs at 91ff3de. The power goal stands in signoff/pending.

@@ -98,3 +98,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 97,2026-12-24,15ab130,signoff,0.035,0.00,0.032,0,,,run 96's RTL with the FFE's rounding mask decoded instead of registered (90 flops fewer) and the predictor's low-bit test on the resolved sum (6 threads): 54.44% at the floorplan; after tree repair -0.018; ECO +0.035 on the flow's estimate; sign-off of both grades (7 threads each) without drc (not ended): slack 42 of 42 at both (setup +0.452 ns at 150 MHz and +0.035 ns at 160 MHz; hold +0.032 ns); clocks 22 of 22 at both; 99.24 mW at 150 MHz and 105.83 mW at 160 MHz; lvs and ir pass; the bench's exact run and gatesim on it fail on the bench's own floored LMS replay
 98,2026-12-24,db10a0a,signoff,0.035,0.00,0.032,0,0,734146,make signoff on run 97's database (every stage unchanged) with both grades side by side (6 threads each): 24 checks pass at each grade with drc (6198 and 6372 s); goals fail on 47574 placed cells against 46500; bench test=exact, gatesim on it, coverage, mutants and record open; own checks 5 of 5 (floorplan with its listed utilization); make handoff reads back 11 of 11
 99,2026-12-24,db1bab9,signoff,0.035,0.00,0.032,0,,734146,signoff run --only of the checks that give the recorded figures with goals and record (3 threads each grade) on run 97's database after the record was renewed and the placed-cell goal listed: record 15 of 15 at both grades; goals open on placed cells only; bench open on test=exact only; SIGNOFF PARTIAL
+100,2026-12-24,ffa1caf,signoff,0.051,0.00,0.051,0,0,726335,adders under 18 bits on Brent-Kung lookahead, the SRAM pins' ties shared at macro placement and the reset, scan enable and tie trees cut at full fanout, from an empty build folder (8 threads): 43117 synthesized cells, 53.87% at the floorplan; after tree repair +0.02; global route -0.338; routed -0.102; ECO +0.051; 46396 placed cells; make signoff at d1b71c6 (5 threads each grade): the 160 MHz grade SIGNOFF PASS with 30 checks, the 150 MHz grade 29 passed and goals failed on power (100.11 mW against 100); own checks 5 of 5, floorplan with nothing listed
+101,2026-12-24,afa8d45,eco,-0.051,,0.050,0,0,,power recovery on run 100's routed database at 100% of the paths with slack (8 threads): 1334 cells sized down (767 buf_8 to buf_4), +0.026 ns before routing and -0.051 ns once their 2569 nets were routed again; the stage stopped on its setup check
+102,2026-12-24,91ff3de,eco,0.049,0.00,0.048,0,0,,power recovery at 30% of the paths with slack (8 threads): 94 cells sized down, setup +0.049 ns after routing; signoff run --only power of the 150 MHz grade on its final database: 100.11 mW, unchanged, so the stage is kept out of the build

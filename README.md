@@ -2,11 +2,11 @@
 
 Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2 at a 150 MHz core clock. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes the precoded PAM4 forward link at 300 MBd with a 2-parallel adaptive FFE, cancels the echo of the 18.75 MBd back channel with four grouped-coefficient tables in two-port SRAMs, slices modulo the PAM4 interval, cancels radio ingress tones with an LMS predictor that a frequency tracker reseeds, and hands two decisions per cycle to the deframer. It is one flat level, `wharfe_rxeq`, with six SRAM macros.
 
-![Routed block, release 2.0 (run 97)](runs/routed_run97.png)
+![Routed block, release 2.0 (run 100)](runs/routed_run100.png)
 
 Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off, and release 1.5 is the signed-off release.
 
-Release 2.0 is the latest build: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation"), keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion, and the flow builds `adc_fclk`'s ordinary tree by hand (runs/20_lms_rounding.rst). Run 97 built it from an empty build folder at 15ab130 (`make final`), and run 98 is `make signoff` at db10a0a on that database, with every stage's inputs unchanged (runs/signoff_run98.txt). Both grades pass 24 checks, among them slack, clocks, power, DRC, LVS, IR drop and equivalence, and the own checks pass 5 of 5 with the floorplan's one listed miss. Release 2.0 is not signed off, and both grades read SIGNOFF FAIL in run 98 on two kinds of miss. The testbench's run `test=exact` replays the LMS updates with the floor that the specification no longer uses (56 of 8192 replayed decisions differ, while the exact comparison of the same run passes), so that run, gatesim on it, coverage and mutants stand in signoff/pending. The layout misses two of its own targets: 47,574 placed cells against 46,500, now listed in signoff/pending, and 54.44% utilization at the floorplan against 52 +/- 2%, listed in `flow/floorplan_open.txt`. Run 98 compared runs/signoff.csv while it still held release 1.5's figures. The record now holds run 97's, and run 99, `signoff run --only` of the checks that give those figures with goals and record, passes the record 15 of 15 at both grades, with goals and the bench open on their listed items only (runs/signoff_run99.txt).
+Release 2.0 is the latest build: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation") and keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion (runs/20_lms_rounding.rst). Adders under 18 bits take Brent-Kung lookahead, the SRAM pins' tie cells are shared at macro placement, and the reset, scan enable and tie trees are cut at full fanout, which bring the layout back within its placed-cell count and utilization (runs/21_area_recovery.rst). Run 100 built it from an empty build folder at ffa1caf (`make final`), and is signed off with `make signoff` from a clean checkout of d1b71c6, whose flow inputs are unchanged, beside the locked files (runs/signoff_run100.txt). The 160 MHz grade reads `SIGNOFF PASS wharfe_rxeq_160: 30 passed`. Release 2.0 is not signed off, because the 150 MHz grade reads `SIGNOFF FAIL wharfe_rxeq: 29 passed; failed: goals` on its power goal alone, 100.11 mW against 100 mW, which now stands in signoff/pending. The placed cells (46,396 against 46,500) and the floorplan's utilization (53.87%) pass, and the own checks pass 5 of 5 with nothing listed.
 
 Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. Run 84 is `signoff run --release` of both configurations on those databases in the same checkout, and both read SIGNOFF PASS with the same counts (runs/signoff_run84.txt). The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run83.png (the database of runs 81 and 83), and runs/18_eco_reroute.rst traces the nets that its router moved.
 
@@ -16,27 +16,27 @@ RTL freeze: the RTL (`rtl/`) was frozen as of commit 1bf4f81, and releases 1.4 a
 
 ## Targets and results
 
-Release 2.0's figures are from run 98, the sign-off of run 97's database at both grades, and its own checks and hand-off read-back (runs/signoff_run98.txt). The figures of the signed-off releases 1.3 to 1.5 follow in the second table.
+Release 2.0's figures are from run 100's sign-off at both grades, with its own checks (runs/signoff_run100.txt). The figures of the signed-off releases 1.3 to 1.5 follow in the second table.
 
 | Target | Limit | 150 MHz grade | 160 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, lock compared | FAIL in run 98: 24 passed; goals failed; bench, coverage, mutants, gatesim and record open. Run 99: record passes, goals open on their listed item | the same | runs/signoff_run98.txt, runs/signoff_run99.txt |
-| Power, workload at typical | at most 100 mW at 150 MHz, reported at 160 MHz | 99.24 mW: SRAMs 36.07, clock 15.55, flops 27.21, logic 14.71, repair 5.34 | 105.83 mW (workload at 6.252 ns; SRAMs 38.46) | sign-off; `make buffer-report` |
-| Placed cells | at most 46,500 with the spares | 47,574, missed: 46,774 and 800 spare cells | the same layout | sign-off (goals) |
-| Cell area | at most 753,553 um2 | 734,146 um2 | the same | sign-off (goals) |
-| Outline, floorplan utilization | 1.4:1, 52 +/- 2% | 1,760.64 x 1,254.96 um (1.403:1), 54.44%, missed and listed | the same | `scripts/check_floorplan.tcl` |
-| Setup, slow corner with OCV | slack at least 0 | +0.452 ns | +0.035 ns | sign-off; both at `u_tracker/u_engine/state_offset[17]` |
-| Hold, every corner | slack at least 0 | +0.032 ns (fast) | +0.032 ns (fast) | sign-off |
-| Shift mode, setup and hold | slack at least 0 | +8.845, +0.032 ns | the same | sign-off |
-| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.415 to 2.653 ns, skew 0.238 ns (slow); 1.068 to 1.201 ns, 0.133 ns (fast) | the same | `scripts/clock_insertion.tcl` |
-| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.010 ns (slow), 0.008 ns (fast); d-c -0.167 to +0.060 ns (slow), -0.074 to +0.003 ns (fast); lane setup and hold at least 0.583 and 0.945 ns | the same spread and d-c; lane setup and hold at least 0.478 and 0.841 ns | `scripts/capture_clock.tcl`, `make lane-report` |
-| Static IR drop per rail | at most 3% | 0.25% (3.05 mV) | 0.27% (3.25 mV) | sign-off |
-| DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
+| Sign-off | SIGNOFF PASS, lock compared | FAIL, 29 passed; goals failed on power only (100.11 mW), now listed | PASS, 30 passed | runs/signoff_run100.txt |
+| Power, workload at typical | at most 100 mW at 150 MHz, reported at 160 MHz | 100.11 mW, missed and listed: SRAMs 36.06, clock 16.66, flops 27.23, logic 14.66, repair 5.32 | 106.75 mW (workload at 6.252 ns) | sign-off; `make buffer-report` |
+| Placed cells | at most 46,500 with the spares | 46,396: 45,596 and 800 spare cells | the same layout | sign-off (goals) |
+| Cell area | at most 753,553 um2 | 726,335 um2 | the same | sign-off (goals) |
+| Outline, floorplan utilization | 1.4:1, 52 +/- 2% | 1,760.64 x 1,254.96 um (1.403:1), 53.87% | the same | `scripts/check_floorplan.tcl` |
+| Setup, slow corner with OCV | slack at least 0 | +0.468 ns | +0.051 ns | sign-off; both at `u_tracker/u_engine/power_slot` |
+| Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.051 ns (fast) | sign-off |
+| Shift mode, setup and hold | slack at least 0 | +9.038, +0.051 ns | the same | sign-off |
+| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.308 to 2.649 ns, skew 0.341 ns (slow); 1.003 to 1.195 ns, 0.192 ns (fast) | the same | `scripts/clock_insertion.tcl` |
+| Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.040 ns (slow), 0.018 ns (fast); d-c -0.162 to -0.058 ns (slow), -0.072 to -0.035 ns (fast); lane setup and hold at least 0.775 and 0.943 ns at 150 MHz, 0.670 and 0.839 ns at 160 MHz | the same spread and d-c | `scripts/capture_clock.tcl` |
+| Static IR drop per rail | at most 3% | 0.36% (VSS, 4.30 mV); VDD 0.22% | 0.38% (VSS, 4.58 mV); VDD 0.23% | sign-off |
+| DRC, LVS, antennas, routing | clean | clean (DRC 5,340 s) | clean | sign-off |
 | Equivalence | netlist to its synthesized RTL, and to the RTL | pass | pass | sign-off (equiv, rtl) |
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | 2.0000 | testbench `test=workload` |
-| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 15 of 16 (`test=exact` fails on its replay); mutants and coverage stop at that run | the same | sign-off |
+| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 18 of 20 with the directed bench (29 of 30 and 16 of 20 by the locked bench alone); 98.9%, 97.9% | the same | sign-off |
 | Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at 649, 649, 650, 649, 649, 650, 93 and 166 flops; pass | the same netlist | `make scan-sim`, `tests/xprop` |
-| Hand-off views read back | every view, Liberty within 3 ps of flat timing | 11 of 11; 366 arcs a corner within 1.5 ps | the same views, read back at 6.667 ns only | `make handoff` |
+| Hand-off views read back | every view, Liberty within 3 ps of flat timing | not run on run 100's database; run 97's views read back 11 of 11 | the same | `make handoff` |
 
 For releases 1.3 to 1.5 the figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81 built the same two databases. Records: runs/17_spare_eco.rst for releases 1.4 and 1.5, runs/16_power_cells.rst and the earlier records, and the table of all runs in runs/runs.csv.
 
@@ -69,11 +69,10 @@ Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "R
 
 Open in release 2.0, with figure and cause:
 
-- The testbench's run `test=exact` replays the LMS updates with a floor, where the specification rounds them half away from zero, so 56 of 8192 replayed decisions differ (run 98). The run's exact comparison passes (5979 pairs, 0 differ). Gatesim fails on the same run, and coverage and mutants stop at it without a figure. All stand in signoff/pending.
-- 47,574 placed cells against at most 46,500 (run 98). Against release 1.4 (run 80) the logic cells grew by 1,551, 1,193 of them in the predictor, with the 160 MHz grade's timing changes and the rounding, and the repair and clock cells by 384 (`make buffer-report`). No change to recover them has been tried.
-- Utilization at the floorplan 54.44% against 52 +/- 2% (run 97), in a die kept for its pins and macro sites.
-- The 160 MHz grade meets setup by +0.035 ns at slow, a small margin, on the tracker's `state_offset` path.
-- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off read-back reads the delivered SDC at 6.667 ns only.
+- The workload draws 100.11 mW at 150 MHz against 100 mW (run 100), listed in signoff/pending. Run 97 drew 99.24 mW on the same RTL. The clock tree's buffers rose from 1,505 to 1,620 with the new placement and took 1.11 mW more, while logic, flops and repair stayed within 0.05 mW. Sizing down cells with slack on the routed database (`flow/eco_power.tcl`, not in the build) gave -0.051 ns at 160 MHz once its 1,334 cells were routed again (run 101); restricted to 30% of the paths it sized down 94 cells, kept setup and left the power at 100.11 mW (run 102).
+- The 160 MHz grade meets setup by +0.051 ns at slow, a small margin, on the tracker's `power_slot` and `state_offset` paths.
+- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off views were last written and read back on run 97's database, at 6.667 ns only.
+- One mutant of the AHB slave (`request_load` stuck at 1) survives both benches, because it differs at the ports only where the interface allows either outcome, and one (`sum_carry` never reset) cannot reach an output (doc/design_review.rst).
 
 Open items and weak points of releases 1.4 and 1.5, with figure and cause:
 
@@ -95,7 +94,7 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/wharfe_rxeq_160.toml --only lock,design`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks and a planted unclocked flop that the flow check must reject (`make flow-check-fails`), and `signoff run --early` of both grades on the placed database, and ends with a count of passed and failed steps.
 
-Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make power` (cells sized down on paths with slack, on the routed database), `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
+Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). The power recovery of runs 101 and 102 (`flow/eco_power.tcl`, cells sized down on the routed database) is also outside the build; it runs as a stage after `make eco` at 91ff3de, as in run 102. A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
 
 The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). Nothing is listed now. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the four units changed since release 1.0 equal to it, with the rounding of the LMS steps patched into the old units (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
