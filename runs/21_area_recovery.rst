@@ -175,3 +175,23 @@ ns before routing and -0.051 ns after, at 6.25 ns::
 At 30% of the paths (run 102) it sized down 94 cells and left +0.049 ns.
 ``signoff run --only power`` of the 150 MHz grade on run 102's database read 100.11 mW again, so the stage stays
 out of the build; it runs at 91ff3de. The power goal stands in signoff/pending.
+
+Hand-off
+--------
+
+``make handoff`` on run 100's database, after its sign-off, stopped at the comparison of the Liberty views with flat
+timing::
+
+    FAIL dec_data[2] rising_edge clk_core rise: view 3.81548 ns, flat 3.81880 ns, -3.32 ps apart, over 3.0 ps
+    liberty_compare slow: FAIL, 366 arcs compared ... to 3.0 ps, 0 only in the view, 0 only in flat timing, 2 failures
+    liberty_compare fast: PASS, 366 arcs compared ... to 3.0 ps, 0 only in the view, 0 only in flat timing, 0 failures
+
+The slow view is 3.32 ps optimistic on that one output, so run 100's views are not delivered, and the cause was not
+traced in this run.
+
+What stays open
+---------------
+
+* The 150 MHz grade's workload power, 100.11 mW against 100 mW, listed in signoff/pending.
+* The slow Liberty view's clock-to-output of ``dec_data[2]``, 3.32 ps from flat timing against 3 ps.
+* No simulation at 6.25 ns beyond the power workload, and setup at 160 MHz is +0.051 ns.

@@ -36,7 +36,7 @@ Release 2.0's figures are from run 100's sign-off at both grades, with its own c
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | 2.0000 | testbench `test=workload` |
 | Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 18 of 20 with the directed bench (29 of 30 and 16 of 20 by the locked bench alone); 98.9%, 97.9% | the same | sign-off |
 | Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at 649, 649, 650, 649, 649, 650, 93 and 166 flops; pass | the same netlist | `make scan-sim`, `tests/xprop` |
-| Hand-off views read back | every view, Liberty within 3 ps of flat timing | not run on run 100's database; run 97's views read back 11 of 11 | the same | `make handoff` |
+| Hand-off views read back | every view, Liberty within 3 ps of flat timing | run 100's views not delivered: `make handoff` stopped at the Liberty comparison, `dec_data[2]`'s clock-to-output 3.32 ps earlier in the slow view than in flat timing (fast view within 2.94 ps); run 97's views read back 11 of 11 | the same | `make handoff` |
 
 For releases 1.3 to 1.5 the figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81 built the same two databases. Records: runs/17_spare_eco.rst for releases 1.4 and 1.5, runs/16_power_cells.rst and the earlier records, and the table of all runs in runs/runs.csv.
 
@@ -71,7 +71,7 @@ Open in release 2.0, with figure and cause:
 
 - The workload draws 100.11 mW at 150 MHz against 100 mW (run 100), listed in signoff/pending. Run 97 drew 99.24 mW on the same RTL. The clock tree's buffers rose from 1,505 to 1,620 with the new placement and took 1.11 mW more, while logic, flops and repair stayed within 0.05 mW. Sizing down cells with slack on the routed database (`flow/eco_power.tcl`, not in the build) gave -0.051 ns at 160 MHz once its 1,334 cells were routed again (run 101); restricted to 30% of the paths it sized down 94 cells, kept setup and left the power at 100.11 mW (run 102).
 - The 160 MHz grade meets setup by +0.051 ns at slow, a small margin, on the tracker's `power_slot` and `state_offset` paths.
-- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off views were last written and read back on run 97's database, at 6.667 ns only.
+- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off views were last written and read back on run 97's database, at 6.667 ns only. On run 100's database `make handoff` stopped at its Liberty comparison: the slow view gives `dec_data[2]` a clock-to-output 3.32 ps earlier than flat timing, over the 3 ps bound, and the cause has not been traced.
 - One mutant of the AHB slave (`request_load` stuck at 1) survives both benches, because it differs at the ports only where the interface allows either outcome, and one (`sum_carry` never reset) cannot reach an output (doc/design_review.rst).
 
 Open items and weak points of releases 1.4 and 1.5, with figure and cause:
