@@ -530,3 +530,11 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - medium
      - fixed in the flow, with the RTL unchanged: adders under 18 bits take Brent-Kung lookahead (984 synthesized cells fewer; the tracker's 18-bit and wider adders keep Kogge-Stone, which its ``state_offset`` path needs at 160 MHz), the SRAM pins' tie cells are shared at macro placement instead of after global placement, and the reset, scan enable and tie trees are cut at full fanout (179 buffers fewer). Run 100 has 46,396 placed cells and 53.87% at the floorplan
      - sign-off's goals and ``make check-floorplan`` with nothing listed (run 100); ``make buffer-report``; runs/21_area_recovery.rst
+   * - Run 100's workload draws 100.11 mW at 150 MHz against 100 mW. On the same RTL as run 97 (99.24 mW), the new placement gave the tree builder 84 more clock buffers and the flow-built clock 31 more cells, 1.11 mW more clock power.
+     - medium
+     - open: sizing down cells with slack on the routed database broke 160 MHz setup at 100% of the paths (-0.051 ns, run 101) and saved nothing at 30% (run 102), so it stays out of the build. Listed in signoff/pending
+     - sign-off's goals in run 100; ``signoff run --only power`` on run 102's database
+   * - ``make handoff`` on run 100's database: the slow Liberty view gives ``dec_data[2]`` a clock-to-output 3.32 ps earlier than flat timing, over the 3 ps bound, so the views are not delivered.
+     - low
+     - open: not traced; run 97's views passed the same comparison within 1.46 ps
+     - ``make handoff-liberty-compare`` on run 100
