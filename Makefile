@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 
-.PHONY: ci all synth die floorplan gplace place cts grt route eco final signoff handoff xprop-fails crossing-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
+.PHONY: ci all synth die floorplan gplace place cts grt route eco trim final signoff handoff xprop-fails crossing-fails ci-flow flow-check-fails check-floorplan check-floorplan-fails place-report endpoints \
 	clock-insertion clock-insertion-fails capture-clock capture-clock-fails scan-sim clean-flow FORCE buffer-report \
 	buffer-report-fails
 all: place
@@ -64,14 +64,19 @@ $(eval $(call stage,eco,route,ECO,flow/eco_extract.tcl flow/eco.tcl flow/repair_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT=5_3_fillcell && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT=5_4_eco && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco ECO_OUTPUT=5_route))
-$(eval $(call stage,final,eco,FINISH,flow/net_names.tcl,$(ORFS) do-finish do-gds))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco))
+# The last round sizes the clock leaves for power and puts the output buffers beside their pins.
+$(eval $(call stage,trim,eco,LAST ECO,flow/eco_extract.tcl flow/eco_trim.tcl flow/repair_cells.tcl flow/repair.tcl flow/parasitics.tcl flow/global_route_layers.tcl, \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_trim_extract ECO_INPUT=5_5_eco && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim ECO_INPUT=5_5_eco ECO_OUTPUT=5_route))
+$(eval $(call stage,final,trim,FINISH,flow/net_names.tcl,$(ORFS) do-finish do-gds))
 
 synth: $(STAMPS)/synth
 cts: $(STAMPS)/cts_repair
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
+trim: $(STAMPS)/trim
 final: $(STAMPS)/final
 floorplan: $(STAMPS)/floorplan
 gplace: $(STAMPS)/gplace

@@ -119,6 +119,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 
+# LAST ECO
+# Floors and ceilings for the clock leaves that flow/eco_trim.tcl sizes down: setup at the flow's 160 MHz grade and
+# hold, both kept 0.01 ns short of the ECO's own margin; the latest clk_core register at slow, 0.04 ns under the
+# plan's insertion cap of 2.7 ns; the clock slew at a leaf's registers at slow.
+export TRIM_SETUP_FLOOR = 0.04
+export TRIM_HOLD_FLOOR = 0.04
+export TRIM_INSERTION_CEILING = 2.66
+export TRIM_SLEW_CEILING = 0.19
+
 # FINISH
 export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/net_names.tcl
