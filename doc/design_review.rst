@@ -532,9 +532,9 @@ Release 2.0 takes release 1.5's function into the RTL for new base layers and ad
      - sign-off's goals and ``make check-floorplan`` with nothing listed (run 100); ``make buffer-report``; runs/21_area_recovery.rst
    * - Run 100's workload draws 100.11 mW at 150 MHz against 100 mW. On the same RTL as run 97 (99.24 mW), the new placement gave the tree builder 84 more clock buffers and the flow-built clock 31 more cells, 1.11 mW more clock power.
      - medium
-     - open: sizing down cells with slack on the routed database broke 160 MHz setup at 100% of the paths (-0.051 ns, run 101) and saved nothing at 30% (run 102), so it stays out of the build. Listed in signoff/pending
-     - sign-off's goals in run 100; ``signoff run --only power`` on run 102's database
+     - fixed by a last ECO round on the routed database (``flow/eco_trim.tcl``): each leaf of the tree builder takes ``buf_2`` where its registers keep 0.04 ns of setup and hold, 2.66 ns of insertion and 0.19 ns of clock slew at slow, and leaves of port-path registers stay ``buf_4``. 788 of 840 leaves changed, and run 103 draws 98.62 mW. Sizing down data cells with slack had broken 160 MHz setup at 100% of the paths (-0.051 ns, run 101) and saved nothing at 30% (run 102)
+     - sign-off's goals in run 103; runs/22_last_eco.rst
    * - ``make handoff`` on run 100's database: the slow Liberty view gives ``dec_data[2]`` a clock-to-output 3.32 ps earlier than flat timing, over the 3 ps bound, so the views are not delivered.
      - low
-     - open: not traced; run 97's views passed the same comparison within 1.46 ps
-     - ``make handoff-liberty-compare`` on run 100
+     - fixed: the view reads a driver's table on a lumped load, which leaves out the resistance between the driver and the pin. The global placer had put ``dec_data[2]``'s output buffer 503 um from its pin (423 ohms, 105 fF on the port net). The last ECO round moves every output buffer beside its pin, and run 103's views agree with flat timing within 1.04 ps at slow and 0.94 ps at fast
+     - ``make handoff-liberty-compare`` on run 103; ``make handoff-liberty-compare-fails``

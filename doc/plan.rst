@@ -496,6 +496,8 @@ The SRAMs' clock pins are no sinks of the tree builder. Each macro gets a leg of
 
 The tree builder uses ``sg13g2_buf_8`` (``CTS_BUF_LIST``). Left to choose, it made all 1,161 of its buffers ``sg13g2_buf_16`` (run 64), although none drives more than eight pins a few tens of um away. Once the tree is built, every one of its buffers that drives no other buffer is sized down to ``sg13g2_buf_4``, before the legs are balanced. The tree builder itself on ``sg13g2_buf_4`` put the latest leg at 2.605 ns before pads (run 66), too close to the cap. Dummy loads are not used.
 
+On the routed database the last ECO round sizes these leaves down again, to ``sg13g2_buf_2``, for the workload's power. A leaf moves only its own registers, while a smaller trunk or inner level would move whole legs. A leaf stays ``sg13g2_buf_4`` where one of its registers launches or captures a path under 0.04 ns of setup or hold, is clocked after 2.66 ns, or sees more than 0.19 ns of clock slew at slow (115 ps at typical, against sign-off's 150 ps), and where it clocks a register on a port path, so that port skew does not move. In run 103, 788 of the 840 leaves took ``sg13g2_buf_2``, for 1.49 mW less on the workload at 150 MHz and 0.016 ns less setup at 160 MHz (runs/22_last_eco.rst).
+
 The 18 capture flops hang on a hand-built ``adc_fclk`` leaf at the pins. The input buffer drives five loads: two buffers for the rising-edge flops (5 and 4), two inverters for the falling-edge flops (5 and 4), and the root of the ordinary tree for the rest of ``adc_fclk``. The inverters are sized to match the buffers within about 0.05 ns, so the 18 arrivals spread less than 0.15 ns.
 
 Port skew counts from the mean arrival of all of ``adc_fclk``'s registers, and 166 of the 184 are on the ordinary tree (FIFO write side, pointer and reset synchronizers). That tree is built with the leaf (``flow/capture_leaf.tcl``), not by the tree builder: a ``buf_4`` for each group of at most eight registers and a ``buf_8`` for each group of at most eight of those, found by halving the group across its longer side, all below a ``buf_16`` root. The tree builder gave these registers five levels of three to five loads, and their mean arrival sat about 0.6 ns after the capture flops at slow, over the 0.5 ns limit. With two levels it sits about 0.3 ns after them (0.556 ns against 0.27 to 0.30 ns on placement parasitics).
@@ -535,6 +537,7 @@ The flow is OpenROAD-flow-scripts with our own hooks and stages, each saved as a
 * global routing and repair on its parasitics (``flow/global_route_repair.tcl``), then antenna repair;
 * detailed routing with antenna repair, filler cells;
 * the ECO stage on the routed database, in two rounds. Each round extracts in a session of its own (``flow/eco_extract.tcl``) and repairs on those parasitics (``flow/eco.tcl``), by sizing, and by buffers for misses of Liberty's limits. Where sizing leaves a path short, the gates on it with the slowest output slews (over 0.35 ns, else 0.30 or 0.25 ns) get the next drive strength of their kind, or a buffer beside them where the kit has no stronger one (``o21ai_1``, ``xor2_1``), because on the routed database the resizer does not buffer a net with one load, and in run 53 it stopped at the first path that it could not improve. Sizing runs in passes, each timed on the extraction read back, since the resizer times every net that it changes with no wire; pin swaps are not used, because a swapped pin no longer fits its extracted wire. Each drive pass is legalized before it is timed, because a buffer timed at its driver's site and legalized 15 um away cost run 60 0.060 ns once routed. A net that the repair creates or reconnects, or that a legalized cell moved, gets the placement estimate, and only the nets of changed cells are routed again. A round whose result has worse setup keeps its input database;
+* a last ECO round on the second round's result (``flow/eco_trim.tcl``): the tree builder's leaves sized down as described under "Clock tree", and every output port's buffer moved beside its pin, because a Liberty view reads the driver's table on a lumped load and leaves out the wire between driver and pin;
 * metal fill, the final report and GDS.
 
 The flow's constraints (``flow/wharfe_rxeq.sdc``) are the functional ones with ``scan_en`` and ``test_mode`` left free, so that shift paths get hold repair. Because these two inputs and the reset ports (through the synchronizers' bypass) reach every register in test mode, where the clocks run at 40 ns, their paths are bounded at 30 ns there. Without that bound they read -7.6 ns after the tree and drew repair away from functional paths. Sign-off reads each mode's own constraints in ``constraints/``.
@@ -711,7 +714,7 @@ The schedule of the pipeline table is the same at both grades. The echo write-ba
 Room
 ~~~~
 
-Release 1.5 (run 83) leaves little room. These are the limits that the push works within, and where release 2.0 ends (run 97's database, signed off in run 98).
+Release 1.5 (run 83) leaves little room. These are the limits that the push works within, and where release 2.0 ends (run 103's database).
 
 .. list-table::
    :header-rows: 1
@@ -725,22 +728,22 @@ Release 1.5 (run 83) leaves little room. These are the limits that the push work
      - 54% (52 +/- 2)
      - 53.73%, 53.74% with the restart-cause registers (run 89)
      - about 5,400 um2 of cells
-     - 54.44%, missed
+     - 53.87%
    * - Cell area after routing
      - 753,553 um2
      - 714,485 um2
      - 39,000 um2, of which the repair at 6.25 ns took 6,700 by global route (run 89)
-     - 734,146 um2
+     - 722,051 um2
    * - Placed cells, spares included
      - 46,500
      - 45,566
      - 934
-     - 47,574, missed
+     - 46,397
    * - Workload power at 150 MHz
      - 100 mW
      - 99.87 mW
      - 0.13 mW
-     - 99.24 mW
+     - 98.62 mW
 
 The floorplan's utilization counts the synthesized cells with their scan flops, so RTL that adds logic uses the first row, and repair cells use the second. Dynamic power follows the clock, so the 160 MHz figure is about 16/15 of the 150 MHz one (about 106.5 mW for release 1.5, an estimate).
 

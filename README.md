@@ -2,41 +2,42 @@
 
 Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera deserializer, in IHP SG13G2 at a 150 MHz core clock. It captures an 8-bit ADC over a source-synchronous DDR interface, equalizes the precoded PAM4 forward link at 300 MBd with a 2-parallel adaptive FFE, cancels the echo of the 18.75 MBd back channel with four grouped-coefficient tables in two-port SRAMs, slices modulo the PAM4 interval, cancels radio ingress tones with an LMS predictor that a frequency tracker reseeds, and hands two decisions per cycle to the deframer. It is one flat level, `wharfe_rxeq`, with six SRAM macros.
 
-![Routed block, release 2.0 (run 100)](runs/routed_run100.png)
+![Routed block, release 2.0 (run 103)](runs/routed_run103.png)
 
-Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off, and release 1.5 is the signed-off release.
+Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off.
 
-Release 2.0 is the latest build: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation") and keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion (runs/20_lms_rounding.rst). Adders under 18 bits take Brent-Kung lookahead, the SRAM pins' tie cells are shared at macro placement, and the reset, scan enable and tie trees are cut at full fanout, which bring the layout back within its placed-cell count and utilization (runs/21_area_recovery.rst). Run 100 built it from an empty build folder at ffa1caf (`make final`), and is signed off with `make signoff` from a clean checkout of d1b71c6, whose flow inputs are unchanged, beside the locked files (runs/signoff_run100.txt). The 160 MHz grade reads `SIGNOFF PASS wharfe_rxeq_160: 30 passed`. Release 2.0 is not signed off, because the 150 MHz grade reads `SIGNOFF FAIL wharfe_rxeq: 29 passed; failed: goals` on its power goal alone, 100.11 mW against 100 mW, which now stands in signoff/pending. The placed cells (46,396 against 46,500) and the floorplan's utilization (53.87%) pass, and the own checks pass 5 of 5 with nothing listed.
+Release 2.0 is the latest build and is signed off at both grades: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation") and keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion (runs/20_lms_rounding.rst). Adders under 18 bits take Brent-Kung lookahead, the SRAM pins' tie cells are shared at macro placement, and the reset, scan enable and tie trees are cut at full fanout, which keep the layout within its placed-cell count and utilization (runs/21_area_recovery.rst). A last ECO round on the routed database sizes the clock tree's leaves down for power and moves every output buffer beside its pin (runs/22_last_eco.rst). Run 100 built the layout from an empty build folder at ffa1caf (`make final`), and run 103 is run 100's database through the last ECO round and the final stage at 4ad7299. Run 104 is `make signoff SIGNOFF_CORES=7` from a clean checkout of 196c826 beside the locked files, with every stage reported unchanged (runs/signoff_run104.txt). It reads `SIGNOFF PASS wharfe_rxeq: 30 passed` and `SIGNOFF PASS wharfe_rxeq_160: 30 passed`, each with `not applicable: frozen, rebuilt, levels, faults` and with `lock` and `record` compared, and the own checks pass 5 of 5 with nothing listed on the floorplan. `make handoff` on the same database then wrote the views, compared both Liberty views with flat timing and read all 11 back (run 104).
 
 Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. Run 84 is `signoff run --release` of both configurations on those databases in the same checkout, and both read SIGNOFF PASS with the same counts (runs/signoff_run84.txt). The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run83.png (the database of runs 81 and 83), and runs/18_eco_reroute.rst traces the nets that its router moved.
 
-Releases, by commit: releases 1.4 and 1.5 are 7d43695 (runs 83 and 84, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits from 7d43695 to 1ecd99f hold records only, and releases 1.4 and 1.5 are built from 7d43695 with its own `make signoff`, since later commits drop the ECO's patch and configuration.
+Releases, by commit: release 2.0 is 196c826 (runs 103 and 104, signed off), releases 1.4 and 1.5 are 7d43695 (runs 83 and 84, both signed off), release 1.3 is 6a710bb (run 74, signed off), release 1.2 is 08beff8 (run 63, signed off), release 1.1 is ee97742 (run 59, signed off) and release 1.0 is 1c57c2e (run 38, not signed off). The commits from 7d43695 to 1ecd99f hold records only, and releases 1.4 and 1.5 are built from 7d43695 with its own `make signoff`, since later commits drop the ECO's patch and configuration. The commits after 196c826 hold records and documents only.
 
 RTL freeze: the RTL (`rtl/`) was frozen as of commit 1bf4f81, and releases 1.4 and 1.5 change none of it. Release 2.0 opens it for new base layers: commit 7881695 applies release 1.5's change to `rtl/`, `model/` and `tb/`, because software asked for the field and the new layers carry it, and the timing changes of the 160 MHz grade follow, each proved or tested as doc/plan.rst, "Speed grades", states. Release 1.5's change is a patch (`eco/restart_cause.patch`, RTL, testbench and model) that `make eco-source` applies to a copy in `build/eco/src/`. Three changes were made after the freeze, each for a setup path that sign-off reported, with no change to any unit's schedule. In commit 33ca35b the tracker's carry resolution moved into registers (run 30's worst path ran through a 16-stage incrementer), proved by `tests/tracker/equiv.sh`. In commit b5f925c the tracker's Booth product is registered in carry-save form, and registers that fed 16 to 100 loads through a buffer tree are copied beside their loads (run 38's worst paths); `make equiv-units` proves the FFE, predictor, tracker and echo of the current RTL equal to release 1.0, with the later rounding of the LMS steps patched into the old units, so the 6.25 ns reworks of the tracker and the predictor are covered too. In commit 16f1383 the tracker's fine key test compares each slot's power with the best key on a comparator of its own (run 41's worst path), proved equal to the previous commit and to release 1.0.
 
 ## Targets and results
 
-Release 2.0's figures are from run 100's sign-off at both grades, with its own checks (runs/signoff_run100.txt). The figures of the signed-off releases 1.3 to 1.5 follow in the second table.
+Release 2.0's figures are from run 104's sign-off of run 103's database at both grades, with its own checks (runs/signoff_run104.txt). The figures of the signed-off releases 1.3 to 1.5 follow in the second table.
 
 | Target | Limit | 150 MHz grade | 160 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, lock compared | FAIL, 29 passed; goals failed on power only (100.11 mW), now listed | PASS, 30 passed | runs/signoff_run100.txt |
-| Power, workload at typical | at most 100 mW at 150 MHz, reported at 160 MHz | 100.11 mW, missed and listed: SRAMs 36.06, clock 16.66, flops 27.23, logic 14.66, repair 5.32 | 106.75 mW (workload at 6.252 ns) | sign-off; `make buffer-report` |
-| Placed cells | at most 46,500 with the spares | 46,396: 45,596 and 800 spare cells | the same layout | sign-off (goals) |
-| Cell area | at most 753,553 um2 | 726,335 um2 | the same | sign-off (goals) |
+| Sign-off | SIGNOFF PASS, lock compared | PASS, 30 passed | PASS, 30 passed | runs/signoff_run104.txt |
+| Power, workload at typical | at most 100 mW at 150 MHz, reported at 160 MHz | 98.62 mW: SRAMs 36.06, clock 15.28, flops 27.13, logic 14.66, repair 5.31, hold 0.18 | 105.16 mW (workload at 6.252 ns) | sign-off; `make buffer-report` |
+| Placed cells | at most 46,500 with the spares | 46,397: 45,597 and 800 spare cells | the same layout | sign-off (goals) |
+| Cell area | at most 753,553 um2 | 722,051 um2 | the same | sign-off (goals) |
 | Outline, floorplan utilization | 1.4:1, 52 +/- 2% | 1,760.64 x 1,254.96 um (1.403:1), 53.87% | the same | `scripts/check_floorplan.tcl` |
-| Setup, slow corner with OCV | slack at least 0 | +0.468 ns | +0.051 ns | sign-off; both at `u_tracker/u_engine/power_slot` |
-| Hold, every corner | slack at least 0 | +0.051 ns (fast) | +0.051 ns (fast) | sign-off |
-| Shift mode, setup and hold | slack at least 0 | +9.038, +0.051 ns | the same | sign-off |
-| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.308 to 2.649 ns, skew 0.341 ns (slow); 1.003 to 1.195 ns, 0.192 ns (fast) | the same | `scripts/clock_insertion.tcl` |
+| Setup, slow corner with OCV | slack at least 0 | +0.452 ns | +0.035 ns | sign-off; both at `u_tracker/u_engine/power_slot` |
+| Hold, every corner | slack at least 0 | +0.052 ns (fast) | +0.052 ns (fast) | sign-off |
+| Shift mode, setup and hold | slack at least 0 | +9.038, +0.052 ns | the same | sign-off |
+| clk_core insertion and skew | at most 2.7 ns, 0.6 ns | 2.290 to 2.655 ns, skew 0.365 ns (slow); 1.000 to 1.195 ns, 0.195 ns (fast) | the same | `scripts/clock_insertion.tcl` |
+| Clock-pin slew at typical, port skew | at most 150 ps; 0.3 ns | 115 ps; 0.286 ns | the same | sign-off (clocks) |
 | Capture clock spread and lanes | 0.15 ns; data-to-clock within 0.4 ns | 0.040 ns (slow), 0.018 ns (fast); d-c -0.162 to -0.058 ns (slow), -0.072 to -0.035 ns (fast); lane setup and hold at least 0.775 and 0.943 ns at 150 MHz, 0.670 and 0.839 ns at 160 MHz | the same spread and d-c | `scripts/capture_clock.tcl` |
 | Static IR drop per rail | at most 3% | 0.36% (VSS, 4.30 mV); VDD 0.22% | 0.38% (VSS, 4.58 mV); VDD 0.23% | sign-off |
-| DRC, LVS, antennas, routing | clean | clean (DRC 5,340 s) | clean | sign-off |
+| DRC, LVS, antennas, routing | clean | clean (DRC 5,424 s) | clean | sign-off |
 | Equivalence | netlist to its synthesized RTL, and to the RTL | pass | pass | sign-off (equiv, rtl) |
 | Throughput, decisions per cycle | at least 1.998 | 2.0000 | 2.0000 | testbench `test=workload` |
-| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 18 of 20 with the directed bench (29 of 30 and 16 of 20 by the locked bench alone); 98.9%, 97.9% | the same | sign-off |
+| Bench, mutants, coverage | every run; 85% of 30, 70% of 20 mutants; 90% lines and branches | 16 of 16; 30 of 30 and 18 of 20 with the directed bench (29 of 30 and 16 of 20 by the locked bench alone); 98.9%, 98.1% | the same | sign-off |
 | Scan shift, four-state simulation | every chain; no unknown control output | 8 chains at 649, 649, 650, 649, 649, 650, 93 and 166 flops; pass | the same netlist | `make scan-sim`, `tests/xprop` |
-| Hand-off views read back | every view, Liberty within 3 ps of flat timing | run 100's views not delivered: `make handoff` stopped at the Liberty comparison, `dec_data[2]`'s clock-to-output 3.32 ps earlier in the slow view than in flat timing (fast view within 2.94 ps); run 97's views read back 11 of 11 | the same | `make handoff` |
+| Hand-off views read back | every view, Liberty within 3 ps of flat timing | 11 of 11; Liberty arcs within 1.04 ps of flat timing at slow and 0.94 ps at fast, 366 at each corner | the same views | `make handoff` (run 104) |
 
 For releases 1.3 to 1.5 the figures are from run 83, with release 1.3's (run 74) beside them. Runs 80 and 81 built the same two databases. Records: runs/17_spare_eco.rst for releases 1.4 and 1.5, runs/16_power_cells.rst and the earlier records, and the table of all runs in runs/runs.csv.
 
@@ -67,11 +68,13 @@ Timing, power and drop figures rest on the SRAMs' Liberty views and the kit's no
 
 Closed in releases 1.4 and 1.5 (runs/17_spare_eco.rst, doc/design_review.rst, "Releases 1.4 and 1.5"): both releases signed off by one `make signoff` from a clean checkout (run 83); runs/signoff.csv renewed for both (run 82 with `--record --only`, then the two commands of `make signoff-record` on run 83's databases in run 86, which left it unchanged); spare cells in the base layers, with their plan in doc/plan.rst and their count by region and type in `make buffer-report`; the restart-cause change as a patch to a copy, with a bench that reads the field after every reset and provoked restart; a metal-only ECO flow that finds the patch by signature comparison, maps it onto spare types, builds it from the routed database's spares and reroutes in metal only, with its own sign-off configuration; `make signoff` compares runs/signoff.csv, and `make signoff-record` renews it; sign-off runs beside the locked files.
 
+Closed in release 2.0 (runs/20_lms_rounding.rst to runs/22_last_eco.rst, doc/design_review.rst): the LMS steps round half away from zero, and the testbench's replay with them; no register takes another domain's reset assertion except through a synchronizer; placed cells and utilization back within their goals; the workload's power at 150 MHz under 100 mW, by clock leaves sized down on the routed database (98.62 mW, run 104); the hand-off views of the released layout, whose slow view had given `dec_data[2]` a clock-to-output 3.32 ps earlier than flat timing in run 100, because its output buffer stood 503 um from the pin.
+
 Open in release 2.0, with figure and cause:
 
-- The workload draws 100.11 mW at 150 MHz against 100 mW (run 100), listed in signoff/pending. Run 97 drew 99.24 mW on the same RTL. The clock tree's buffers rose from 1,505 to 1,620 with the new placement and took 1.11 mW more, while logic, flops and repair stayed within 0.05 mW. Sizing down cells with slack on the routed database (`flow/eco_power.tcl`, not in the build) gave -0.051 ns at 160 MHz once its 1,334 cells were routed again (run 101); restricted to 30% of the paths it sized down 94 cells, kept setup and left the power at 100.11 mW (run 102).
-- The 160 MHz grade meets setup by +0.051 ns at slow, a small margin, on the tracker's `power_slot` and `state_offset` paths.
-- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off views were last written and read back on run 97's database, at 6.667 ns only. On run 100's database `make handoff` stopped at its Liberty comparison: the slow view gives `dec_data[2]` a clock-to-output 3.32 ps earlier than flat timing, over the 3 ps bound, and the cause has not been traced.
+- The 160 MHz grade meets setup by +0.035 ns at slow, a small margin, on the tracker's `power_slot` and `booth_double` paths. The last ECO round took 0.016 ns of it for the clock leaves.
+- The bench runs at the 150 MHz grade's period for both grades, and only the power workload runs at 6.252 ns, so no function is simulated at 6.25 ns. The hand-off read-back takes the functional SDC at its default period, so the delivered SDC is read back at 6.667 ns only.
+- The input buffers stand where the placer put them, up to 155 um from their pins. Their Liberty arcs come from flat arrivals and agree within 0.01 ps, and the ADC lanes' buffers are part of the lane budget, so they were not moved.
 - One mutant of the AHB slave (`request_load` stuck at 1) survives both benches, because it differs at the ports only where the interface allows either outcome, and one (`sum_carry` never reset) cannot reach an output (doc/design_review.rst).
 
 Open items and weak points of releases 1.4 and 1.5, with figure and cause:
@@ -94,11 +97,11 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/wharfe_rxeq.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/wharfe_rxeq_160.toml --only lock,design`, the model's tests, the unit tests, the four-state simulation, the flow through global placement with its floorplan and scan checks and a planted unclocked flop that the flow check must reject (`make flow-check-fails`), and `signoff run --early` of both grades on the placed database, and ends with a count of passed and failed steps.
 
-Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). The power recovery of runs 101 and 102 (`flow/eco_power.tcl`, cells sized down on the routed database) is also outside the build; it runs as a stage after `make eco` at 91ff3de, as in run 102. A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
+Flow stages run from the Makefile, each redone only when the content of its inputs changes: `make synth`, `make die`, `make floorplan`, `make place`, `make cts` (the tree and its repair), `make grt`, `make route`, `make eco`, `make trim` (the last ECO round: clock leaves sized down for power, output buffers beside their pins), `make final` (metal fill, final report, GDS). `make signoff` builds them from a clean checkout and runs `scripts/signoff.sh`: the `signoff` command of both grades side by side on the final database, then the project's own checks on it. `make signoff-record` renews runs/signoff.csv for both grades once a release is decided. `make endpoints` counts the failing setup endpoints of clk_core by unit and register class on a placed, globally routed or extracted database. The metal-only ECO scripts are kept outside the build and CI; they last ran at 7d43695, release 1.5's ECO (runs 81 to 83). The power recovery of runs 101 and 102 (`flow/eco_power.tcl`, data cells sized down on the routed database) is also outside the build; it runs as a stage after `make eco` at 91ff3de, as in run 102. A later change in metal only goes through `make eco-synth`, `make eco-patch` (`scripts/eco_patch.py`) and `make eco-route` (`flow/eco_spare.tcl` on the final database) with the change given as `ECO_PATCH`, and `make handoff-eco` writes its views; no such change is pending.
 
 The project's own checks are `make clock-insertion` (clk_core insertion, skew and clock fanout at both corners), `make capture-clock` (capture clock spread and the lane report, against both grades' lane windows), `make check-floorplan` (utilization, outline, macro spacing and orientation, keep-outs, pin sides, routing layers, scan chains), `make scan-sim` (scan shift through every chain), `tests/xprop/run.sh` (four-state simulation) and `tests/crossing/run.sh` (no register takes another domain's reset assertion except through a synchronizer, `make crossing-fails`). Each is seen to fail on a planted bad input: `make clock-insertion-fails`, `make capture-clock-fails`, `make check-floorplan-fails`, the broken chain inside `make scan-sim`, and `make xprop-fails`. A miss of the floorplan check that is listed in `flow/floorplan_open.txt` with its reason is reported as OPEN and does not fail the check; a listed item that passes or does not exist fails it (planted in `make check-floorplan-fails`). Nothing is listed now. `make buffer-report` gives buffers by cause, and cells, area and power by unit and class, the power from sign-off's instance report. `make equiv-units` proves the four units changed since release 1.0 equal to it, with the rounding of the LMS steps patched into the old units (`make equiv-fails` plants a change), and `make ir-tm2` gives the IR drop fed only at assumed TopMetal2 crossings (`make ir-tm2-fails`).
 
-`make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics, with the functional constraints and no driving cell on the inputs), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, compares every arc of the Liberty views with flat timing of the netlist within 3 ps (`make handoff-liberty-compare-fails` plants a moved arc), and reads each view back with the tool that would consume it (runs/handoff_readback_run74.txt, on run 74's database). doc/integration.rst gives what chip integration needs from them.
+`make handoff` writes the views for chip integration to `build/handoff/`: GDS, abstract LEF, Liberty at slow and fast (each from a session of its own on sign-off's parasitics, with the functional constraints and no driving cell on the inputs), the netlist, SPEF at both corners, stand-alone SDCs of both modes, clk_core's insertion and the lane report, compares every arc of the Liberty views with flat timing of the netlist within 3 ps (`make handoff-liberty-compare-fails` plants a moved arc), and reads each view back with the tool that would consume it (runs/handoff_readback_run104.txt, on run 103's database). doc/integration.rst gives what chip integration needs from them.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout with its Python module, and Python 3 with NumPy. The process kit is IHP SG13G2 in `$PDK_ROOT`.
 
