@@ -117,7 +117,8 @@ stage reported unchanged (runs/signoff_run104.txt)::
     SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS wharfe_rxeq_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The own checks pass 5 of 5. The clock figures that the leaves move, at slow unless named:
+The own checks pass 5 of 5. Run 105 repeated ``make signoff`` from a clean checkout of c8fce2c, which records run
+104, and gave the same verdicts and figures (runs/signoff_run105.txt). The clock figures that the leaves move, at slow unless named:
 
 .. list-table::
    :header-rows: 1

@@ -103,3 +103,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 102,2026-12-24,91ff3de,eco,0.049,0.00,0.048,0,0,,power recovery at 30% of the paths with slack (8 threads): 94 cells sized down, setup +0.049 ns after routing; signoff run --only power of the 150 MHz grade on its final database: 100.11 mW, unchanged, so the stage is kept out of the build
 103,2026-12-25,4ad7299,final,0.035,0.00,0.052,0,0,722051,run 100's database through the new last ECO round (flow/eco_trim.tcl) and the final stage (8 threads): 788 of 840 clock leaves to buf_2 and 28 output buffers moved beside their pins; signoff run --record --only of the recorded checks (4 threads each grade): workload power 98.62 mW at 150 MHz (run 100: 100.11) and 105.16 mW at 160 MHz; setup +0.452 and +0.035 ns; goals pass at 160 MHz and at 150 MHz fail only on the power row that no longer applies; make handoff compares both Liberty views within 3 ps (worst clock-to-output 1.04 ps at slow)
 104,2026-12-25,196c826,signoff,0.035,0.00,0.052,0,0,722051,make signoff SIGNOFF_CORES=7 in a clean checkout of 196c826 on run 103's database (every stage unchanged): SIGNOFF PASS at both grades with 30 checks each (DRC 5424 and 5355 s); workload power 98.62 mW at 150 MHz and 105.16 mW at 160 MHz; own checks 5 of 5 with nothing listed on the floorplan; make handoff on the same database after it: Liberty views within 1.04 ps (slow) and 0.94 ps (fast) of flat timing, 11 of 11 views read back; make handoff-liberty-compare-fails and make handoff-readback-fails reject their planted faults
+105,2026-12-25,c8fce2c,signoff,0.035,0.00,0.052,0,0,722051,make signoff SIGNOFF_CORES=7 in a clean checkout of c8fce2c on a copy of run 103's build folder (every stage unchanged): SIGNOFF PASS at both grades with 30 checks each and the same figures as run 104; own checks 5 of 5

@@ -6,7 +6,7 @@ Wharfe-RXEQ is the receive equalizer and interference canceller of a coax camera
 
 Release 1.4 is release 1.3's function with 32 clusters of spare cells in its base layers. Release 1.5 adds one late functional change, made in metal only on release 1.4's routed database: `STATUS` bits 30:28 read `restart_cause` (doc/interface.rst, "Start sequence"). Both releases are signed off.
 
-Release 2.0 is the latest build and is signed off at both grades: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation") and keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion (runs/20_lms_rounding.rst). Adders under 18 bits take Brent-Kung lookahead, the SRAM pins' tie cells are shared at macro placement, and the reset, scan enable and tie trees are cut at full fanout, which keep the layout within its placed-cell count and utilization (runs/21_area_recovery.rst). A last ECO round on the routed database sizes the clock tree's leaves down for power and moves every output buffer beside its pin (runs/22_last_eco.rst). Run 100 built the layout from an empty build folder at ffa1caf (`make final`), and run 103 is run 100's database through the last ECO round and the final stage at 4ad7299. Run 104 is `make signoff SIGNOFF_CORES=7` from a clean checkout of 196c826 beside the locked files, with every stage reported unchanged (runs/signoff_run104.txt). It reads `SIGNOFF PASS wharfe_rxeq: 30 passed` and `SIGNOFF PASS wharfe_rxeq_160: 30 passed`, each with `not applicable: frozen, rebuilt, levels, faults` and with `lock` and `record` compared, and the own checks pass 5 of 5 with nothing listed on the floorplan. `make handoff` on the same database then wrote the views, compared both Liberty views with flat timing and read all 11 back (run 104).
+Release 2.0 is the latest build and is signed off at both grades: new base layers with release 1.5's function in the RTL, and one layout for two grades, the specification's 150 MHz and a 160 MHz grade for a link run 1/15 faster (doc/plan.rst, "Speed grades"; `signoff/wharfe_rxeq_160.toml`). The flow builds at 6.25 ns. Its RTL rounds the three LMS steps half away from zero (doc/plan.rst, "Notation") and keeps the AHB slave's acknowledge and its data, and the FIFO's entries, from changing at another domain's reset assertion (runs/20_lms_rounding.rst). Adders under 18 bits take Brent-Kung lookahead, the SRAM pins' tie cells are shared at macro placement, and the reset, scan enable and tie trees are cut at full fanout, which keep the layout within its placed-cell count and utilization (runs/21_area_recovery.rst). A last ECO round on the routed database sizes the clock tree's leaves down for power and moves every output buffer beside its pin (runs/22_last_eco.rst). Run 100 built the layout from an empty build folder at ffa1caf (`make final`), and run 103 is run 100's database through the last ECO round and the final stage at 4ad7299. Run 104 is `make signoff SIGNOFF_CORES=7` from a clean checkout of 196c826 beside the locked files, with every stage reported unchanged (runs/signoff_run104.txt). It reads `SIGNOFF PASS wharfe_rxeq: 30 passed` and `SIGNOFF PASS wharfe_rxeq_160: 30 passed`, each with `not applicable: frozen, rebuilt, levels, faults` and with `lock` and `record` compared, and the own checks pass 5 of 5 with nothing listed on the floorplan. `make handoff` on the same database then wrote the views, compared both Liberty views with flat timing and read all 11 back (run 104). Run 105 repeated `make signoff` from a clean checkout of c8fce2c, the commit that records run 104, with the same verdicts and figures (runs/signoff_run105.txt).
 
 Run 83 is `make signoff NUM_CORES=8` from a clean checkout of 7d43695 beside the specification's locked files (runs/17_spare_eco.rst). It builds release 1.4 to GDS and the ECO on its final database, and reads `SIGNOFF PASS wharfe_rxeq: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS wharfe_rxeq_eco: 31 passed; not applicable: rebuilt, levels, faults`, with `lock` and `record` compared in both. The own checks pass on each database (clk_core insertion and skew, capture clock and lanes, scan shift, four-state simulation, floorplan), 12 of 12 steps in all. Both final databases are byte for byte those of runs 80 and 81. Run 84 is `signoff run --release` of both configurations on those databases in the same checkout, and both read SIGNOFF PASS with the same counts (runs/signoff_run84.txt). The ECO's sign-off had passed once before, on run 81's database (run 82), and run 80's first ECO had failed it on setup, which run 81's choice of tap points fixed. The ECO's changed nets are drawn over release 1.4 in runs/eco_nets_run83.png (the database of runs 81 and 83), and runs/18_eco_reroute.rst traces the nets that its router moved.
 
